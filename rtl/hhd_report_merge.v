@@ -17,6 +17,7 @@ module hhd_report_merge (
 
   // Each partition queue is a head register and 7 stored entries, 8 in all
   localparam STORE_DEPTH = 7;
+  localparam FRONT_DEPTH = 2;
 
   reg          rst_copy_n;
   reg          rst_local_n;
@@ -26,6 +27,11 @@ module hhd_report_merge (
   reg  [2:0]   stored [0:3];
   reg  [3:0]   head_valid;
   reg  [90:0]  head_data [0:3];
+  reg  [1:0]   front_credits [0:3];
+  reg  [3:0]   front_valid;
+  reg  [3:0]   back_valid;
+  reg  [90:0]  front_data [0:3];
+  reg  [90:0]  back_data [0:3];
   reg  [3:0]   turn_mask;
   reg  [90:0]  chosen_data;
   reg          spare_valid;
@@ -40,6 +46,8 @@ module hhd_report_merge (
   wire         send;
   wire [95:0]  send_data;
   wire [3:0]   take;
+  wire [3:0]   pop;
+  wire [3:0]   front_load;
   wire [3:0]   head_free;
   wire [3:0]   refill;
   wire [3:0]   bypass;
@@ -55,22 +63,22 @@ module hhd_report_merge (
     rst_local_n <= rst_copy_n;
   end
 
-  // Pick the next head round robin, from registers only
-  // Heads above the last one picked go first, then the lowest head.
-  assign masked = head_valid & turn_mask;
+  // Pick the next front entry round robin, from registers only
+  // Fronts above the last one picked go first, then the lowest front.
+  assign masked = front_valid & turn_mask;
   assign first_masked[0] = masked[0];
   assign first_masked[1] = masked[1] & ~masked[0];
   assign first_masked[2] = masked[2] & ~(|masked[1:0]);
   assign first_masked[3] = masked[3] & ~(|masked[2:0]);
-  assign first_any[0] = head_valid[0];
-  assign first_any[1] = head_valid[1] & ~head_valid[0];
-  assign first_any[2] = head_valid[2] & ~(|head_valid[1:0]);
-  assign first_any[3] = head_valid[3] & ~(|head_valid[2:0]);
+  assign first_any[0] = front_valid[0];
+  assign first_any[1] = front_valid[1] & ~front_valid[0];
+  assign first_any[2] = front_valid[2] & ~(|front_valid[1:0]);
+  assign first_any[3] = front_valid[3] & ~(|front_valid[2:0]);
   assign grant = (|masked) ? first_masked : first_any;
   assign chosen = {grant[3] | grant[2], grant[3] | grant[1]};
-  assign any_head = |head_valid;
+  assign any_head = |front_valid;
 
-  // Send a head whenever the spare register is empty
+  // Send a front entry whenever the spare register is empty
   // The spare register takes what the output register cannot, so rpt_ready only
   // reaches the output register and the spare's valid flag.
   assign send = any_head & ~spare_valid;
@@ -80,7 +88,7 @@ module hhd_report_merge (
     chosen_data = 91'd0;
     for (part = 0; part < 4; part = part + 1) begin
       if (grant[part]) begin
-        chosen_data = chosen_data | head_data[part];
+        chosen_data = chosen_data | front_data[part];
       end
     end
   end
@@ -88,10 +96,15 @@ module hhd_report_merge (
   assign send_data = {chosen_data[90:3], 3'b000, chosen, chosen_data[2:0]};
 
   // Decide each queue's moves, from registers and the arriving report only
+  // A queue sits beside its partition's pins, and its head moves to a two-entry
+  // front stage beside the output register only against a front credit. The
+  // long wires then carry register outputs alone, and the credits keep one
+  // report a cycle flowing from a single queue.
   genvar queue;
   generate
     for (queue = 0; queue < 4; queue = queue + 1) begin : gen_queue
-      assign head_free[queue] = ~head_valid[queue] | take[queue];
+      assign pop[queue] = head_valid[queue] & (front_credits[queue] != 2'd0);
+      assign head_free[queue] = ~head_valid[queue] | pop[queue];
       assign refill[queue] = head_free[queue] & (stored[queue] != 3'd0);
       assign bypass[queue] = head_free[queue] & (stored[queue] == 3'd0) & part_rpt_valid[queue];
       assign write[queue] = part_rpt_valid[queue] & ~bypass[queue];
@@ -112,6 +125,18 @@ module hhd_report_merge (
           head_data[queue] <= refill_data[91*queue +: 91];
         end
       end
+
+      // Move the front stage, the back entry first
+      assign front_load[queue] = ~front_valid[queue] | take[queue];
+
+      always @(posedge clk) begin
+        if (front_load[queue]) begin
+          front_data[queue] <= back_valid[queue] ? back_data[queue] : head_data[queue];
+        end
+        if (pop[queue] && (back_valid[queue] || !front_load[queue])) begin
+          back_data[queue] <= head_data[queue];
+        end
+      end
     end
   endgenerate
 
@@ -124,6 +149,11 @@ module hhd_report_merge (
         stored[part] <= 3'd0;
       end
       head_valid <= 4'd0;
+      front_valid <= 4'd0;
+      back_valid <= 4'd0;
+      for (part = 0; part < 4; part = part + 1) begin
+        front_credits[part] <= FRONT_DEPTH[1:0];
+      end
       part_rpt_credit <= 4'd0;
       turn_mask <= 4'b1111;
     end else begin
@@ -138,8 +168,15 @@ module hhd_report_merge (
         if (head_free[part]) begin
           head_valid[part] <= refill[part] | bypass[part];
         end
+        front_credits[part] <= front_credits[part] - {1'b0, pop[part]} + {1'b0, take[part]};
+        if (front_load[part]) begin
+          front_valid[part] <= back_valid[part] | pop[part];
+          back_valid[part] <= back_valid[part] & pop[part];
+        end else if (pop[part]) begin
+          back_valid[part] <= 1'b1;
+        end
       end
-      part_rpt_credit <= take;
+      part_rpt_credit <= pop;
       if (send) begin
         turn_mask <= {|grant[2:0], |grant[1:0], grant[0], 1'b0};
       end
