@@ -1,5 +1,8 @@
 include = "signoff/hhd_top.limits.toml"
 design = "design.json"
+# axi_clk is divided from the core clock's source, with rising edges on every other
+# rising edge of clk, and every path between the two clocks is timed
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/hhd_top/synth/hhd_top.v"
@@ -31,6 +34,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "writes are full 32-bit writes and the strobes are ignored (wukari-hhd interface guide, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and memory word is 32-bit aligned, so the bridge passes the word address, bits 17 to 2"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part0.rst_n", "u_part1.rst_n", "u_part2.rst_n", "u_part3.rst_n"]
+modes = ["func"]
+reason = "each partition takes rst_n at its pin straight into its own two-flop reset synchronizer, which the partition's sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and reaches only the top's two-flop reset synchronizer besides the partitions' pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+modes = ["func"]
+reason = "axi_rst_n is asynchronous at the port and reaches only the AXI domain's two-flop reset synchronizer"
 
 # Bump positions, as the grid step writes them (flow/hhd_top/bumps.tcl): one bump
 # of each supply on each of its M9 straps every 43.2 um, the ground rows half a
