@@ -119,6 +119,14 @@ hhd_part
      - not recorded
      - 0
      - 11,229 um2, 64.5%
+   * - 14 whole sign-off
+     - SIGNOFF PASS, recorded
+     - +14.9
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 11,229 um2, 64.5%
 
 hhd_top
 -------
