@@ -113,6 +113,21 @@ if {$mode eq "flow"} {
   set_input_delay {*}$core_edge -min 0 $test_inputs
 }
 
+# Hold margin on the data ports in the layout
+# Flat timing takes the port delays from the mean clock arrival of every register
+# in the block, the partitions' included, which lies later than the top's own.
+# That takes hold slack from the outputs and setup slack from the inputs, so the
+# layout repairs output hold with 40 ps to spare and input hold with 10 ps. Both
+# are stricter than the budgets, which sign-off keeps unchanged.
+if {$mode eq "flow"} {
+  set input_hold_margin 10
+  set output_hold_margin 40
+  set_input_delay {*}$core_edge -min -$input_hold_margin [concat $update_inputs [get_ports rpt_ready] $core_scan_inputs]
+  set_input_delay {*}$axi_edge -min -$input_hold_margin [concat $axi_inputs [get_ports {scan_in[43]}]]
+  set_output_delay {*}$core_edge -min -$output_hold_margin [concat $report_outputs $core_scan_outputs]
+  set_output_delay {*}$axi_edge -min -$output_hold_margin [concat $axi_outputs [get_ports {scan_out[43]}]]
+}
+
 # Resets
 # rst_n and axi_rst_n are asynchronous at the ports and reach only reset
 # synchronizers, here and in the partitions. Bound each to one core period and
