@@ -4,19 +4,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Find the center and the bank columns
+# Find the center, the partitions' pin ends and the bank columns
 set center_west [$die xMin]
 set center_east [$die xMax]
 set column_bottom [$die yMax]
 set columns {}
+set pin_ends {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
   if {[regexp {^u_part(\d)$} [$inst getName] -> lane]} {
     if {$lane < 2} {
       set center_west [expr {max($center_west, [$box xMax])}]
+      dict set pin_ends $lane [list [$box xMax] 1 [$box yMin]]
     } else {
       set center_east [expr {min($center_east, [$box xMin])}]
+      dict set pin_ends $lane [list [$box xMin] -1 [$box yMin]]
     }
   } else {
     lappend columns [list [$box xMin] [$box xMax]]
@@ -85,4 +88,21 @@ foreach row {0 1} {
   anchor light_lanes$row \
     [list [expr {$gap_middle - $half}] [expr {$foot - $height}] [expr {$gap_middle + $half}] $foot] \
     [list "u_light_row$row.lane_*"]
+}
+
+# Hold the outer partitions' channel stages in the south channel at their pin ends
+# Left free, they drifted up to 300 um toward the center with the merge queues,
+# and the wire from the partition's pins to them took more than the top's share
+# of the period (run 07). The partitions' halos leave few rows in the channel,
+# so the box is wider than the others. The inner partitions' pins face the
+# center, where their stages stay anyway.
+if {[dict size $pin_ends] != 4} {
+  error "anchors: expected four partitions, found [dict size $pin_ends]"
+}
+set width [expr {int($::env(CHANNEL_ANCHOR_WIDTH_UM) * $dbu)}]
+foreach lane {0 3} {
+  lassign [dict get $pin_ends $lane] edge direction channel_top
+  set x0 [expr {min($edge, $edge + $direction * $width)}]
+  anchor channel$lane [list $x0 [$die yMin] [expr {$x0 + $width}] $channel_top] \
+    [list "u_channel$lane.*"]
 }
