@@ -64,6 +64,7 @@ export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(TOP_FLOW_DIR)/bumps.tcl
 export BUMP_PITCH_UM       = 43.2
+export BUMP_PAD_UM         = 16
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

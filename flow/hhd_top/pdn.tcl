@@ -31,12 +31,19 @@ set m6_pitch [expr {round(($north_middle - $south_middle) / $m6_count / 0.064) *
 set m6_offset [expr {$south_middle - $pair_half}]
 puts "pdn: M6 pairs every [format %.3f $m6_pitch] um from [format %.3f $m6_offset] um"
 
-# Space the M9 pairs at the bump pitch, centered on the die
+# Space the M9 strap groups at the bump pitch, centered on the die
+# Each supply's bump lands on a group of four straps, because a single strap
+# under a bump fed the M8 straps between the bump rows through 20 um of thin M9,
+# and the top's drop was 2.9% (run 07). Straps closer than 2.4 um are dropped
+# by the grid builder.
 set bump_pitch $::env(BUMP_PITCH_UM)
 set m9_width 1.6
-set bump_columns [expr {int(floor(($die_width - $bump_pitch / 2.0 - $m9_width) / $bump_pitch)) + 1}]
-set m9_offset [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0 - $m9_width) / 2.0}]
-puts "pdn: M9 pairs every $bump_pitch um from [format %.3f $m9_offset] um"
+set m9_gap 2.4
+set m9_straps 4
+set m9_group [expr {$m9_straps * $m9_width + ($m9_straps - 1) * $m9_gap}]
+set bump_columns [expr {int(floor(($die_width - $bump_pitch / 2.0 - $m9_group) / $bump_pitch)) + 1}]
+set m9_offset [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0 - $m9_group) / 2.0}]
+puts "pdn: M9 groups every $bump_pitch um from [format %.3f $m9_offset] um"
 
 # Build the standard-cell and channel grid
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
@@ -45,9 +52,13 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2.0 - $m9_width}] \
-  -pitch $bump_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 7.2 -offset 4.0
+foreach {net net_offset} [list VSS 0.0 VDD [expr {$bump_pitch / 2.0}]] {
+  for {set strap 0} {$strap < $m9_straps} {incr strap} {
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
+      -offset [expr {$m9_offset + $net_offset + $strap * ($m9_width + $m9_gap)}]
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
