@@ -930,3 +930,37 @@ is therefore 7. Values 3 to 5 were not synthesized.
 At 7 ways the block holds 4 x 28 + 16 = 128 macros. The outline and die are
 those of the first placed runs of each level (records ``hhd_part`` placement
 09 and ``hhd_top`` placement 03 in ``runs/``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``04b582c`` (the report merge's front stages):
+no file under ``rtl/`` has changed since, and the layouts, sign-off runs and
+figures below are built from it. A later RTL change needs a reason from a
+report, a review or a failing test, and reopens every level's sign-off.
+
+The outlines as measured at freeze, on the layouts rebuilt by ``make`` from
+the committed files (``hhd_part`` run 15 and ``hhd_top`` run 11 in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Measured
+   * - Partition outline
+     - 208.656 x 143.100 um (29,859 um2): 265 pairs of rows. The outline step
+       now solves the strip for 143.10 um, one pair of rows less than the
+       143.640 um of ``hhd_part`` placement 09 above.
+   * - Partition utilization
+     - 62.5% placed (10,803 um2 of cells and taps, 7,865 um2 of macros), by
+       the floorplan check on the placed partition; target 62% +-3 points.
+       The routed partition's cells and macros take 19,247 um2 (64.5%).
+   * - Die
+     - 978.480 x 163.080 um (6.00:1)
+   * - Channels
+     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.14 um,
+       by the floorplan check on the placed top; limit 12 um
+   * - Top's own area
+     - 14,687 um2 of cells and taps, and 16 light-bank macros; 86.9% of the
+       die with the partitions counted as macros
