@@ -127,6 +127,14 @@ hhd_part
      - not recorded
      - 0
      - 11,229 um2, 64.5%
+   * - 15 rebuild, whole sign-off
+     - SIGNOFF PASS, recorded
+     - +14.9
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 11,229 um2, 64.5%
 
 hhd_top
 -------
@@ -190,3 +198,19 @@ hhd_top
      - not recorded
      - 0
      - not recorded
+   * - 07 balance
+     - routed, sign-off timing
+     - -63.5
+     - -968
+     - +3.7
+     - not recorded
+     - 0
+     - not recorded
+   * - 11 rebuild, whole sign-off
+     - SIGNOFF FAIL (slack, IR, DRC), recorded
+     - -69.4
+     - -829.5
+     - +2.2
+     - not recorded
+     - 0
+     - 15,836 um2
