@@ -155,12 +155,14 @@ ended.
 The report merge keeps an 8-entry queue for each partition, as deep as the
 partition's credits and deeper than the credit round trip, and serves the
 four round robin. The oldest report of each queue waits in a head register
-beside the partition's channel stage. From there it moves into a two-entry
-front stage beside the output register, against a front credit that comes
-back when the round robin takes the report, and the partition's credit goes
-back at that move. The round robin picks among the four front registers, so
-the wire from an outer partition's queue to the pins carries register outputs
-alone, and one queue can still send a report every cycle. The output register at the
+beside the partition's channel stage. From there it moves through a relay
+register into a two-entry front stage beside the output register, against one
+of three front credits. A credit comes back when the round robin takes the
+report, and the partition's credit goes back when the head moves. The relay
+holds its report only while both front entries are full and none is taken.
+The round robin picks among the four front registers, so the wire from an
+outer partition's queue to the pins carries register outputs alone, in two
+cycles, and one queue can still send a report every cycle. The output register at the
 pins loads when it is empty or when ``rpt_ready`` is high, with ``rpt_ready``
 taken straight from its pin. A one-entry spare register in front of it takes
 the picked report when the output register is full and not taken, and the

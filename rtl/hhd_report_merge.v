@@ -17,7 +17,7 @@ module hhd_report_merge (
 
   // Each partition queue is a head register and 7 stored entries, 8 in all
   localparam STORE_DEPTH = 7;
-  localparam FRONT_DEPTH = 2;
+  localparam FRONT_DEPTH = 3;
 
   reg          rst_copy_n;
   reg          rst_local_n;
@@ -30,6 +30,8 @@ module hhd_report_merge (
   reg  [1:0]   front_credits [0:3];
   reg  [3:0]   front_valid;
   reg  [3:0]   back_valid;
+  reg  [3:0]   relay_valid;
+  reg  [90:0]  relay_data [0:3];
   reg  [90:0]  front_data [0:3];
   reg  [90:0]  back_data [0:3];
   reg  [3:0]   turn_mask;
@@ -48,6 +50,7 @@ module hhd_report_merge (
   wire [3:0]   take;
   wire [3:0]   pop;
   wire [3:0]   front_load;
+  wire [3:0]   relay_move;
   wire [3:0]   head_free;
   wire [3:0]   refill;
   wire [3:0]   bypass;
@@ -96,10 +99,13 @@ module hhd_report_merge (
   assign send_data = {chosen_data[90:3], 3'b000, chosen, chosen_data[2:0]};
 
   // Decide each queue's moves, from registers and the arriving report only
-  // A queue sits beside its partition's pins, and its head moves to a two-entry
-  // front stage beside the output register only against a front credit. The
-  // long wires then carry register outputs alone, and the credits keep one
-  // report a cycle flowing from a single queue.
+  // A queue sits beside its partition's pins, and its head moves through a relay
+  // register to a two-entry front stage beside the output register, only against
+  // a front credit. The relay splits the wire from an outer queue to the center,
+  // which took one whole cycle without it (hhd_top run 11). The three credits
+  // cover the relay and both front entries, so one report a cycle still flows
+  // from a single queue. The relay holds only while both front entries are full
+  // and none is taken, and no credit is left then.
   genvar queue;
   generate
     for (queue = 0; queue < 4; queue = queue + 1) begin : gen_queue
@@ -126,15 +132,23 @@ module hhd_report_merge (
         end
       end
 
+      // Move the popped head into the relay
+      always @(posedge clk) begin
+        if (pop[queue]) begin
+          relay_data[queue] <= head_data[queue];
+        end
+      end
+
       // Move the front stage, the back entry first
       assign front_load[queue] = ~front_valid[queue] | take[queue];
+      assign relay_move[queue] = relay_valid[queue] & (front_load[queue] | ~back_valid[queue]);
 
       always @(posedge clk) begin
         if (front_load[queue]) begin
-          front_data[queue] <= back_valid[queue] ? back_data[queue] : head_data[queue];
+          front_data[queue] <= back_valid[queue] ? back_data[queue] : relay_data[queue];
         end
-        if (pop[queue] && (back_valid[queue] || !front_load[queue])) begin
-          back_data[queue] <= head_data[queue];
+        if (relay_move[queue] && (back_valid[queue] || !front_load[queue])) begin
+          back_data[queue] <= relay_data[queue];
         end
       end
     end
@@ -149,6 +163,7 @@ module hhd_report_merge (
         stored[part] <= 3'd0;
       end
       head_valid <= 4'd0;
+      relay_valid <= 4'd0;
       front_valid <= 4'd0;
       back_valid <= 4'd0;
       for (part = 0; part < 4; part = part + 1) begin
@@ -169,10 +184,15 @@ module hhd_report_merge (
           head_valid[part] <= refill[part] | bypass[part];
         end
         front_credits[part] <= front_credits[part] - {1'b0, pop[part]} + {1'b0, take[part]};
+        if (pop[part]) begin
+          relay_valid[part] <= 1'b1;
+        end else if (relay_move[part]) begin
+          relay_valid[part] <= 1'b0;
+        end
         if (front_load[part]) begin
-          front_valid[part] <= back_valid[part] | pop[part];
-          back_valid[part] <= back_valid[part] & pop[part];
-        end else if (pop[part]) begin
+          front_valid[part] <= back_valid[part] | relay_move[part];
+          back_valid[part] <= back_valid[part] & relay_move[part];
+        end else if (relay_move[part]) begin
           back_valid[part] <= 1'b1;
         end
       end
