@@ -106,3 +106,16 @@ foreach lane {0 3} {
   anchor channel$lane [list $x0 [$die yMin] [expr {$x0 + $width}] $channel_top] \
     [list "u_channel$lane.*"]
 }
+
+# Hold the register link's stages at a third and two thirds of the way from the west end to the hub
+# Left free, both stages stayed beside the bridge, and the second one drove
+# 422 um to the hub's clock gates in one cycle (hhd_top run 12). The bridge and
+# the hub stand at the south edge, so the stages take the south channel.
+set west_end [expr {[$die xMin] + int($::env(WEST_CHANNEL_UM) * $dbu)}]
+set link_width [expr {int($::env(LINK_ANCHOR_WIDTH_UM) * $dbu)}]
+set link_top [lindex [dict get $pin_ends 0] 2]
+foreach stage {0 1} {
+  set x [expr {$west_end + ($middle - $west_end) * ($stage + 1) / 3}]
+  anchor link$stage [list [expr {$x - $link_width / 2}] [$die yMin] [expr {$x + $link_width / 2}] $link_top] \
+    [list "u_link_stage$stage.*"]
+}
