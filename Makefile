@@ -29,6 +29,7 @@ include flow/hhd_top/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/levels.mk
+include scripts/m4_spacing.mk
 
 SIGNOFF ?= signoff
 
@@ -51,7 +52,8 @@ signoff-%:
 
 # The project's own checks that sign-off does not make, on the same builds
 signoff: signoff-hhd_part signoff-hhd_top
-	$(MAKE) levels-flat-timing levels-skew levels-ir scan-shift four-state four-state-netlist slvt-hhd_part slvt-hhd_top
+	$(MAKE) levels-flat-timing levels-skew levels-ir scan-shift four-state four-state-netlist slvt-hhd_part slvt-hhd_top \
+	  m4-spacing-hhd_part m4-spacing-hhd_top
 
 # Every result from a clean checkout
 all: synth part-place part-cts part-route part-final part-views hhd_top-final

@@ -63,6 +63,10 @@ step top-trunks make hhd_top-trunks
 step top-floorplan-check make floorplan-hhd_top
 step top-flow-gate make flow-gate-hhd_top
 
+# M4 gaps under 40 nm only inside the SRAM abstracts, at both levels
+step m4-spacing-hhd_part make m4-spacing-hhd_part
+step m4-spacing-hhd_top make m4-spacing-hhd_top
+
 # Scan shift through every chain of the partition
 step scan-shift-hhd_part make scan-shift-hhd_part
 step scan-shift-hhd_top make scan-shift-hhd_top
@@ -75,6 +79,7 @@ step check-scripts make check-scripts
 step flow-gate-case make flow-gate-case
 step equiv-final-case make equiv-final-case
 step scan-shift-case make scan-shift-case
+step m4-spacing-case make m4-spacing-case
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
