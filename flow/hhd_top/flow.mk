@@ -94,8 +94,17 @@ $(HHD_TOP_RESULTS)/5_1_grt.odb: $(HHD_TOP_RESULTS)/4_cts.odb $(HHD_TOP_ROUTE_HOO
 $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 	$(HHD_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Routed ECO: twice the M7 width for the nets that cross a partition
+# The script rewrites 5_route.odb in place, and the marker records that it ran.
+HHD_TOP_ECO = $(HHD_TOP_RESULTS)/5_route_eco.done
+$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl
+	HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_DRC=$(HHD_TOP_WORK)/reports/asap7/hhd_top/base/5_eco_drc.rpt \
+	HHD_ECO_SPAN_UM=140 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
+	touch $@
+
 # Density fill, final report, DEF and the GDS merged with the partitions' own
-$(HHD_TOP_FINAL)/hhd_top.gds: $(HHD_TOP_RESULTS)/5_route.odb $(HHD_ROOT)/build/hhd_part/final/hhd_part.gds
+$(HHD_TOP_FINAL)/hhd_top.gds: $(HHD_TOP_ECO) $(HHD_ROOT)/build/hhd_part/final/hhd_part.gds
 	$(HHD_TOP_FLOW) do-finish do-gds
 	mkdir -p $(HHD_TOP_FINAL)
 	cp $(HHD_TOP_RESULTS)/6_final.def $(HHD_TOP_FINAL)/hhd_top.def
