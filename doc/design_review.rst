@@ -102,8 +102,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Bench runs ``reports`` (``rpt_ready`` toggling every cycle, at random
        and held low, each report seen once) and ``way_paths`` (reports from
        every way), and the port budget in sign-off timing
-     - The ``rpt_ready`` paths meet at sign-off (``hhd_top`` run 05). The
-       order between ways of one partition is free and not checked.
+     - The ``rpt_ready`` paths meet at sign-off (``hhd_top`` runs 05 and
+       14). Each queue's head reaches the front stage through a relay
+       register since run 12, and the bench passes on it. The order between
+       ways of one partition is free and not checked.
    * - R7
      - ``u_part0``'s east edge abuts ``u_part1``, and over a partition the
        top has only north-south M7, so about 214 center-bound pins and the
@@ -115,8 +117,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        routed top (``hhd_top`` run 05)
      - Closed for routing. The partition's abstract covers its own pins, so
        the top is routed on a copy with windows at the pins, which sign-off
-       now reads too: its routing check passes (``hhd_top`` runs 06 and 07).
-       DRC of the top's GDS has not run.
+       now reads too: its routing check passes (``hhd_top`` runs 06, 07 and
+       14). The top's DRC reports M4.S.2 gaps of 29 nm inside the way-1
+       SRAMs of the partitions, which lie within each SRAM's own LEF pin and
+       rail (``signoff/pending``, ``hhd_part`` run 16).
    * - R8
      - About 308 east-west nets (213 center-bound, 95 of the register link)
        and the clock trunk under ``u_part1``, against 437 tracks on M4 and
@@ -127,7 +131,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Global routing of the top against the track budget (``hhd_top``
        run 05)
      - Closed. 1,831 tracks over the router's adjusted capacity, none over
-       the tracks, and no router marker after detailed routing.
+       the tracks, and no router marker after detailed routing. The register
+       link's two stages are held in the south channel since ``hhd_top`` run
+       13, at a third and two thirds of the way from the bridge to the hub,
+       and the top still routes with no marker (run 14).
    * - R9
      - ``rclk`` and ``wclk`` load 25 fF each. At SS the strongest LVT buffer
        (BUFx24) reaches 38.7 ps at 46 fF, so all 112 macros miss the 35 ps
@@ -216,9 +223,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        01).
      - Scan shift simulation (``scripts/scan_shift.sh``) at both levels,
        and its case with two broken chains
-     - Open until the simulation passes on a partition laid out with the
-       fixed swap. The floorplan check holds only the flops' test enables,
-       so the simulation is the only check of the gates' test enables.
+     - Closed. The simulation passes on every chain of both routed levels
+       (``hhd_part`` runs 13 to 16, ``hhd_top`` runs 11 and 14, and CI). The
+       floorplan check holds only the flops' test enables, so the simulation
+       is the only check of the gates' test enables.
    * - V2
      - At an interval start the bucket epoch bits were loaded stale, but
        the epoch bits already sampled for updates in W2 to W4 and in the
@@ -232,7 +240,8 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Four-state simulation on the RTL and the synthesized netlists, and
        bench runs with interval starts under traffic (``workload``,
        ``overflow``, ``registers``)
-     - Fixed. No run record holds the four-state results.
+     - Fixed. The four-state simulation passes on the RTL and on the
+       synthesized netlists (``hhd_top`` run 11 record).
 
 What was run and what was not:
 

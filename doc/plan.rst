@@ -936,13 +936,16 @@ those of the first placed runs of each level (records ``hhd_part`` placement
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``04b582c`` (the report merge's front stages):
-no file under ``rtl/`` has changed since, and the layouts, sign-off runs and
-figures below are built from it. A later RTL change needs a reason from a
-report, a review or a failing test, and reopens every level's sign-off.
+The RTL is frozen at commit ``a1e7835`` (the report merge's relay
+register): no file under ``rtl/`` has changed since, and the layouts, sign-off
+runs and figures below are built from it. The earlier freeze at ``04b582c``
+was reopened once, because the top missed setup at SS by 69.4 ps on the wire
+from partition 3's queue heads to the front stage (``hhd_top`` run 11 and
+placement 04). A later RTL change needs a reason from a report, a review or a
+failing test, and reopens every level's sign-off.
 
-The outlines as measured at freeze, on the layouts rebuilt by ``make`` from
-the committed files (``hhd_part`` run 15 and ``hhd_top`` run 11 in ``runs/``):
+The outlines as measured at freeze, on the layouts built by ``make`` from
+the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -964,5 +967,5 @@ the committed files (``hhd_part`` run 15 and ``hhd_top`` run 11 in ``runs/``):
      - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.14 um,
        by the floorplan check on the placed top; limit 12 um
    * - Top's own area
-     - 14,687 um2 of cells and taps, and 16 light-bank macros; 86.9% of the
+     - 15,005 um2 of cells and taps, and 16 light-bank macros; 87.1% of the
        die with the partitions counted as macros
