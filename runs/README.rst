@@ -135,6 +135,14 @@ hhd_part
      - not recorded
      - 0
      - 11,229 um2, 64.5%
+   * - 16 strap trial, whole sign-off
+     - SIGNOFF PASS, recorded (offset 2.7 um); the 1.6 um trial broke the top's routing
+     - +14.9
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 11,229 um2, 64.5%
 
 hhd_top
 -------
@@ -214,3 +222,35 @@ hhd_top
      - not recorded
      - 0
      - 15,836 um2
+   * - placement 04 (queue anchors)
+     - placement, stopped there
+     - -295.5 (flow)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - 12 relay
+     - routed, sign-off stopped in drc, nothing recorded
+     - -33.0
+     - -117
+     - not read
+     - not recorded
+     - 0
+     - not recorded
+   * - 13 link anchors
+     - routed, sign-off stopped in drc, nothing recorded
+     - +5.3
+     - 0
+     - +3.4
+     - not recorded
+     - 0
+     - not recorded
+   * - 14 routed ECO, whole sign-off
+     - SIGNOFF FAIL on a stale open row (slack), open: IR, DRC; recorded
+     - +5.3
+     - 0
+     - +3.4
+     - not recorded
+     - 0 (router), 10 M4.S.2 at sign-off
+     - 15,930 um2
