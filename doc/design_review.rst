@@ -165,10 +165,11 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Flat timing script (``scripts/flat_timing.tcl``) at SS and FF in both
        modes, block skew script (``scripts/block_skew.tcl``), and the aged
        sign-off timing of each level
-     - Open. Flat timing across the hierarchy misses at func SS, with setup
-       and hold misses at partition ports, hold on ``upd*`` among them, and
-       misses hold in the other sessions too. No run record holds these
-       figures yet.
+     - Open. On ``hhd_part`` run 16 and ``hhd_top`` run 14, flat timing
+       meets hold in every session (+3.45 ps at worst, on ``upd*`` and the
+       report links) and passes func FF and both shift sessions, but misses
+       setup at func SS by 35.0 ps on the partitions' scan_out paths
+       (``hhd_top`` run 14 record). Block skew passes.
    * - S1
      - A light request to a stale word w writes its count at edge 7. A
        sweep write to w, chosen at edge 6 while w still looked stale, lands
@@ -246,20 +247,18 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
 What was run and what was not:
 
 - The bench runs execute on the RTL in CI, through the sign-off command's
-  bench group. No run record keeps their results, and the bench has not
-  been run on a netlist.
+  bench group, and in every whole sign-off run. The bench has not been run
+  on a netlist; sign-off's gate-level simulation runs its own workload on the
+  routed netlists.
 - The four-state simulation has run on the RTL and the synthesized
   netlists, not on a layout netlist.
-- The scan shift simulation failed on the partition's chains (scan shift
-  01). Since the fix of V1 it passes on every chain of both routed levels
-  (``hhd_part`` run 13, CI).
-- Sign-off ran every check but the function group on the routed partition
-  (``hhd_part`` run 13), and its power and IR on the power window (0.74%
-  drop). On the top it ran slack, clocks, electrical, routing and macros
-  (``hhd_top`` run 07). The top's power, ir, drc and lvs have not run, so
-  the IR split script (``scripts/ir_split.py``) has no top figure.
-- Block skew passes across the block (48.4 ps at SS); flat timing misses
-  (setup -69.0 ps, hold -26.4 ps at SS), record ``hhd_top`` run 07.
+- The scan shift simulation passes on every chain of both routed levels
+  (``hhd_part`` run 16, ``hhd_top`` run 14, CI).
+- Sign-off ran whole on both levels: ``hhd_part`` run 16 passes, and
+  ``hhd_top`` run 14 leaves IR and one DRC rule open (``signoff/pending``).
+- Flat timing, block skew and the IR split ran on those two layouts. Flat
+  timing misses at func SS (-35.0 ps), block skew passes (55.8 ps at SS),
+  and the IR split fails (sums of 4.7% against 2.5%).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
   A miss that ``signoff/pending`` lists, such as the partition's hold at SS,
