@@ -30,7 +30,29 @@ The whole sign-off, run alone with figures recorded:
 
 Every slack item passed. The one failed item is the open row of the report
 merge's old setup miss, which no path needs any more; the row was removed from
-``signoff/pending`` and the whole sign-off was run again (below).
+``signoff/pending`` and the whole sign-off was run again.
+
+Second whole run, on a rebuild by make of the same commit in an empty build
+folder (``hhd_part`` run 16 signed off again first, SIGNOFF PASS), run alone:
+
+   PASS  slack        42 of 42 items passed, 247 s
+   PASS  lvs          7 of 7 items passed, 978 s
+   PASS  power        4 of 4 items passed, 1001 s
+   PASS  routing      6 of 6 items passed, 1108 s
+   PASS  gatesim      18 of 18 items passed, 1182 s
+   OPEN  ir           0 of 2 items passed, 1247 s
+           fail drop/VDD: 3.9346 % (at most 1.5), 27.5 mV at u_part0 (110.808, 83.309)
+           fail drop/VSS: 3.9791 % (at most 1.5), 27.9 mV at u_part2 (663.36, 83.26)
+   PASS  mutants      2 of 2 items passed, 1593 s
+   OPEN  drc          3 of 4 items passed, 2106 s
+           fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at
+           (716.38, 121.42) in hhd_top, ... and 7 more
+   SIGNOFF OPEN hhd_top (not signed off): 27 passed; open: ir, drc
+
+The other 21 groups passed as in the first run. Mutants: 27 of 30 caught
+(90%), control 18 of 20 (90%); coverage 99.8% of lines and 98.6% of branches.
+The M4.S.2 row was tried again with the same sign-off version and gave the
+same 10 markers.
 
 Recorded figures: 64,179 synthesized cells, 799.43 mW with the partitions,
 setup +5.3 ps at SS, hold +3.4 ps at FF, 68,549 timed endpoints, 5.60
