@@ -94,13 +94,24 @@ $(HHD_TOP_RESULTS)/5_1_grt.odb: $(HHD_TOP_RESULTS)/4_cts.odb $(HHD_TOP_ROUTE_HOO
 $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 	$(HHD_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO: twice the M7 width for the nets that cross a partition
-# The script rewrites 5_route.odb in place, and the marker records that it ran.
+# Routed ECO: twice the M7 width for the nets that cross a partition, then
+# the hold buffers that output ports short of setup at SS do not need at FF,
+# each corner timed in a session of its own.
+# The scripts rewrite 5_route.odb in place, and the marker records that they ran.
 HHD_TOP_ECO = $(HHD_TOP_RESULTS)/5_route_eco.done
-$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl
-	HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_DRC=$(HHD_TOP_WORK)/reports/asap7/hhd_top/base/5_eco_drc.rpt \
-	HHD_ECO_SPAN_UM=140 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
+HHD_TOP_ECO_REPORTS = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base
+HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(HHD_TOP_ECO_REPORTS) \
+  HHD_ECO_VIEWS=$(HHD_TOP_VIEWS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
+$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=slow \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=fast \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_port_hold_drc.rpt \
+	HHD_ECO_SETUP_TARGET_PS=20 HHD_ECO_HOLD_KEEP_PS=10 \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
 	touch $@
 
 # Density fill, final report, DEF and the GDS merged with the partitions' own
