@@ -14,7 +14,7 @@ hhd_part,synth_cells,45451
 hhd_part,timed_endpoints,51052
 hhd_part,wire_length_um,560438
 hhd_top,bench_updates_per_cycle,4
-hhd_top,cell_area_um2,15930.4
+hhd_top,cell_area_um2,15927.7
 hhd_top,core_area_um2,159571
 hhd_top,die_area_um2,159571
 hhd_top,excepted_endpoints,32
@@ -27,4 +27,4 @@ hhd_top,setup_slack_ns,0.005321
 hhd_top,synth_cells,64179
 hhd_top,timed_endpoints,68549
 hhd_top,updates_per_ns,5.60224
-hhd_top,wire_length_um,670868
+hhd_top,wire_length_um,670849
