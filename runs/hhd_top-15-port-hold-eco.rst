@@ -80,3 +80,44 @@ flat through u_part3, setup     -34.97      +13.96
 The worst flat setup path is now inside the top (``clockgate$_27``, +4.99 ps);
 the worst through a partition is ``upd1_key[17]`` into ``u_part1``
 (+5.94 ps).
+
+Sign-off
+--------
+
+The whole sign-off, run alone with figures recorded:
+
+   signoff run signoff/hhd_top.toml --out build/signoff/hhd_top --record
+
+   PASS  electrical   13 of 13 items passed, 231 s
+   PASS  slack        42 of 42 items passed, 239 s
+   PASS  lvs          7 of 7 items passed, 938 s
+   PASS  power        4 of 4 items passed, 951 s
+   PASS  gatesim      18 of 18 items passed, 1129 s
+   OPEN  ir           0 of 2 items passed, 1212 s
+           fail drop/VDD: 3.9346 % (at most 1.5), 27.5 mV at u_part0 (110.808, 83.309)
+           fail drop/VSS: 3.9791 % (at most 1.5), 27.9 mV at u_part2 (663.36, 83.26)
+   PASS  mutants      2 of 2 items passed, 1506 s
+   OPEN  drc          3 of 4 items passed, 2098 s
+           fail rule/M4.S.2: 10 of 'Min. horizontal spacing between M4 : 40nm' at
+           (716.38, 121.42) in hhd_top, ... and 7 more
+   SIGNOFF OPEN hhd_top (not signed off): 27 passed; open: ir, drc
+
+Setup +5.3 ps at SS and hold +3.4 ps at FF are unchanged from run 14: the
+ECO touched no path that sign-off rated worst. Cell area 15,927.7 um2
+(15,930.4 in run 14), 112,753 placed cells, 670,849 um of wire, 799.43 mW.
+Mutants 27 of 30 (90%), control 18 of 20 (90%); coverage 99.8% of lines and
+98.6% of branches.
+
+The project's own checks on this layout, with the partition of run 16:
+
+   PASS flat_timing: func_SS func_FF shift_SS shift_FF
+   PASS block_skew: 55.83 ps at SS, 44.33 ps at FF, every partition within 60 ps
+   FAIL ir_split: VDD sum 4.678%, VSS sum 4.699% (limit 2.5%)
+   PASS equiv-final hhd_top (19 s)
+   PASS m4_spacing_macros hhd_top: 120 pairs under 40 nm, all inside SRAM abstracts
+   PASS scan_shift hhd_top (44 chains)
+   PASS four_state netlist
+   PASS check_floorplan hhd_top
+   PASS slvt_share: 11.8% SLVT
+   clock trunks: M6 6633.8 um, M7 3944.7 um; every trunk on M6 and above but pin landings
+   flow-gate: PASS (hold -38.3 ps listed)
