@@ -165,11 +165,12 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Flat timing script (``scripts/flat_timing.tcl``) at SS and FF in both
        modes, block skew script (``scripts/block_skew.tcl``), and the aged
        sign-off timing of each level
-     - Open. On ``hhd_part`` run 16 and ``hhd_top`` run 14, flat timing
-       meets hold in every session (+3.45 ps at worst, on ``upd*`` and the
-       report links) and passes func FF and both shift sessions, but misses
-       setup at func SS by 35.0 ps on the partitions' scan_out paths
-       (``hhd_top`` run 14 record). Block skew passes.
+     - Met. On ``hhd_part`` run 16 and ``hhd_top`` run 15, flat timing
+       passes in both modes at SS and FF: setup +4.99 ps at func SS, hold
+       +3.45 ps at worst, on ``upd*`` and the report links. Run 14 missed
+       setup at func SS by 35.0 ps on the partitions' scan_out paths, which
+       carried surplus hold buffers; the routed ECO of run 15 took them off
+       (``hhd_top`` run 15 record). Block skew passes.
    * - S1
      - A light request to a stale word w writes its count at edge 7. A
        sweep write to w, chosen at edge 6 while w still looked stale, lands
@@ -253,12 +254,14 @@ What was run and what was not:
 - The four-state simulation has run on the RTL and the synthesized
   netlists, not on a layout netlist.
 - The scan shift simulation passes on every chain of both routed levels
-  (``hhd_part`` run 16, ``hhd_top`` run 14, CI).
+  (``hhd_part`` run 16, ``hhd_top`` runs 14 and 15, CI).
 - Sign-off ran whole on both levels: ``hhd_part`` run 16 passes, and
-  ``hhd_top`` run 14 leaves IR and one DRC rule open (``signoff/pending``).
-- Flat timing, block skew and the IR split ran on those two layouts. Flat
-  timing misses at func SS (-35.0 ps), block skew passes (55.8 ps at SS),
-  and the IR split fails (sums of 4.7% against 2.5%).
+  ``hhd_top`` runs 14 and 15 leave IR and one DRC rule open
+  (``signoff/pending``).
+- Flat timing, block skew and the IR split ran on those layouts. Flat
+  timing passes on run 15 (it missed at func SS by 35.0 ps on run 14), block
+  skew passes (55.8 ps at SS), and the IR split fails (sums of 4.7% against
+  2.5%).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
   A miss that ``signoff/pending`` lists, such as the partition's hold at SS,

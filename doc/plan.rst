@@ -945,7 +945,8 @@ placement 04). A later RTL change needs a reason from a report, a review or a
 failing test, and reopens every level's sign-off.
 
 The outlines as measured at freeze, on the layouts built by ``make`` from
-the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``):
+the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``;
+the top's run 15 changed only 33 hold buffers by routed ECO):
 
 .. list-table::
    :header-rows: 1

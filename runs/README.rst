@@ -254,3 +254,11 @@ hhd_top
      - not recorded
      - 0 (router), 10 M4.S.2 at sign-off
      - 15,930 um2
+   * - 15 port hold ECO, whole sign-off
+     - SIGNOFF OPEN (IR, DRC listed); recorded; flat timing passes
+     - +5.3
+     - 0
+     - +3.4
+     - not recorded
+     - 0 (router), 10 M4.S.2 at sign-off
+     - 15,928 um2
