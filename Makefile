@@ -107,7 +107,7 @@ flow-gate-case:
 
 .PHONY: flow-gate-case
 
-# README picture, scaled from the routed top's drawing
-doc/images/hhd_top_routed.png: $(HHD_TOP_WORK)/hhd_top_routed.png
+# README picture: metals M2 to M7 of the routed top's merged GDS
+doc/images/hhd_top_routed.png: $(HHD_TOP_FINAL)/hhd_top.gds scripts/gds_picture.py
 	mkdir -p doc/images
-	convert $< -resize 1200x $@
+	$(or $(PYTHON_EXE),python3) scripts/gds_picture.py $< $@ --width 1600
