@@ -1,8 +1,9 @@
 # Timer and stage writers for the checks across the levels
 
 # Time the flat block in laypnr, which reads the four copies' parasitics in
-# under a minute a session. sta runs the same scripts in several minutes a
-# session (LEVELS_TIMER="sta -threads 4 -no_splash -exit").
+# under a minute a session. sta stops in flat_timing.tcl on a port among the
+# unannotated drivers (Error 100, unsupported object type Port), after seven
+# minutes of loading, so it is no stand-in here.
 LEVELS_TIMER = laypnr -threads 4 -exit
 
 # Write the netlist and the estimated parasitics of a layout stage
