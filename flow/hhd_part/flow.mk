@@ -81,8 +81,12 @@ part-cts: $(PART_RESULTS)/3_6_place_repair_timing.odb
 part-route:
 	$(PART_FLOW) do-route
 
-# Density fill, final report, DEF and the GDS merged by KLayout
+# Supply vias off the SRAM pin wires' line ends, then density fill, final
+# report, DEF and the GDS merged by KLayout. The via script edits the routed
+# database in place and finds nothing left to do when run again.
 part-final:
+	HHD_VIA_DB=$(PART_RESULTS)/5_route.odb HHD_VIA_MIN_SPACE_UM=0.040 \
+	$(PNR_EXE) -exit $(HHD_ROOT)/flow/hhd_part/supply_via_spacing.tcl
 	$(PART_FLOW) do-finish do-gds
 	mkdir -p $(PART_FINAL)
 	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/hhd_part.def
