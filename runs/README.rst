@@ -143,6 +143,14 @@ hhd_part
      - not recorded
      - 0
      - 11,229 um2, 64.5%
+   * - 17 supply vias, whole sign-off
+     - SIGNOFF PASS, recorded; 30 supply vias off the SRAM pin wires
+     - +14.9
+     - 0
+     - +9.1
+     - not recorded
+     - 0
+     - 11,229 um2, 64.5%
 
 hhd_top
 -------
@@ -261,4 +269,12 @@ hhd_top
      - +3.4
      - not recorded
      - 0 (router), 10 M4.S.2 at sign-off
+     - 15,928 um2
+   * - 16 with partition run 17, whole sign-off
+     - SIGNOFF OPEN (IR listed); recorded; DRC passes
+     - +5.3
+     - 0
+     - +3.4
+     - not recorded
+     - 0
      - 15,928 um2
