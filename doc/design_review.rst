@@ -118,9 +118,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Closed for routing. The partition's abstract covers its own pins, so
        the top is routed on a copy with windows at the pins, which sign-off
        now reads too: its routing check passes (``hhd_top`` runs 06, 07 and
-       14). The top's DRC reports M4.S.2 gaps of 29 nm inside the way-1
-       SRAMs of the partitions, which lie within each SRAM's own LEF pin and
-       rail (``signoff/pending``, ``hhd_part`` run 16).
+       14). The top's DRC reported M4.S.2 gaps of 29 nm between supply vias
+       and the way-1 SRAMs' pin wires in runs 14 and 15. Partition run 17
+       takes those vias out after routing, and the top's DRC passes
+       (``hhd_top`` run 16).
    * - R8
      - About 308 east-west nets (213 center-bound, 95 of the register link)
        and the clock trunk under ``u_part1``, against 437 tracks on M4 and
@@ -165,8 +166,9 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Flat timing script (``scripts/flat_timing.tcl``) at SS and FF in both
        modes, block skew script (``scripts/block_skew.tcl``), and the aged
        sign-off timing of each level
-     - Met. On ``hhd_part`` run 16 and ``hhd_top`` run 15, flat timing
-       passes in both modes at SS and FF: setup +4.99 ps at func SS, hold
+     - Met. On ``hhd_part`` runs 16 and 17 and ``hhd_top`` runs 15 and
+       16, flat timing passes in both modes at SS and FF: setup +4.99 ps at
+       func SS, hold
        +3.45 ps at worst, on ``upd*`` and the report links. Run 14 missed
        setup at func SS by 35.0 ps on the partitions' scan_out paths, which
        carried surplus hold buffers; the routed ECO of run 15 took them off
@@ -255,9 +257,9 @@ What was run and what was not:
   netlists, not on a layout netlist.
 - The scan shift simulation passes on every chain of both routed levels
   (``hhd_part`` run 16, ``hhd_top`` runs 14 and 15, CI).
-- Sign-off ran whole on both levels: ``hhd_part`` run 16 passes, and
-  ``hhd_top`` runs 14 and 15 leave IR and one DRC rule open
-  (``signoff/pending``).
+- Sign-off ran whole on both levels: ``hhd_part`` runs 16 and 17 pass,
+  ``hhd_top`` runs 14 and 15 leave IR and one DRC rule open, and run 16
+  leaves only IR open (``signoff/pending``).
 - Flat timing, block skew and the IR split ran on those layouts. Flat
   timing passes on run 15 (it missed at func SS by 35.0 ps on run 14), block
   skew passes (55.8 ps at SS), and the IR split fails (sums of 4.7% against

@@ -946,7 +946,8 @@ failing test, and reopens every level's sign-off.
 
 The outlines as measured at freeze, on the layouts built by ``make`` from
 the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``;
-the top's run 15 changed only 33 hold buffers by routed ECO):
+the top's run 15 changed only 33 hold buffers by routed ECO, and partition
+run 17 only 30 supply vias):
 
 .. list-table::
    :header-rows: 1
