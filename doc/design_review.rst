@@ -266,8 +266,11 @@ What was run and what was not:
   2.5%).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
-  A miss that ``signoff/pending`` lists, such as the partition's hold at SS,
-  does not fail it.
+  A miss that ``signoff/pending`` lists does not fail it. Its hold readings
+  at SS differed from sign-off's at both levels until it read its own
+  extraction back as SPEF; it now reads sign-off's figures (top setup
+  +5.3 ps, hold +10.5 ps; partition +14.9 ps and +9.2 ps) and lists
+  nothing.
 
 Smaller points were also taken into the plan. The W2 budget counts the
 macro's clock-to-output in place of a flop's (714 - 20 - 40 - 259 = 395 ps).

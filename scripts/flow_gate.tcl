@@ -66,8 +66,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Extract the wires before the constraints, as sign-off does, because the
 # port references are taken from the clock arrivals when the constraints load
+# The timer takes an extraction only as SPEF: without the round trip every
+# wire times at zero delay, which made the clock trees 126 ps faster.
 if {$stage eq "route"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set gate_spef [file rootname $::env(GATE_DEF)].gate_$mode.spef
+  write_spef $gate_spef
+  read_spef $gate_spef
 } else {
   estimate_parasitics -placement
 }
