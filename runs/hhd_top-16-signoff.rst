@@ -39,3 +39,26 @@ flat timing passes in all four sessions (func SS setup +4.99 ps, hold
 +3.45 ps), block skew passes (55.83 ps at SS), and the IR split fails with
 sums of 4.678% (VDD) and 4.699% (VSS) against 2.5%. Both levels' M4 spacing
 checks find no gap under 40 nm.
+
+Flow gate
+---------
+
+The flow gate that CI runs on each routed level read hold misses at SS that
+sign-off does not see. On the top's worst one (``u_link_stage0.bridge_outstanding``
+to ``u_axi_bridge.state[1]``, clk to axi_clk) its clock arrivals were
+414.9 ps and 571.2 ps, every wire at 0.00 ps. The gate's session with
+sign-off's SS parasitics read in place of its own extraction gave 541.3 ps,
+651.0 ps and +49.23 ps, sign-off's figure. The timer takes an extraction
+only as SPEF, so the gate now writes its extraction and reads it back:
+
+==============================  ==============  ==============
+flow gate at SS                 before          after
+==============================  ==============  ==============
+top, func setup / hold (ps)     +22.9 / -38.3   +5.3 / +10.5
+top, shift setup / hold (ps)    +422.5 / -38.3  +244.6 / +10.5
+partition, func (ps)            not recorded    +14.9 / +9.2
+partition, shift (ps)           not recorded    +186.4 / +7.5
+==============================  ==============  ==============
+
+Both levels' gates now pass with nothing listed, and the four flow-gate rows
+left ``signoff/pending``. ``make flow-gate-case`` still fails its bad input.
