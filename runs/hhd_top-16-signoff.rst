@@ -56,9 +56,10 @@ flow gate at SS                 before          after
 ==============================  ==============  ==============
 top, func setup / hold (ps)     +22.9 / -38.3   +5.3 / +10.5
 top, shift setup / hold (ps)    +422.5 / -38.3  +244.6 / +10.5
-partition, func (ps)            not recorded    +14.9 / +9.2
-partition, shift (ps)           not recorded    +186.4 / +7.5
+partition, func (ps)            ? / -10.1       +14.9 / +9.2
+partition, shift (ps)           ? / -11.8       +186.4 / +7.5
 ==============================  ==============  ==============
 
-Both levels' gates now pass with nothing listed, and the four flow-gate rows
+The partition's setup before was not recorded (shown as ?). Both levels'
+gates now pass with nothing listed, and the four flow-gate rows
 left ``signoff/pending``. ``make flow-gate-case`` still fails its bad input.
