@@ -933,6 +933,15 @@ At 7 ways the block holds 4 x 28 + 16 = 128 macros. The outline and die are
 those of the first placed runs of each level (records ``hhd_part`` placement
 09 and ``hhd_top`` placement 03 in ``runs/``).
 
+The planned size was corrected from these first syntheses. The
+specification estimates about 68,000 cells a partition and 35,000 of the
+top's own. At ``HEAVY_WAYS`` = 7 synthesis gives about 45,500 cells a
+partition (45,451 in the sign-off runs) and about 61,000 of the top's own
+(61,246), because the top's light banks, crossbar and report merge came out
+larger than estimated. The limits that sign-off holds the design to give twice
+the specification's estimates (136,000 and 70,000 cells), which leaves room
+for other synthesis settings, so both levels pass the size check.
+
 RTL freeze
 ----------
 

@@ -26,5 +26,6 @@ clock_slew_ps = 35
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.8
+[[goal]]
+figure = "die_area_um2"
+max = 29860

@@ -70,9 +70,6 @@ clock_slew_ps = 35
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeregfile_128x64 = 1.8
-
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 4.0
@@ -81,3 +78,7 @@ min = 4.0
 figure = "updates_per_ns"
 value = "bench_updates_per_cycle / period_ns"
 min = 5.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 159600
