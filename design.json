@@ -60,7 +60,8 @@
       "+test=reports",
       "+test=overflow",
       "+test=registers",
-      "+test=way_paths"
+      "+test=way_paths",
+      "+test=deferred_report"
     ],
     "timescale": "1ns/1ps"
   },

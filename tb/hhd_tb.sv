@@ -25,6 +25,13 @@ module hhd_tb;
   localparam int ROUND_ROBIN_MARGIN = 12;
   localparam int HELD_REPORTS = 4;
 
+  // Deferred report run: entries that cross in way 0 of partition 0 with rpt_ready low, more than
+  // the report path holds (9 at the top, 16 in the partition queue, 1 way buffer), and the time
+  // allowed after rpt_ready rises for every crossing to come out
+  localparam int DEFERRED_KEYS = 40;
+  localparam int DEFERRED_THRESHOLD = 2;
+  localparam longint DEFERRED_WAIT = 4096;
+
   localparam int BG_IDLE = 0;
   localparam int BG_WORKLOAD = 1;
   localparam int BG_MARKER = 2;
@@ -1977,6 +1984,87 @@ module hhd_tb;
     check_all_entries(0, 1'b1);
   endtask
 
+  // Crossings deferred at a busy way buffer and never updated again
+  // Every entry that reaches THRESHOLD in the interval must be reported exactly once.
+  task automatic test_deferred_report();
+    bit [63:0]  keys [DEFERRED_KEYS];
+    bit [7:0]   route [7];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    bit [31:0]  deferred;
+    int         crossed;
+    int         missing;
+    int         seen;
+    set_threshold(0, DEFERRED_THRESHOLD);
+
+    // Fill the report path, then cross in distinct way-0 buckets with no later update
+    $display("[cycle %0d] deferred_report: rpt_ready low, %0d entries of p0 way 0 reach %0d votes", cycle,
+             DEFERRED_KEYS, DEFERRED_THRESHOLD);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < DEFERRED_KEYS; index++) begin
+      route[0] = 8'(5 * index + 3);
+      key_with_bucket(1, route, keys[index]);
+    end
+    for (int round = 0; round < DEFERRED_THRESHOLD; round++) begin
+      for (int index = 0; index < DEFERRED_KEYS; index++) begin
+        send(0, keys[index]);
+      end
+    end
+    wait_lanes_empty();
+    wait_cycles(100);
+    read_ok(part_register(0, 4), deferred);
+    $display("[cycle %0d] deferred_report: REPORT_DEFERRED %0d, %0d reports out before rpt_ready rises", cycle,
+             deferred, report_seen.size());
+    if (deferred == 0) begin
+      fail("no report was deferred, so the run did not reach its case");
+    end
+
+    // Release the stream, allow a bounded time, then drain
+    ready_mode = READY_ALWAYS;
+    $display("[cycle %0d] deferred_report: rpt_ready high, waiting %0d cycles", cycle, DEFERRED_WAIT);
+    wait_cycles(DEFERRED_WAIT);
+    drain_reports();
+    $display("[cycle %0d] deferred_report: %0d reports received", cycle, report_seen.size());
+
+    // Each crossing, confirmed by its entry, appears once in the stream
+    crossed = 0;
+    missing = 0;
+    for (int index = 0; index < DEFERRED_KEYS; index++) begin
+      int bucket;
+      bucket = model.bucket_of(0, keys[index]);
+      read_entry(0, 0, bucket, image, response, request_cycle, response_cycle);
+      if (response != OKAY || !image[127] || image[63:0] != keys[index] ||
+          image[87:64] != 24'(DEFERRED_THRESHOLD)) begin
+        fail($sformatf("p0 way 0 bucket %0d: expected key %016h with %0d votes, read %s", bucket, keys[index],
+                       DEFERRED_THRESHOLD, image_text(image)));
+        continue;
+      end
+      crossed++;
+      seen = 0;
+      for (int report = 0; report < report_seen.size(); report++) begin
+        if (report_seen[report][95:32] == keys[index] && report_seen[report][7:0] == 8'd0) begin
+          seen++;
+        end
+      end
+      if (seen == 0) begin
+        missing++;
+        $display("[cycle %0d] deferred_report: missing key %016h (p0 way 0 bucket %0d, %0d votes, reported flag %0d)",
+                 cycle, keys[index], bucket, image[87:64], image[113]);
+      end else if (seen > 1) begin
+        fail($sformatf("key %016h reported %0d times", keys[index], seen));
+      end
+    end
+    $display("[cycle %0d] deferred_report: %0d entries crossed, %0d reported, %0d never reported", cycle, crossed,
+             crossed - missing, missing);
+    if (missing > 0) begin
+      fail($sformatf("%0d crossings of p0 way 0 were never reported (REPORT_DEFERRED %0d)", missing, deferred));
+    end
+    expect_register(part_register(0, 3), 32'(report_seen.size()), "p0 REPORTS");
+    expect_register(18'h3100C, 32'(report_seen.size()), "RPT_SENT");
+  endtask
+
   // Queue overflow, drops in lane order, stale requests at an interval start
   task automatic test_overflow();
     bit [63:0] key;
@@ -2420,16 +2508,17 @@ module hhd_tb;
     $display("[cycle 0] test %s, clock period %0.3f ns", test_name, period_ns);
     start_run();
     case (test_name)
-      "workload":     test_workload();
-      "core_reset":   test_core_reset();
-      "axi_reset":    test_axi_reset();
-      "light_bypass": test_light_bypass();
-      "deep_half":    test_deep_half();
-      "reports":      test_reports();
-      "overflow":     test_overflow();
-      "registers":    test_registers();
-      "way_paths":    test_way_paths();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "core_reset":      test_core_reset();
+      "axi_reset":       test_axi_reset();
+      "light_bypass":    test_light_bypass();
+      "deep_half":       test_deep_half();
+      "reports":         test_reports();
+      "overflow":        test_overflow();
+      "deferred_report": test_deferred_report();
+      "registers":       test_registers();
+      "way_paths":       test_way_paths();
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("[cycle %0d] test %s finished with %0d errors", cycle, test_name, errors);
     if (errors == 0) begin
