@@ -278,14 +278,38 @@ package hhd_model_pkg;
       event_count[part] = event_count[part] + 1;
     endfunction
 
+    // Report candidate of a bucket taken after the flip, which the model no longer holds
+    function void add_candidate_event(int part, int way, bit [63:0] key, int count, longint index);
+      report_event_t entry;
+      if (event_count[part] >= EVENTS) begin
+        $display("MODEL ERROR: report event list full in partition %0d", part);
+        return;
+      end
+      entry.index = index;
+      entry.serial = next_serial;
+      next_serial = next_serial + 1;
+      entry.key = key;
+      entry.count = count[23:0];
+      entry.way = way[2:0];
+      entry.bucket = bucket_of(way, key);
+      entry.used = 1'b0;
+      entry.voided = 1'b0;
+      entry.optional = 1'b0;
+      events[part][event_count[part]] = entry;
+      event_count[part] = event_count[part] + 1;
+    endfunction
+
     function int sat24(int value);
       return value > VOTE_MAX ? VOTE_MAX : value;
     endfunction
 
     // Run one update through the way chain
+    // A stop_way of 0 or more marks an update of the old epoch whose candidate reached that
+    // way after the epoch flip: there it takes a bucket that stays stale and passes nothing on.
     function void process_update(input int part, input bit [63:0] key, input longint index,
                                   output bit passed, output bit [12:0] address0,
-                                  output bit [12:0] address1, output bit [7:0] increment);
+                                  output bit [12:0] address1, output bit [7:0] increment,
+                                  input int stop_way = -1);
       bit [63:0] cand_key;
       int        cand_count;
       bit        moving;
@@ -305,6 +329,13 @@ package hhd_model_pkg;
       // Decide the pass inside the loop: Verilator 5.046 drops a test of the loop's own flag after it
       for (w = 0; w < heavy_ways; w++) begin
         if (!moving) begin
+          continue;
+        end
+        if (w == stop_way) begin
+          if (threshold[part] != 0 && cand_count >= threshold[part]) begin
+            add_candidate_event(part, w, cand_key, cand_count, index);
+          end
+          moving = 1'b0;
           continue;
         end
         b = bucket_of(w, cand_key);

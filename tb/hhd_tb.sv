@@ -144,6 +144,13 @@ module hhd_tb;
   int        exclude_bucket [LANES];
   bit [63:0] half_key [LANES][8];
 
+  // Exact replay at an interval start, from the probes when they are compiled in
+`ifdef HHD_PROBES
+  localparam bit EXACT_BOUNDARY = 1'b1;
+`else
+  localparam bit EXACT_BOUNDARY = 1'b0;
+`endif
+
   // Model hold across an interval start under traffic
   bit        model_hold;
   longint    flip_at [LANES];
@@ -290,12 +297,12 @@ module hhd_tb;
   endtask
 
   // Give an accepted update to the model
-  task automatic apply_update(int lane, bit [63:0] key, longint index);
+  task automatic apply_update(int lane, bit [63:0] key, longint index, int stop_way = -1);
     bit        passed;
     bit [12:0] address0;
     bit [12:0] address1;
     bit [7:0]  increment;
-    model.process_update(lane, key, index, passed, address0, address1, increment);
+    model.process_update(lane, key, index, passed, address0, address1, increment, stop_way);
     if (passed) begin
       touched[0][address0[12:3]] = 1'b1;
       touched[1][address1[12:3]] = 1'b1;
@@ -1240,19 +1247,36 @@ module hhd_tb;
   endtask
 
   // Replay held updates around the flip: old epoch first, then the light switch, then the new epoch
+  // With the probes compiled in, they tell which old updates were still in the ways at the flip
+  // and in which way, so the replay is exact. Without them, the updates just before the flip are
+  // replayed as if they had finished, and their light requests and reports are left optional.
   task automatic resolve_interval();
     longint requests_before;
     for (int lane = 0; lane < LANES; lane++) begin
+      int stopped;
+      stopped = 0;
       while (pending_index[lane].size() > 0 && pending_index[lane][0] < flip_at[lane]) begin
+        int stop_way;
+        stop_way = -1;
+`ifdef HHD_PROBES
+        if (hhd_probe_pkg::absorbed_way[lane].exists(int'(model.updates[lane]) + 1)) begin
+          stop_way = hhd_probe_pkg::absorbed_way[lane][int'(model.updates[lane]) + 1];
+          stopped++;
+        end
+`endif
         requests_before = model.light_requests[lane];
-        apply_update(lane, pending_key[lane][0], pending_index[lane][0]);
-        if (pending_index[lane][0] >= flip_at[lane] - CHAIN_SPAN) begin
+        apply_update(lane, pending_key[lane][0], pending_index[lane][0], stop_way);
+        if (!EXACT_BOUNDARY && pending_index[lane][0] >= flip_at[lane] - CHAIN_SPAN) begin
           optional_requests[lane] += model.light_requests[lane] - requests_before;
         end
         void'(pending_key[lane].pop_front());
         void'(pending_index[lane].pop_front());
       end
-      model.mark_optional(lane, flip_at[lane] - CHAIN_SPAN, flip_at[lane]);
+      if (EXACT_BOUNDARY) begin
+        $display("[cycle %0d] interval start: p%0d had %0d old updates still in its ways at the flip", cycle, lane, stopped);
+      end else begin
+        model.mark_optional(lane, flip_at[lane] - CHAIN_SPAN, flip_at[lane]);
+      end
     end
     model.light_clear();
     clear_touched();
