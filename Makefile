@@ -31,6 +31,7 @@ include scripts/scan.mk
 include scripts/levels.mk
 include scripts/m4_spacing.mk
 include scripts/probes.mk
+include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 

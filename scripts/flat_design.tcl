@@ -25,6 +25,13 @@ if {$flat_mode ni {func shift}} {
 if {![dict exists $flat_roles $flat_corner]} {
   flat_fail $flat_check "unknown corner '$flat_corner'"
 }
+
+# Take the corner's own derates unless FLAT_ROLE names others, such as the
+# typical ones for the slow corner without aging
+set flat_role [dict get $flat_roles $flat_corner]
+if {[info exists ::env(FLAT_ROLE)] && $::env(FLAT_ROLE) ne ""} {
+  set flat_role $::env(FLAT_ROLE)
+}
 set flat_partitions {u_part0 u_part1 u_part2 u_part3}
 set flat_root [file normalize [file join [file dirname [info script]] ..]]
 set flat_reports [file normalize $::env(FLAT_REPORTS)]
@@ -38,7 +45,7 @@ foreach path $flat_inputs {
     flat_fail $flat_check "missing input $path"
   }
 }
-puts "$flat_check: $flat_mode mode, $flat_corner corner"
+puts "$flat_check: $flat_mode mode, $flat_corner corner, $flat_role derates"
 puts "$flat_check: partition $::env(FLAT_PART_NETLIST)"
 puts "$flat_check: top $::env(FLAT_TOP_NETLIST)"
 
@@ -88,7 +95,7 @@ puts "$flat_check: read the top's parasitics and the partition's for each copy"
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $flat_mode
 set ::env(SIGNOFF_CORNER) $flat_corner
-set ::env(SIGNOFF_ROLE) [dict get $flat_roles $flat_corner]
+set ::env(SIGNOFF_ROLE) $flat_role
 set flat_sdc [file join $flat_root constraints hhd_top.$flat_mode.sdc]
 set flat_here [pwd]
 cd $flat_root
