@@ -33,9 +33,9 @@ PART_VIEWS      := $(PART_WORK)/views
 # The flow's own make judges stages by date and never sees a changed hook, so
 # a stamp over the netlist, constraints and layout scripts decides instead: new
 # content removes the imported database and every stage runs again.
-# The latency script reads the finished layout and is left out.
+# The latency and view scripts read the finished layout and are left out.
 PART_LAYOUT_INPUTS = $(PART_NETLIST) $(sort $(wildcard $(HHD_ROOT)/constraints/hhd_part*.sdc)) $(HHD_ROOT)/constraints/derates.sdc \
-  $(sort $(filter-out $(PART_DIR)/latency.tcl,$(wildcard $(PART_DIR)/*.tcl $(PART_DIR)/*.mk))) $(HHD_ROOT)/tools/pnr.mk
+  $(sort $(filter-out $(PART_DIR)/latency.tcl $(PART_DIR)/views.tcl,$(wildcard $(PART_DIR)/*.tcl $(PART_DIR)/*.mk))) $(HHD_ROOT)/tools/pnr.mk
 $(eval $(call stamp_rule,hhd_part-layout,$(PART_LAYOUT_INPUTS)))
 
 $(PART_RESULTS)/1_2_yosys.v: $(PART_NETLIST) $(call stamp_of,hhd_part-layout)
