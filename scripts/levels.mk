@@ -1,4 +1,4 @@
-# Checks across the levels: flat timing, clock skew and IR-drop shares
+# Checks across the levels: flat timing, clock skew and IR drop
 
 # The recipes read PIPESTATUS, so they need the Makefile's bash.
 include tools/levels.mk
@@ -84,7 +84,40 @@ levels-skew: $(LEVELS_SEQ_LIBS)
 levels-ir:
 	python3 scripts/ir_split.py $(LEVELS_PART_REPORT) $(LEVELS_TOP_REPORT)
 
-levels: levels-flat-timing levels-skew levels-ir
+# Static IR drop of the flat block, from each level's sign-off layout and powers
+LEVELS_IR_LEFS = $(LEVELS_KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL SRAM,$(LEVELS_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(LEVELS_KIT)/lef/fakeregfile_128x64.lef build/hhd_top/views/hhd_part.lef
+LEVELS_IR_TIMEOUT ?= 1800
+
+# Solve one supply net and show its progress (1: net, 2: folder, 3: case file)
+define levels_ir_session
+	@echo "ir_flat: $(1), log $(2)/$(1).log"
+	@mkdir -p $(2)
+	@IR_NET=$(1) IR_REPORTS=$(2) IR_LEFS="$(LEVELS_IR_LEFS)" IR_CASE=$(3) \
+	  IR_TOP_DEF=$(LEVELS_TOP_SIGNOFF)/layout/final.def IR_TOP_POWER=$(LEVELS_TOP_SIGNOFF)/ir/$(1).tcl \
+	  IR_PART_DEF=$(LEVELS_PART_SIGNOFF)/layout/final.def IR_PART_POWER=$(LEVELS_PART_SIGNOFF)/ir/$(1).tcl \
+	  timeout $(LEVELS_IR_TIMEOUT) $(LEVELS_IR_SOLVER) scripts/ir_flat.tcl 2>&1 | tee $(2)/$(1).log | \
+	  grep --line-buffered -E '^(PASS|FAIL|ir_flat:)' | sed -u 's/^/  /'; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ "$$status" = 124 ]; then echo "FAIL ir_flat: $(1): timed out after $(LEVELS_IR_TIMEOUT) s" | tee -a $(2)/$(1).log; fi; \
+	  echo "$$status" > $(2)/$(1).status
+endef
+
+# Both supply nets, one session each
+levels-ir-flat:
+	@rm -rf $(LEVELS_WORK)/ir_flat
+	$(call levels_ir_session,VDD,$(LEVELS_WORK)/ir_flat)
+	$(call levels_ir_session,VSS,$(LEVELS_WORK)/ir_flat)
+	$(call levels_verdict,ir_flat,VDD VSS)
+
+# Show the flat IR failing without the M7 straps over u_part1
+levels-ir-flat-case:
+	@rm -rf $(LEVELS_CASES)/ir_no_straps
+	$(call levels_ir_session,VDD,$(LEVELS_CASES)/ir_no_straps,tests/cases/ir_flat_no_straps.tcl)
+	$(call levels_expect,ir_flat no_straps,$(LEVELS_CASES)/ir_no_straps/VDD,FAIL ir_flat: the top's grid does not land on u_part1)
+
+levels: levels-flat-timing levels-skew levels-ir levels-ir-flat
 
 # Netlist and parasitics of the top's last layout stage, to stand in for its
 # final netlist and SPEF until its sign-off writes them
@@ -158,6 +191,7 @@ levels-cases: $(LEVELS_SEQ_LIBS)
 	$(call levels_expect,ir_split part_over,$(LEVELS_CASES)/ir_part_over,FAIL ir_split: hhd_part VDD 1.12% over 1.0%)
 	$(call levels_ir_case,ir_top_missing,tests/cases/ir_split_part.json,tests/cases/ir_split_top_missing.json)
 	$(call levels_expect,ir_split top_missing,$(LEVELS_CASES)/ir_top_missing,FAIL ir_split: hhd_top: tests/cases/ir_split_top_missing.json has no figure)
+	@$(MAKE) --no-print-directory levels-ir-flat-case
 	@echo "PASS levels-cases: every check failed its bad inputs"
 
-.PHONY: levels levels-flat-timing levels-skew levels-ir levels-top-stage levels-cases
+.PHONY: levels levels-flat-timing levels-skew levels-ir levels-ir-flat levels-ir-flat-case levels-top-stage levels-cases
