@@ -61,7 +61,8 @@
       "+test=overflow",
       "+test=registers",
       "+test=way_paths",
-      "+test=deferred_report"
+      "+test=deferred_report",
+      "+test=report_walk"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,14 +6,17 @@ The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across the boundaries and corners, the clock and
 power plans, and the design's own hazards. Cases R1 to R10 come from that
-review, and S1 to S3 from a second review of the revised plan. V1 and V2 are
-faults that the project's own simulations found later in the design. The
+review, and S1 to S3 from a second review of the revised plan. W1 to W13
+come from the review of the report walk, which was added later to close S2.
+V1 to V3 are faults that the project's own simulations found later in the
+design. The
 specification carries the fixes. A case is closed when the runs and checks
 that cover it pass, and the last column says what is still open.
 
 Bench runs are the testbench's runs in the design's run list (``workload``,
 ``core_reset``, ``axi_reset``, ``light_bypass``, ``deep_half``, ``reports``,
-``overflow``, ``registers`` and ``way_paths``). Run records are those in
+``overflow``, ``registers``, ``way_paths``, ``deferred_report`` and
+``report_walk``). Run records are those in
 ``runs/``, for example ``hhd_top`` run 05.
 
 .. list-table::
@@ -198,9 +201,12 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        are busy, each deferred entry reported at its next update,
        ``REPORT_DEFERRED`` checked) and ``way_paths`` (a crossing that finds
        the way's buffer busy)
-     - Open. An entry that is not updated again after a deferral stays
-       unreported in that interval. This is a known limit in the interface
-       guide (Reports), and no bench run shows the loss (``signoff/pending``).
+     - Closed by the report walk (W1 to W13). Bench run
+       ``deferred_report`` (40 entries deferred and never updated again, all
+       reported within 4,096 cycles) passes. Two limits remain, stated in
+       the interface guide: an owed entry that no later way keeps is counted
+       in ``REPORT_LOST`` (W3), and a deep half that every update uses holds
+       its deferred reports (W4).
    * - S3
      - The SDC creates ``clk`` and ``axi_clk`` aligned at their ports, so a
        skew between the two ports is in no timing check. A register-link
@@ -214,6 +220,142 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        script
      - Closed. The top's axi_clk scan chain ports are timed on ``axi_clk``,
        and no path between the clocks misses in sign-off (``hhd_top`` run 07).
+   * - W1
+     - A walk step loads KE's report, update V one slot later evicts KE, and
+       update U of V's key a slot after that crosses. U matches the K5 flag
+       by bucket index alone, takes the flag as its own and is never
+       reported.
+     - High
+     - Each K-stage set bit is cleared at its next edge when an update that
+       replaces the entry of that index is at W3. The entry read and the
+       walk test use the same stages.
+     - Bench run ``report_walk``: the eviction and the hit swept over 20
+       offsets around the walk step of a bucket (the run fails with the
+       clear taken out)
+     - Fixed. The run passes.
+   * - W2
+     - A deferred entry evicted just after the last clean walk test is
+       between ways when its partition flips. It reaches the next way with
+       the old epoch, takes no report test, and is lost.
+     - High
+     - An owed bit travels with the candidate, and a way is not quiet while
+       an owed candidate is in its stages or output register.
+     - Bench run ``report_walk``: an entry deferred with ``rpt_ready`` low,
+       evicted, kept by way 1 and reported from there once, while an
+       interval start is held
+     - Fixed. The run passes. The flip in the very cycle of the transit is
+       not visible at the ports.
+   * - W3
+     - A deferred entry takes eight times its votes in misses, is evicted
+       and is kept by no later way. It leaves the last way as a light
+       request and is never reported.
+     - High
+     - Not reported, so that eviction stays exact. The partition counts it
+       in ``REPORT_LOST``, and the interface guide states the case and its
+       condition.
+     - Bench run ``report_walk`` (an entry deferred, evicted and passed by
+       six held ways, ``REPORT_LOST`` 1), and the model's count of
+       ``REPORT_LOST`` in every run
+     - Stated limit, counted
+   * - W4
+     - One flow at line rate keeps way 0's deep half 0 busy in every cycle,
+       so the half's walk never gets a slot, its deferred report waits, and
+       an interval start waits with it.
+     - High
+     - Not fixed, condition stated in the interface guide (Reports,
+       Intervals). Top ``STATUS`` bits 2 and 3 show the held start.
+     - No run shows it.
+     - Not fixed, condition stated, listed (``signoff/pending``)
+   * - W5
+     - A flip decided in the cycle of the last live tests needs the quiet
+       flags of seven ways ANDed across the partition in front of about 300
+       loads a way, estimated at 600 to 640 ps against 575 ps.
+     - Medium
+     - The flip is decided a cycle ahead into a register, and a way is
+       quiet only when the update at its report test cannot be due, so of
+       the two tests that stay live after the decision the first makes no
+       report and the second finds the buffer empty. A second buffer entry
+       was tried first and dropped for its 89 flops a way.
+     - Bench runs ``workload``, ``overflow`` and ``registers`` (starts under
+       traffic and idle) and ``report_walk`` (a start held by deferred
+       reports)
+     - Fixed in the RTL. Timing is estimated until the first placed run.
+   * - W6
+     - The late ``report_due`` as the select of the buffer's 88 data bits
+       adds about 30 to 40 ps against a partition margin of 14.9 ps.
+     - Medium
+     - The walk loads only into an empty buffer and only when the update
+       at W3 cannot be due, so the data select comes from that early test
+       and ``report_due`` drives the enable only. An update's report and a
+       walk step's never meet in one cycle.
+     - Bench runs ``reports``, ``deferred_report`` and ``report_walk``
+     - Fixed in the RTL. Timing is estimated until the first placed run.
+   * - W7
+     - A report deferred in the 8 cycles between the hub's read and the
+       start's arrival holds one partition after the banks switch. Its
+       light requests count in ``LSTALE`` until it flips, and its walk
+       reports of the old interval follow the start.
+     - Medium
+     - Stated in the interface guide (Intervals, Where requests meet). The
+       window is 8 cycles a start, and the requests are counted.
+     - No run shows it.
+     - Stated
+   * - W8
+     - The bound assumed no AXI transaction, which a host that polls
+       ``STATUS`` never meets, and left out an entry read served between
+       the hub's reads (up to 4,096 cycles).
+     - Medium
+     - The bound's conditions are ``rpt_ready`` high, no update and no
+       ``THRESHOLD`` write. Each AXI transaction served adds its own time,
+       up to 4,110 cycles for an entry read.
+     - Bench run ``deferred_report`` (40 deferred entries reported within
+       4,096 cycles)
+     - Stated. The bound is derived, not measured.
+   * - W9
+     - Crossings at 0.9 a cycle spread over the ways keep the buffers busy,
+       so the hub rarely reads all 28 empty at once, and a start waits
+       although no report is deferred.
+     - Medium
+     - Stated in the interface guide (Intervals).
+     - No run shows it.
+     - Stated
+   * - W10
+     - ``THRESHOLD`` written to 0 while reports are deferred lets the walk
+       finish a clean lap, and those crossings are never reported. A raised
+       value drops a deferred report only if the buffer was busy at the
+       crossing.
+     - Medium
+     - Both are listed as exceptions in the interface guide (Reports).
+     - Bench run ``report_walk`` covers a lowered value only.
+     - Stated
+   * - W11
+     - The guide said that no report is ever dropped and then listed three,
+       said that every late update carries the old epoch, set top
+       ``STATUS`` bit 3 for a partition that had already flipped, and said
+       that the halves take turns.
+     - Low
+     - Reworded. Bit 3 in the second phase needs a partition that is still
+       armed and has reports waiting.
+     - Bench run ``report_walk`` (top and partition ``STATUS`` while a start
+       is held)
+     - Fixed
+   * - W12
+     - Selecting the side lane's read address with ``entry_grant`` puts a
+       mux level on the W0 hash path (39.5 ps at placement 09).
+     - Low
+     - Each half's side address is chosen from registers (a pending entry
+       read of that half, else the walk pointer), and the hash picks only
+       the update's index.
+     - Bench runs ``deep_half`` and ``workload`` (entry reads under traffic)
+     - Fixed in the RTL
+   * - W13
+     - The mask's polarity rests on the project's model alone, and the
+       newly driven mask pins need hold buffering in the 13 um pin gap.
+     - Low
+     - Mask bits 49 to 63 are tied high, and bits 0 to 48 come from one
+       flop. The plan states the polarity and its source.
+     - Every bench run, on the project's macro model
+     - Open until the first placed run
    * - V1
      - In scan shift, the 301 clock gates that synthesis inferred in the
        partition keep their test enable on tie-low cells and follow their
@@ -246,6 +388,15 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        ``overflow``, ``registers``)
      - Fixed. The four-state simulation passes on the RTL and on the
        synthesized netlists (``hhd_top`` run 11 record).
+   * - V3
+     - An update that took a bucket in the cycle in which ``THRESHOLD``
+       went from 0 to 2 compared its count with 0 at W2 and found the test
+       enabled at W3, so it reported a count of 1.
+     - Medium
+     - In that cycle the compare made at W2 is ignored, and the walk that
+       the write starts makes the test.
+     - Bench run ``report_walk``, which found it (it fails without the fix)
+     - Fixed. The run passes.
 
 What was run and what was not:
 

@@ -244,17 +244,45 @@ the stale words of each bank as zero in the current epoch.
 Reports
 =======
 
-A way tests for a report after each update of a bucket, whatever the case
-above. The test passes when ``THRESHOLD`` is not zero, the bucket's new
-positive votes are at least ``THRESHOLD``, and its reported flag is clear.
-When the test passes and the way's one-entry report buffer is free at the
-start of the cycle, the way loads (key, positive votes, way index) into the
-buffer and sets the bucket's reported flag. When the buffer is busy, the
-report is deferred. The bucket keeps its reported flag clear, the partition
-counts the deferral in ``REPORT_DEFERRED``, and the next update of that bucket
-makes the test again. An entry that takes a new key starts with the flag
+A report is due for a bucket when the bucket is live, ``THRESHOLD`` is not
+zero, the bucket's positive votes are at least ``THRESHOLD``, and its
+reported flag is clear. A way tests this after each update of a bucket,
+whatever the case above, on the bucket as the update leaves it. Each way has
+a one-entry report buffer. When the report is due and the buffer is free at
+the start of the cycle, the way loads (key, positive votes, way index) into
+it and sets the bucket's reported flag. When the buffer is busy, the report
+is deferred.
+The bucket keeps its flag clear, and the partition counts the deferral in
+``REPORT_DEFERRED``. An entry that takes a new key starts with the flag
 clear, so a flow that is evicted and kept again by a later way can be
 reported once from each way.
+
+A deferred report is made by the entry's next update or by the way's walk,
+whichever comes first. While a report of a deep half is deferred, the way
+walks the 128 buckets of that half in order, one bucket in each cycle in
+which the walk can read it. That is a cycle in which the way's report buffer
+is empty, no update of the way uses that deep half, and no entry read of the
+way takes its slot. If both halves can be walked, they alternate. A walk
+step reads the bucket, sees every update that entered the way before it, and
+makes the same test without adding votes. When the report is due and the
+buffer is still empty, the step loads the report with the bucket's positive
+votes and sets the flag. An update's report in the same cycle goes into the
+buffer ahead of it. When a walk step finds the buffer not empty, the report
+stays deferred, and the walk of that half goes back to that bucket and tests
+it again first once the buffer is empty. The walk of a half stops once it has
+tested 128 buckets in a row, a whole lap, with no report of that half
+deferred.
+
+A write to ``THRESHOLD`` takes effect for all report tests from one cycle
+on, and starts a walk of every half of every way, so entries that are
+already at or above the new value are reported as well. A raised value
+applies at each later test, so an entry whose report is deferred and whose
+positive votes are now below the value is not reported. Writing 0 stops all
+reports and clears nothing.
+
+An update that entered way 0 before its partition flipped to a new interval
+carries the old epoch through every way. The bucket that it writes stays
+stale, and it makes no report.
 
 The way buffers of a partition drain round robin, one a cycle, into a
 partition queue of 16 entries. A buffer moves only when the queue has room.
@@ -264,13 +292,48 @@ partition index, and sends the report on ``rpt_valid`` and ``rpt_data``. The
 stream follows the usual valid/ready rule. A report is transferred in a cycle
 in which ``rpt_valid`` and ``rpt_ready`` are both high, and ``rpt_data`` holds
 while ``rpt_valid`` is high and ``rpt_ready`` is low. Reports from one way of
-one partition leave in the order they were made. The order between ways and
-between partitions follows the round robin arbitration.
+one partition leave in the order they were loaded into its buffer. The order
+between ways and between partitions follows the round robin arbitration.
 
-A report is never dropped. While ``rpt_ready`` is low the queues fill, the way
-buffers stay busy, and new reports are deferred to their bucket's next
-update. Note that an entry that is not updated again after a deferral stays
-unreported in that interval. This is a known limit of the design.
+No report is dropped once it is loaded into a way buffer. While
+``rpt_ready`` is low the queues fill, the way buffers stay full, reports that
+come due are deferred, and the walks wait. When the stream moves again, each
+deferred report is made as above. The block sends at most one report a
+cycle, so when crossings arrive faster than that for long, reports wait
+deferred in their buckets until the rate falls.
+
+How long a deferred report waits depends on the traffic. Take D as the largest
+number of deferred reports in one way (at most 256), and R as the number of
+reports that the whole block still holds, whether deferred, in a way buffer or
+in a queue. Assume that ``rpt_ready`` stays high, no update arrives, and
+``THRESHOLD`` is not written. Every deferred report is then loaded into its
+way's buffer within 600 + 16 x D + R cycles of the first cycle in which all
+of this holds, at most 12,100 cycles (8.6 us). Each AXI transaction that the
+block serves in that time adds its own service time, up to 4,110 cycles for
+an entry read, which takes the walk's slot first.
+
+The walk of a deep half needs cycles in which the way's update uses the
+other half or there is none. If every update of a way uses one deep half,
+for example one flow at line rate whose entry is in that way, the deferred
+reports of that half wait until the traffic changes, and an interval start
+waits with them (see Intervals).
+
+An entry that is evicted while its report is deferred passes on with its
+positive votes as its count and marked as owed. The next way that keeps it
+tests it there and reports it from that way. A report that is due is not made
+in these cases:
+
+- The evicted entry is kept by no later way and leaves the last way as a
+  light request. The partition counts it in ``REPORT_LOST``. This needs an
+  entry at or above ``THRESHOLD`` to take eight times its positive votes in
+  misses while its report waits, and every later way to miss it.
+- ``THRESHOLD`` is raised above the entry's positive votes, or written to 0,
+  before the report is made.
+- A core reset clears every bucket.
+
+An interval start never loses a deferred report, because each partition
+flips only when it has none (see Intervals). An entry read shows a deferred
+entry with its reported flag clear and has no effect on it.
 
 
 Address map
@@ -382,7 +445,9 @@ Top registers:
      - ``STATUS``
      - RO
      - [0] light bank epoch, [1] a sweep is running in some bank,
-       [2] interval start pending
+       [2] interval start pending, [3] the pending start waits for
+       reports in a partition (set by the hub's last read of the
+       partitions' ``STATUS``, see Intervals)
    * - 0x31008
      - ``INTERVALS``
      - RO
@@ -421,7 +486,11 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - 1
      - ``STATUS``
      - RO
-     - [0] partition epoch, [6:4] ``HEAVY_WAYS``, other bits zero
+     - [0] partition epoch, [1] interval start received and not yet
+       carried out, [2] reports wait in the ways (a report is deferred, a
+       walk is running, a way buffer holds a report, or an owed entry is
+       on its way between ways), one cycle late, [6:4] ``HEAVY_WAYS``,
+       other bits zero
    * - 0x08
      - 2
      - ``UPDATES``
@@ -436,7 +505,9 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - 4
      - ``REPORT_DEFERRED``
      - RO
-     - Reports deferred because the way's buffer was busy
+     - Report tests of updates that found the way's buffer busy, one
+       count for each such test. Walk steps that defer are
+       not counted.
    * - 0x14
      - 5
      - ``LREQS``
@@ -447,12 +518,20 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - ``READ_TIMEOUTS``
      - RO
      - Entry reads answered with SLVERR after 4,096 cycles
+   * - 0x20
+     - 8
+     - ``REPORT_LOST``
+     - RO
+     - Owed entries that left the last way as light requests, each a due
+       report that was not made (see Reports)
 
 Index 7 is the partition's ``CTRL``, which only the top's ``CTRL`` reaches.
-Over AXI, an access to offset 0x1C and to indexes 8 to 63 returns SLVERR.
+Over AXI, an access to offset 0x1C and to indexes 9 to 63, and a write to
+index 8, return SLVERR.
 
 A new ``THRESHOLD`` applies to the report tests made after the write
-response. Tests made while the write is in progress may use either value.
+response. Tests made while the write is in progress use either the old or
+the new value, each test one of them.
 
 
 AXI4-Lite behaviour
@@ -498,21 +577,56 @@ Intervals
 
 An interval starts when you write 1 to bit 0 of the top's ``CTRL``. The write
 is answered as soon as the start is recorded, and ``STATUS`` bit 2 is set
-until it has been carried out. The start waits until no bank is sweeping.
-Then all 16 light banks switch in one cycle (epoch flip, all words stale, a
-new sweep). At least one cycle later all four partitions flip their epochs
-together, and all buckets of all ways become empty in that cycle.
-``INTERVALS`` counts the start when the banks switch, and ``STATUS`` bit 2
-clears once all partitions have flipped. An entry read
-that reaches its way after the flip finds the bucket empty. An access that
-the bridge takes after a read of ``STATUS`` with bit 2 clear sees the new
-interval everywhere.
+until it has been carried out. The start waits until no bank is sweeping and
+no partition has reports waiting in its ways. The register hub learns the
+second by reading the partitions' ``STATUS`` (bit 2) over its own link, and
+it reads them again until all four are clear in the same read. Top
+``STATUS`` bit 3 is set while the last read found one with bit 2 set. Then
+all 16 light banks switch in one cycle (epoch flip, all words stale, a new
+sweep), and ``INTERVALS`` counts the start. At least one cycle later the
+start reaches all four partitions in the same cycle.
 
-A ``CTRL`` start while one is pending is answered with OKAY and has no
-further effect. A sweep needs at most 65 cycles for each stale word (see
-below), so a start waits at most 8,320 cycles (5.9 us) for the previous
-sweep. After a reset the first start waits for the sweep that the reset
-began.
+A partition carries out the start when all its ways are quiet. A way is quiet
+when no report of either deep half is deferred, its report buffer is empty,
+no walk step is in flight, no owed entry is in its stages or on its way to
+the next way, no ``THRESHOLD`` write is being taken, and the update at its
+report test cannot be due (it is not placed at ``THRESHOLD`` votes or more,
+and it does not bring an unreported entry to ``THRESHOLD``). The partition
+decides in the first such cycle, from the one after the start reaches it,
+and flips its epoch two cycles after that cycle. All buckets of all its ways
+become empty at the flip. The report test of the deciding cycle makes no
+report, and the one of the next cycle finds its buffer empty, so none of the
+tests before the flip is deferred. While crossings are being made in every
+cycle, the start waits with them. Normally the first cycle is quiet, so the four partitions flip
+together. A report deferred between the hub's read and the start's arrival
+holds its partition back until the walk has made the report, and the other
+partitions flip without it. The late partition's light requests carry the
+old epoch until it flips, so they are counted in ``LSTALE`` and not in the
+new interval's counters. ``STATUS`` bit 2 clears once all partitions have
+flipped, which the hub learns by reading their ``STATUS`` (bit 1) again.
+Meanwhile top ``STATUS`` bit 3 is set while a partition that has not flipped
+yet has reports waiting. An entry read that reaches its way after the flip
+finds the bucket empty. An access that the bridge takes after a read of
+``STATUS`` with bit 2 clear sees the new interval everywhere.
+
+The hub serves one waiting AXI transaction between two reads of the
+partitions, so the block stays readable while a start waits. A ``CTRL``
+start while one is pending is answered with OKAY and has no further effect.
+A sweep needs at most 65 cycles for each stale word (see below), so a start
+waits at most 8,320 cycles (5.9 us) for the previous sweep. After a reset the
+first start waits for the sweep that the reset began. The walks run while
+the banks sweep, so the two waits overlap.
+
+The wait for reports has the bound and conditions given in Reports. Under
+them, the start is carried out within 600 + 16 x D + R cycles of the later
+of the ``CTRL`` write and the first cycle in which the conditions hold, at
+most 12,100 cycles (8.6 us), plus the time of each AXI transaction served
+meanwhile. The hub needs every way buffer of every partition empty in one
+read, so a steady stream of crossings can hold the start even when it is
+slower than the stream. While ``rpt_ready`` is held low, while crossings
+keep the way buffers busy, or while all updates of a way use one deep half
+that holds a deferred report, the start waits, top ``STATUS`` bits 2 and 3
+stay set, and no report is dropped.
 
 
 Where requests meet
@@ -534,7 +648,20 @@ Entry read against updates
    after it. If none of these slots comes within 4,096 cycles of the request,
    the read returns SLVERR with data 0 and counts in ``READ_TIMEOUTS``. That
    happens only when, for 4,096 cycles, each update uses the read's deep half
-   in that way and a different bucket.
+   in that way and a different bucket. A walk step never delays an entry
+   read, because the read takes its slot first.
+
+Walk step against updates and entry reads
+   A walk step reads in a cycle without an update in its way or on the macro
+   port of the deep half that the update does not use, and only when no
+   entry read takes that cycle's slot. It passes the same bucket compares,
+   so it sees every update that entered the way before it. It changes
+   nothing but the reported flag, and it sets the flag only when it loads
+   the report. An update or an entry read of the same bucket that enters the
+   way after the step sees the flag, whatever the distance between them, so
+   the entry is reported once. An update that replaces the entry after the
+   step gives the new entry a clear flag, and the updates and entry reads
+   behind it see that entry's flag, not the step's.
 
 Light requests to one bank
    Up to four requests, one from each lane, can reach one bank's queue in a
@@ -561,14 +688,14 @@ AXI light read against requests
    still in the queues or in flight it sees is free.
 
 Reports at a full buffer or queue
-   Reports are deferred to the entry's next update, never dropped. A way
-   buffer moves to the partition queue only when the queue has room. The
-   partition sends only while it holds a credit. It starts with 8 credits,
-   one for each entry of its queue in the top, and the top returns a credit
-   (one cycle of ``rpt_credit``) for each report that it takes out of that
-   queue, so the top's queues cannot overflow. The output register at the
-   pins loads when it is empty or when ``rpt_ready`` is high, so each report
-   leaves once.
+   A report that finds its way buffer busy is deferred to the entry's next
+   update or the walk. A way buffer moves to the partition
+   queue only when the queue has room. The partition sends only while it holds a credit. It starts
+   with 8 credits, one for each entry of its queue in the top, and the top
+   returns a credit (one cycle of ``rpt_credit``) for each report that it
+   takes out of that queue, so the top's queues cannot overflow. The output
+   register at the pins loads when it is empty or when ``rpt_ready`` is
+   high, so each report leaves once.
 
 Interval start with traffic in flight
    Updates are taken in each cycle of an interval start. An update that
@@ -579,18 +706,29 @@ Interval start with traffic in flight
    leaves its queue after the switch is dropped and counted in ``LSTALE``.
    One that left its queue before the switch writes its word with the old
    epoch, so the word still reads as zero and is swept. Reports already in
-   a buffer or queue are sent as usual. A deferred report of the old
-   interval is lost with its bucket.
+   a buffer or queue are sent as usual. A partition flips only two cycles
+   after all its ways were quiet, so no report of the old interval is
+   deferred or owed at the flip. From the flip on, an update of the old
+   epoch makes no report. While a partition waits for its reports after the
+   banks have switched, its light requests carry the old epoch and are
+   counted in ``LSTALE``.
 
 Register access against counting
    A counter read returns its value at some cycle between the request and
    the response. Which updates, reports or drops in flight it includes is
    free.
 
-Which reports are deferred, which light requests are dropped, and which
-updates fall into the old epoch at an interval start all depend on cycle
-timing. A testbench must take them from the design's counters and
-stream, or model the report and light paths cycle by cycle.
+Which reports are deferred, when the walk makes them, which light requests
+are dropped, and which updates fall into the old epoch at an interval start
+all depend on cycle timing. A testbench must take them from the design's
+counters and stream, or model the report and light paths cycle by cycle. The
+outcome does not depend on timing in one respect. An entry whose report
+comes due while it is live is reported exactly once from its way before its
+interval ends, or from the later way that keeps it after an eviction. The
+exceptions are those listed in Reports: an owed entry that no later way
+keeps, which ``REPORT_LOST`` counts, an entry whose report is deferred when
+``THRESHOLD`` is raised above its positive votes or written to 0, and a core
+reset.
 
 
 Saturation
@@ -611,7 +749,8 @@ Saturation
        not evicted, because 8 x 2,097,152 exceeds the largest n.
    * - Report count
      - 24
-     - The bucket's positive votes after the update
+     - The bucket's positive votes after the update, or when the walk step
+       read it
    * - Light increment
      - 8
      - The candidate's count, saturated to 255
@@ -637,7 +776,8 @@ reset.
 Core reset alone (``rst_n`` low, ``axi_rst_n`` high)
    Everything on ``clk`` is reset. Updates are ignored and ``rpt_valid`` is
    low. Work in flight is lost: updates in the ways, light requests, reports
-   not yet transferred, and an entry read. After the reset all buckets are
+   not yet transferred or still deferred, a pending interval start, and an
+   entry read. After the reset all buckets are
    empty, all light words read as zero, ``THRESHOLD`` is 0, the counters
    and the entry capture are 0, both epochs are 0, each partition holds 8
    credits, and the light rows sweep. While the core is in reset the bridge
@@ -760,10 +900,13 @@ flop stage after the pin, and its outputs come straight from flops.
 At most one register request is outstanding, and exactly one
 ``cfg_rsp_valid`` pulse answers it. A write is answered within a few cycles,
 and an entry read within 4,096 cycles plus the pipeline. A write with index 7
-and bit 0 set starts an interval in the partition. An entry request for way
-slot ``HEAVY_WAYS`` or above, and any entry write, is answered at once
-with ``cfg_rsp_err``. So is a write to a read-only index, a read of index 7,
-and any access to indexes 8 to 63.
+and bit 0 set is answered at once and arms an interval start. The partition
+flips its epoch two cycles after the first cycle, from the one after the
+write, in which its ways are quiet as described in Intervals, and ``STATUS``
+bit 1 is set until the flip. A write with index 7 while a start is armed has
+no further effect. An entry request for way slot ``HEAVY_WAYS`` or above, and
+any entry write, is answered at once with ``cfg_rsp_err``. So is a write to a
+read-only index, a read of index 7, and any access to indexes 9 to 63.
 
 The partition sends a report only when it holds a credit, and its credit count
 is 8 after reset. The top must return no more credits than the reports it

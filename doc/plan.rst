@@ -74,7 +74,7 @@ Way pipeline, one stage a cycle:
      - Work
    * - W0
      - Register the candidate, hash it to a bucket index, compare the index
-       with W1 to W4 and the write-hold register
+       with W1 to W4 and the write-hold register. Grant the side lane.
    * - W1
      - Drive the read address. The macro samples it at the end of W1.
    * - W2
@@ -95,14 +95,200 @@ when W2 needs it, so it feeds the W2 mux directly. That loop (vote, eviction
 test, mux) is the way's critical path and must close in one cycle at SS with
 the aging derate. A bypass source of the old epoch gives a stale bucket.
 
-An AXI entry read enters a way at W1 in a slot that no update needs (an idle
-cycle, the other deep half's read port, or the update's read of the same
-bucket), passes the same compares, and captures the 128-bit result at W3. The
-way's report buffer holds one report. The buffers drain round robin into a
-16-entry report queue, which sends to the top against credits. The register
-slave on ``cfg_*`` holds ``THRESHOLD``, the status, the counters and the
-entry capture.
+Each way has one side lane beside the update lane, with stages K0 to K3 in
+step with W0 to W3. It carries either an AXI entry read or a step of the
+report walk, and a kind bit tells them apart. The lane enters at K0 in a slot
+that no update needs: an idle cycle, the other deep half's read port, or, for
+an entry read only, the update's read of the same bucket. It passes the same
+compares as an update and has its own bypass mux in K2, fed by the same three
+sources, and its own epoch-bit lookup. An entry read captures the 128-bit
+result at K3. The way's report buffer holds one report. The
+buffers drain round robin into a 16-entry report queue, which sends to the
+top against credits. The register slave on ``cfg_*`` holds ``THRESHOLD``, the
+status, the counters, the entry capture and the armed interval start.
 
+Report walk
+-----------
+
+A report that finds the way's buffer busy is deferred in its
+bucket, which keeps its reported flag clear. The walk finds it again. Each
+deep half has a walk pointer, a pending flag and a 7-bit count of clean
+tests. A deferral on a half sets its pending flag and clears its count.
+Deferrals come from an update's report test (taken from the registered
+deferral a cycle late) or from a walk step, and a ``THRESHOLD`` write sets
+the flag on every half. In W0 the side lane takes a walk step when no entry
+read is granted, the way's report buffer is empty, and some half with its
+pending flag set is free of the cycle's update. The step reads bucket
+``{half, pointer}``, and the pointer moves on. A turn bit alternates the two
+halves when both can go.
+
+Stages of a walk step granted in cycle t, next to the update of the same
+cycle, which is always on the other deep half or absent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - K0 (t)
+     - Grant. Compare both walk pointers with W1 to W3 from registers, and
+       pick the result by the grant. The read address of each half is the
+       update's index, else the entry read's bucket when a read of that half
+       is pending, else the walk pointer. Only the first choice depends on
+       the hash.
+   * - K1, K2
+     - As an entry read: macro read, bypass mux, epoch bit, bucket image
+       into the K3 registers
+   * - K3 (t+3)
+     - Report test from registers only, without votes. Load the buffer if
+       it is empty and the update at W3 cannot be due, otherwise defer.
+   * - K4 (t+4)
+     - Write the reported flag alone into the high-word macro of the half,
+       through the macro's bit mask (bit 49), sampled at the end of K4
+   * - K5, K6
+     - Keep the step's index and whether it set the flag
+
+The flag lands at edge t+5. That is after the writes of every older update on
+that half (edge t+4 at the latest) and before those of every younger one (edge
+t+6 or later), as for an update of slot t that adds no votes. The mask keeps
+the votes as the updates wrote them. An update that follows the step by 1, 2
+or 3 slots misses the flag in the macro and in its bypass. It is the only bit
+that differs, so W3 ORs it in from K4, K5 or K6 when the index matches. An
+update 4 slots behind reads it from the macro. The OR enters ahead of the
+eviction result, so the W3-to-W2 loop gains no gate. The side lane ORs the
+same stages into an entry read's flag and a walk step's test.
+
+The flag belongs to the entry that was reported. A younger update that
+replaces that entry (a stale bucket or an eviction) writes the new entry with
+a clear flag, and the updates behind it must not take the step's flag for
+it. So each stage's set bit is cleared at its next edge when an update of the
+same index that replaces is at W3 in that cycle. The replace signal reaches
+only these two flops, which are not in the loop.
+
+The walk loads only into an empty buffer and only when the update at W3
+cannot be due. That test (``may_due3``) is a superset of the update's report
+test built without the eviction compare: the candidate is placed at
+``THRESHOLD`` votes or more, or the bucket is unreported and reaches
+``THRESHOLD`` by a hit or as it stands. An update's report and a walk step's
+report therefore never meet in one cycle, and the buffer's data select comes
+from ``may_due3``, early. The update's report test keeps its one late input
+to the buffer's enable. A walk step that finds an update possibly due defers
+and is tried again.
+
+A walk step that defers sets its half's pointer back to its own bucket and
+drops the younger walk steps of that half in flight. The turn bit gives that
+half the next grant, so the bucket is tested again as soon as the buffer is
+empty. The drop acts on the lane's valid flops, not on the macro's read
+enable. Each clean walk test of a half adds one to its count. After 128 in a
+row, the half has been tested in full with no report deferred, so its pending
+flag clears and its walk stops.
+
+An update that evicts an entry whose report is due and not made passes the
+entry on marked as owed, one bit beside the candidate. The mark is cleared
+when a later way keeps or hits the candidate, because that way tests it as
+its own entry. An owed candidate that leaves the last way is counted in
+``REPORT_LOST``. A way is quiet when both pending flags are clear, its buffer
+is empty, no walk step is in K1 to K3, no owed candidate is in W0 to W3 or in
+its output register, no ``THRESHOLD`` write is in its first cycle, and the
+update at W3 cannot be due (``may_due3`` is low). All of these come from
+registers. The partition loads its interval start register with the armed
+flag and the AND of all quiet signals, and flips at the next edge. So the
+test of the deciding cycle makes no report, the test of the next cycle finds
+an empty buffer, and no test between the decision and the flip defers. A
+registered decision without ``may_due3`` would leave those two tests live
+against one entry, and the second could defer into a bucket that goes stale
+(the review's fault 5). A second buffer entry also closes that window, but
+it cost 89 flops a way, which took the partition's chains over 1,500 flops
+and its placed utilization toward 66%.
+
+The bound in the interface guide is derived for the case with no update, so
+every cycle with an empty buffer is a walk cycle. Each half needs at most two
+laps, one to reach every deferred entry and 128 clean tests after the last
+deferral. That is 512 tests a way, plus 3 for the pipeline. For each deferred
+entry, the step that loads it is at K3 three cycles after its grant, the
+report moves to the head a cycle later, and the round robin takes it within
+7 cycles while the partition queue has room, because it serves at most 6
+other ways first. A step granted in the two cycles after the loading one
+finds the buffer busy, defers and rewinds, and the retry is the first grant
+once the buffer is empty. That is at most 16 cycles for each deferred entry.
+While the partition queue is full, the stream sends a report every cycle, so
+those cycles add at most R, the reports that the block holds. The hub's reads
+and ``CTRL`` add less than 40 cycles. This gives 600 + 16 x D + R. D is at
+most 256, and R at most 7,168 deferred entries plus about 150 reports in
+buffers, queues and the merge, so the bound is at most 12,100 cycles. The
+figure is derived, not measured. The bench's ``deferred_report`` run waits
+4,096 cycles for 40 entries and passes.
+
+The update's report test changes in two more ways. It is skipped for a
+candidate whose epoch differs from the partition's, that is, an update still
+in flight at a flip. Such an update writes a stale bucket, and a report that
+it deferred could not be found again. And the test of a candidate that takes
+the bucket uses a compare made at W2, so in the one cycle in which a new
+``THRESHOLD`` takes effect that compare used the old value. The test of such
+a candidate is then left to the walk that the write starts, so every test
+uses one value.
+
+Cost, estimated from the register list and not yet placed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Estimate
+   * - Flops a way
+     - About 100: pointers 14, pending 2, counts 14, turn 1, kind bits 3,
+       wider side-lane index 15, K4 to K6 27, owed bits 5, deferral half 1
+   * - Logic a way
+     - About 500 cells: twelve 8-bit compares, one 24-bit compare, the
+       88-bit data select of the buffer, address and mask muxes, counters
+   * - Register hub
+     - About 20 flops and 100 cells
+
+Sharing the entry read's lane adds no epoch-bit lookup (the lookups are among
+the worst paths of ``hhd_part`` placement 09). The buffer's data select
+adds one mux input (the side lane's bucket) to each bit of the report. Writing through the bit mask saves the 49 data flops
+and 50 muxes a half that a full write of the high word would need. The
+wrapper therefore gets a write-mask port, which the light banks tie high.
+
+Timing paths that the walk adds. None of them passes the W2 bypass select or
+the key compare.
+
+- W0 hash to the walk grant, and on to the pointers, the turn bit, the K1
+  registers and the read enable. This has the same shape as the entry read's
+  grant, which had 39.5 ps of slack in ``hhd_part`` placement 09.
+- W3 ``report_due`` to the buffer's enable and the deferral flop, as
+  before, and ``may_due3`` to the buffer's data select, the walk's load and
+  the quiet signal.
+- W3 index compares with K4 to K6 from registers into the reported flag, an
+  early input to the loop's logic, and the replace signal into the two kill
+  flops.
+- K4 registers through the write address and mask muxes to the high-word
+  macros. The mask drives 49 pins from one flop, and bits 49 to 63 are tied
+  high.
+- Each way's quiet registers, ANDed across the partition, into the interval
+  start register, the status flop and the armed flag.
+
+Interval start in the partition
+-------------------------------
+
+The partition's ``CTRL`` write arms the start and is answered at once. In
+each cycle in which the start is armed, every way is quiet and no
+``THRESHOLD`` write is taken, the partition loads ``interval_start`` and
+clears the armed flag. ``interval_start`` then flips the epoch and loads
+every bucket's epoch bit with the stale value at the next edge, as before.
+The report tests of the decision cycle and the next one are still live. Each
+finds at least one free entry, because the buffers were empty at the
+decision and take at most one update report a cycle, and no walk step can
+reach K3 in them. So none of them defers, and none of the evictions in them
+can owe a report, because a quiet way holds no due entry without its flag.
+Walk steps at K1 or K2 at the flip take the stale epoch like an entry read
+and do nothing. The decision is a register, so the fanout of the flip
+(about 300 loads a way) starts at a flop as it did before the walk. A
+decision taken in the cycle of the tests would have needed an AND across
+the partition in front of that fanout, estimated at 600 to 640 ps against
+575 ps.
 
 Top
 ===
@@ -150,7 +336,30 @@ The sweep walks words 0 to 127 of a bank after a reset and after each bank
 switch, and sends a zero-increment write for each stale word through the
 same pipeline. The register hub switches all 16 banks in one cycle, no later
 than any partition, and holds a new interval start until all sweeps have
-ended.
+ended and no partition has reports waiting in its ways.
+
+The hub learns the second condition over its own partition link. It reads
+each partition's ``STATUS`` (bit 2, a way is not quiet, registered in the
+partition) and reads again until all four are clear in one read. It then
+switches the banks and writes ``CTRL`` to all four partitions, which arm at
+once. It then reads ``STATUS`` (bit 1, armed or flipping) until every
+partition has flipped, and only then clears its pending flag. Between two
+reads it serves an AXI transaction that is waiting, so a held start never
+stops the register access. Top ``STATUS`` bit 3 is set by a first read that
+finds reports, and by a later read that finds a partition still armed with
+reports waiting. On the link as built, a read reflects the partition's state
+one cycle before the partition takes the read, which is two cycles after the
+hub sends it, and the hub acts five cycles after sending. The banks switch at
+that edge. ``CTRL`` reaches the partition's input register three cycles
+later, the partition arms one cycle after that and decides in that cycle,
+and it flips two edges later. A partition that was still quiet therefore
+decides 8 cycles after the state that the hub read. A report deferred or
+loaded in those 8 cycles holds that partition back until its walk has made
+the report. The others flip on time, and the late partition's light requests
+of the old epoch meet switched banks and count as stale. The hub's two added
+reads cost about 12 cycles on each start. A new partition port would have
+saved only the polls, at the price of a pin and a channel track in each
+partition, so none is added.
 
 The report merge keeps an 8-entry queue for each partition, as deep as the
 partition's credits and deeper than the credit round trip, and serves the
@@ -204,7 +413,11 @@ All memories are the kit's ``fakeregfile_128x64`` (1R1W, two clocks,
 clocks at the top). It is used only through the wrapper
 ``hhd_sram_1r1w_128x64``, which runs both clocks from ``clk`` and gives
 ``rclk`` and ``wclk`` a clock gate each (``hhd_clock_gate``), placed at the
-pin. Each clock pin loads 25 fF, and no single kit buffer drives two of them
+pin. The wrapper brings out the macro's write bit mask, which only the
+report walk's writes to a way's high-word macros narrow, and the light banks
+tie high. A mask bit of 1 writes its data bit. That polarity comes from the
+project's model, because the kit's Liberty view times ``wmask_in`` like data
+and gives it no function, and the kit's own behavioural model has no mask. Each clock pin loads 25 fF, and no single kit buffer drives two of them
 within the 35 ps clock transition limit at SS. The kit's behavioural model
 has the wrong ports, so the project supplies a model.
 
@@ -860,7 +1073,12 @@ All flops are scan flops except those of the reset synchronizers. The
 layout flow swaps each flop for its scan twin after the floorplan, joins
 every clock gate's test enable to ``scan_en``, and stitches the chains by
 location after global placement. ``test_mode`` holds the synchronized resets
-inactive. Chains hold at most 1,500 flops and stay within one clock domain.
+inactive. Chains stay within one clock domain. A top chain holds at most 1,500
+flops and a partition chain at most 1,600. The report walk added about 90
+flops a way, 12,155 registers a partition at synthesis, which in the
+partition's 8 chains makes about 1,520 flops a chain, and the partition's
+scan ports stay as they are. A chain of 1,600 flops shifts in 16 us at
+100 MHz.
 The RTL ties ``scan_out`` low.
 
 .. list-table::
@@ -952,6 +1170,15 @@ was reopened once, because the top missed setup at SS by 69.4 ps on the wire
 from partition 3's queue heads to the front stage (``hhd_top`` run 11 and
 placement 04). A later RTL change needs a reason from a report, a review or a
 failing test, and reopens every level's sign-off.
+
+The report walk and the interval start's wait for deferred reports
+(Partition) were specified here and in the interface guide ahead of the RTL,
+and revised after the review of the report walk (cases W1 to W13 in the
+design review). They close the open part of review case S2. They change
+``hhd_way``, ``hhd_part``, ``hhd_reg_hub``, the SRAM wrapper and the light
+bank, and reopen the freeze. The bench's runs pass on the new RTL at both
+levels. The walk has not been placed yet, so its timing and area figures are
+estimates.
 
 The outlines as measured at freeze, on the layouts built by ``make`` from
 the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``;

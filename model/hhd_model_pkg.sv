@@ -26,7 +26,15 @@ package hhd_model_pkg;
       bit        used;
       bit        voided;
       bit        optional;
+      bit        settled;
+      bit        walk;
     } report_event_t;
+
+    typedef struct {
+      longint    index;
+      int        serial;
+      bit        optional;
+    } lost_entry_t;
 
     // Hash tables
     bit [15:0] poly [0:8];
@@ -60,6 +68,10 @@ package hhd_model_pkg;
     int        event_count [PARTS];
     int        last_match [PARTS][WAY_SLOTS];
     longint    ambiguous [PARTS];
+    longint    walk_matches [PARTS];
+
+    // Entries evicted while their report was due and not yet matched, that left the last way
+    lost_entry_t lost [PARTS][$];
 
     // Light rows
     bit [7:0]  light_counter [2][8192];
@@ -186,6 +198,8 @@ package hhd_model_pkg;
         light_requests[p] = 0;
         event_count[p] = 0;
         ambiguous[p] = 0;
+        walk_matches[p] = 0;
+        lost[p].delete();
         for (int w = 0; w < WAY_SLOTS; w++) begin
           last_match[p][w] = -1;
         end
@@ -258,8 +272,8 @@ package hhd_model_pkg;
       return (before_word & mask) == (seen & mask) ? 1 : 0;
     endfunction
 
-    // Record a report candidate
-    function void add_event(int part, int way, int bucket, longint index);
+    // Record a report candidate; a walk candidate is one that only the report walk can make
+    function void add_event(int part, int way, int bucket, longint index, bit walk = 1'b0);
       report_event_t entry;
       if (event_count[part] >= EVENTS) begin
         $display("MODEL ERROR: report event list full in partition %0d", part);
@@ -274,6 +288,8 @@ package hhd_model_pkg;
       entry.used = 1'b0;
       entry.voided = 1'b0;
       entry.optional = 1'b0;
+      entry.settled = 1'b0;
+      entry.walk = walk;
       events[part][event_count[part]] = entry;
       event_count[part] = event_count[part] + 1;
     endfunction
@@ -318,8 +334,12 @@ package hhd_model_pkg;
       bit [63:0] old_key;
       int        old_pos;
       int        w;
+      int        cand_serial;
+      bit        cand_due;
       cand_key = key;
       cand_count = 1;
+      cand_serial = -1;
+      cand_due = 1'b0;
       moving = 1'b1;
       passed = 1'b0;
       address0 = 13'd0;
@@ -357,6 +377,8 @@ package hhd_model_pkg;
           if (longint'(votes) >= 8 * longint'(bucket_pos[part][w][b])) begin
             old_key = bucket_key[part][w][b];
             old_pos = bucket_pos[part][w][b];
+            cand_serial = bucket_serial[part][w][b];
+            cand_due = threshold[part] != 0 && old_pos >= threshold[part] && !bucket_reported[part][w][b];
             bucket_key[part][w][b] = cand_key;
             bucket_pos[part][w][b] = cand_count;
             bucket_neg[part][w][b] = 0;
@@ -376,6 +398,13 @@ package hhd_model_pkg;
         record_history(part, w, b, index);
         if (moving && w == heavy_ways - 1) begin
           passed = 1'b1;
+          if (cand_due) begin
+            lost_entry_t entry;
+            entry.index = index;
+            entry.serial = cand_serial;
+            entry.optional = 1'b0;
+            lost[part].push_back(entry);
+          end
         end
       end
       if (passed) begin
@@ -410,17 +439,29 @@ package hhd_model_pkg;
           events[part][i].optional = 1'b1;
         end
       end
+      foreach (lost[part][i]) begin
+        if (lost[part][i].index >= from_index && lost[part][i].index < to_index) begin
+          lost[part][i].optional = 1'b1;
+        end
+      end
     endfunction
 
     // Match a received report with the earliest open candidate of its way
+    // A walk report can come after reports of younger crossings of the same way, so the search
+    // starts at the way's first candidate. A candidate from outside an interval boundary is taken
+    // only when no other fits. Once an entry is reported its candidates close, so a second report
+    // of it matches nothing.
     function bit match_report(int part, int way, bit [63:0] key, bit [23:0] count);
       int found;
       found = -1;
-      for (int i = last_match[part][way] + 1; i < event_count[part]; i++) begin
-        if (events[part][i].way == way[2:0] && !events[part][i].used && !events[part][i].voided &&
-            events[part][i].key == key && events[part][i].count == count) begin
-          found = i;
-          break;
+      for (int pass = 0; pass < 2 && found < 0; pass++) begin
+        for (int i = 0; i < event_count[part]; i++) begin
+          if (events[part][i].way == way[2:0] && !events[part][i].used && !events[part][i].voided &&
+              !events[part][i].settled && events[part][i].optional == pass[0] &&
+              events[part][i].key == key && events[part][i].count == count) begin
+            found = i;
+            break;
+          end
         end
       end
       if (found < 0) begin
@@ -428,13 +469,21 @@ package hhd_model_pkg;
       end
       events[part][found].used = 1'b1;
       last_match[part][way] = found;
+
+      // The walk may have made the report after this candidate's own test was deferred
+      walk_matches[part] = walk_matches[part] + 1;
+
       // A later candidate of the same instance with the same count could have been the one sent
-      for (int i = found + 1; i < event_count[part]; i++) begin
-        if (events[part][i].serial == events[part][found].serial) begin
-          if (events[part][i].count == count && !events[part][i].voided) begin
-            ambiguous[part] = ambiguous[part] + 1;
+      for (int i = 0; i < event_count[part]; i++) begin
+        if (i != found && events[part][i].serial == events[part][found].serial) begin
+          if (i < found) begin
+            events[part][i].settled = 1'b1;
+          end else begin
+            if (events[part][i].count == count && !events[part][i].voided) begin
+              ambiguous[part] = ambiguous[part] + 1;
+            end
+            events[part][i].voided = 1'b1;
           end
-          events[part][i].voided = 1'b1;
         end
       end
       begin
@@ -447,6 +496,40 @@ package hhd_model_pkg;
       return 1'b1;
     endfunction
 
+    // A THRESHOLD write starts the walk, which reports every live entry at or above the new value
+    function void threshold_walk(int part, int value, longint index);
+      threshold[part] = value;
+      if (value == 0) begin
+        return;
+      end
+      for (int w = 0; w < heavy_ways; w++) begin
+        for (int b = 0; b < BUCKETS; b++) begin
+          if (bucket_live[part][w][b] && !bucket_reported[part][w][b] && bucket_pos[part][w][b] >= value) begin
+            add_event(part, w, b, index, 1'b1);
+          end
+        end
+      end
+    endfunction
+
+    // Entries lost with their report: 0 sure, 1 only near an interval boundary
+    function longint lost_tally(int part, int kind);
+      longint total;
+      total = 0;
+      foreach (lost[part][i]) begin
+        bit reported;
+        reported = 1'b0;
+        for (int e = 0; e < event_count[part]; e++) begin
+          if (events[part][e].serial == lost[part][i].serial && events[part][e].used) begin
+            reported = 1'b1;
+          end
+        end
+        if (!reported && lost[part][i].optional == kind[0]) begin
+          total++;
+        end
+      end
+      return total;
+    endfunction
+
     // Count candidates by outcome: 0 used, 1 open (deferred), 2 open and optional
     function longint event_tally(int part, int kind);
       longint total;
@@ -454,9 +537,11 @@ package hhd_model_pkg;
       for (int i = 0; i < event_count[part]; i++) begin
         if (kind == 0 && events[part][i].used) begin
           total++;
-        end else if (kind == 1 && !events[part][i].used && !events[part][i].voided && !events[part][i].optional) begin
+        end else if (kind == 1 && !events[part][i].used && !events[part][i].voided && !events[part][i].optional &&
+                     !events[part][i].walk) begin
           total++;
-        end else if (kind == 2 && !events[part][i].used && !events[part][i].voided && events[part][i].optional) begin
+        end else if (kind == 2 && !events[part][i].used && !events[part][i].voided && events[part][i].optional &&
+                     !events[part][i].walk) begin
           total++;
         end
       end

@@ -209,6 +209,7 @@ module hhd_light_bank (
     .read_data    (macro_data),
     .write_enable (write_valid),
     .write_addr   (write_word),
+    .write_mask   ({64{1'b1}}),
     .write_data   (write_data)
   );
 

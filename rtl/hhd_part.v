@@ -43,6 +43,7 @@ module hhd_part #(
   localparam [5:0] INDEX_LREQS = 6'd5;
   localparam [5:0] INDEX_READ_TIMEOUTS = 6'd6;
   localparam [5:0] INDEX_CTRL = 6'd7;
+  localparam [5:0] INDEX_REPORT_LOST = 6'd8;
 
   // The CRC starts from zero, so each hash bit is the parity of the key
   // under a constant mask. Build the masks at elaboration so that
@@ -113,6 +114,9 @@ module hhd_part #(
   // Interval state
   reg        epoch;
   reg        interval_start;
+  reg        start_armed;
+  reg        reports_waiting;
+  reg        walk_all;
   reg [23:0] threshold;
 
   // Way chain
@@ -120,6 +124,8 @@ module hhd_part #(
   wire [64*HEAVY_WAYS+63:0]  chain_key;
   wire [24*HEAVY_WAYS+23:0]  chain_count;
   wire [HEAVY_WAYS:0]        chain_epoch;
+  wire [HEAVY_WAYS:0]        chain_owed;
+  wire [HEAVY_WAYS-1:0]      way_quiet;
 
   wire [HEAVY_WAYS-1:0]      way_report_valid;
   wire [64*HEAVY_WAYS-1:0]   way_report_key;
@@ -138,6 +144,7 @@ module hhd_part #(
   assign chain_key[63:0] = update_key;
   assign chain_count[23:0] = 24'd1;
   assign chain_epoch[0] = epoch;
+  assign chain_owed[0] = 1'b0;
 
   genvar way;
   generate
@@ -151,20 +158,24 @@ module hhd_part #(
         .epoch             (epoch),
         .interval_start    (interval_start),
         .threshold         (threshold),
+        .walk_all          (walk_all),
         .in_valid          (chain_valid[way]),
         .in_key            (chain_key[64*way +: 64]),
         .in_count          (chain_count[24*way +: 24]),
         .in_epoch          (chain_epoch[way]),
+        .in_owed           (chain_owed[way]),
         .out_valid         (chain_valid[way+1]),
         .out_key           (chain_key[64*(way+1) +: 64]),
         .out_count         (chain_count[24*(way+1) +: 24]),
         .out_epoch         (chain_epoch[way+1]),
+        .out_owed          (chain_owed[way+1]),
         .report_valid      (way_report_valid[way]),
         .report_key        (way_report_key[64*way +: 64]),
         .report_count      (way_report_count[24*way +: 24]),
         .report_way        (way_report_way[3*way +: 3]),
         .report_take       (way_report_take[way]),
         .report_deferred   (way_report_deferred[way]),
+        .way_quiet         (way_quiet[way]),
         .entry_read_start  (entry_start[way]),
         .entry_read_bucket (entry_bucket),
         .entry_read_done   (way_entry_done[way]),
@@ -179,6 +190,7 @@ module hhd_part #(
   wire [63:0] last_key = chain_key[64*HEAVY_WAYS +: 64];
   wire [23:0] last_count = chain_count[24*HEAVY_WAYS +: 24];
   wire        last_epoch = chain_epoch[HEAVY_WAYS];
+  wire        last_owed = chain_owed[HEAVY_WAYS];
   localparam [1023:0] LIGHT_MASKS0 = crc16_masks(16'h755B);
   localparam [1023:0] LIGHT_MASKS1 = crc16_masks(16'h5935);
 
@@ -291,6 +303,7 @@ module hhd_part #(
   reg [31:0] deferred_count;
   reg [31:0] lreqs_count;
   reg [31:0] timeouts_count;
+  reg [31:0] lost_count;
 
   reg [2:0] deferred_now;
   integer   count_way;
@@ -335,6 +348,7 @@ module hhd_part #(
       deferred_count <= 32'd0;
       lreqs_count <= 32'd0;
       timeouts_count <= 32'd0;
+      lost_count <= 32'd0;
     end else begin
       if (update_valid) begin
         updates_count <= updates_count + 32'd1;
@@ -345,6 +359,9 @@ module hhd_part #(
       deferred_count <= deferred_count + {29'd0, deferred_now};
       if (last_valid) begin
         lreqs_count <= lreqs_count + 32'd1;
+      end
+      if (last_valid & last_owed) begin
+        lost_count <= lost_count + 32'd1;
       end
       if (entry_done & entry_error) begin
         timeouts_count <= timeouts_count + 32'd1;
@@ -380,14 +397,33 @@ module hhd_part #(
   end
 
   // Thresholds and interval start
+  // The flip is decided a cycle ahead from the ways' quiet test, which also
+  // requires that no update at W3 can be due. The test of the next cycle
+  // then finds its buffer empty, so no report is deferred into a bucket that
+  // goes stale.
+  wire threshold_write = request_valid & register_access & request_write & (register_index == INDEX_THRESHOLD);
+  wire start_write = request_valid & register_access & request_write & (register_index == INDEX_CTRL) & request_data[0];
+  wire ways_quiet = &way_quiet;
+  wire start_now = start_armed & ways_quiet & ~threshold_write;
+
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       threshold <= 24'd0;
       interval_start <= 1'b0;
+      start_armed <= 1'b0;
+      reports_waiting <= 1'b0;
+      walk_all <= 1'b0;
       epoch <= 1'b0;
     end else begin
-      interval_start <= request_valid & register_access & request_write & (register_index == INDEX_CTRL) & request_data[0];
-      if (request_valid & register_access & request_write & (register_index == INDEX_THRESHOLD)) begin
+      interval_start <= start_now;
+      reports_waiting <= ~ways_quiet;
+      walk_all <= threshold_write;
+      if (start_armed) begin
+        start_armed <= ~start_now;
+      end else begin
+        start_armed <= start_write;
+      end
+      if (threshold_write) begin
         threshold <= request_data[23:0];
       end
       if (interval_start) begin
@@ -408,12 +444,13 @@ module hhd_part #(
     end else begin
       case (register_index)
         INDEX_THRESHOLD:       register_data = {8'd0, threshold};
-        INDEX_STATUS:          register_data = {25'd0, WAY_COUNT, 3'd0, epoch};
+        INDEX_STATUS:          register_data = {25'd0, WAY_COUNT, 1'b0, reports_waiting, start_armed | interval_start, epoch};
         INDEX_UPDATES:         register_data = updates_count;
         INDEX_REPORTS:         register_data = reports_count;
         INDEX_REPORT_DEFERRED: register_data = deferred_count;
         INDEX_LREQS:           register_data = lreqs_count;
         INDEX_READ_TIMEOUTS:   register_data = timeouts_count;
+        INDEX_REPORT_LOST:     register_data = lost_count;
         default:               register_error = 1'b1;
       endcase
     end

@@ -42,28 +42,35 @@ module hhd_reg_hub (
   localparam KIND_DROP = 2'd1;
   localparam KIND_STALE = 2'd2;
 
-  localparam STATE_INIT_SEND = 3'd0;
-  localparam STATE_INIT_WAIT = 3'd1;
-  localparam STATE_IDLE = 3'd2;
-  localparam STATE_DECODE = 3'd3;
-  localparam STATE_PART_WAIT = 3'd4;
-  localparam STATE_ROW_WAIT = 3'd5;
-  localparam STATE_CTRL_SEND = 3'd6;
-  localparam STATE_CTRL_WAIT = 3'd7;
+  localparam STATE_INIT_SEND = 4'd0;
+  localparam STATE_INIT_WAIT = 4'd1;
+  localparam STATE_IDLE = 4'd2;
+  localparam STATE_DECODE = 4'd3;
+  localparam STATE_PART_WAIT = 4'd4;
+  localparam STATE_ROW_WAIT = 4'd5;
+  localparam STATE_CTRL_SEND = 4'd6;
+  localparam STATE_CTRL_WAIT = 4'd7;
+  localparam STATE_POLL_SEND = 4'd8;
+  localparam STATE_POLL_WAIT = 4'd9;
 
   localparam [13:0] PART_STATUS_ADDR = 14'h2001;
   localparam [13:0] PART_CTRL_ADDR = 14'h2007;
 
   reg         rst_copy_n;
   reg         rst_local_n;
-  reg  [2:0]  state;
+  reg  [3:0]  state;
   reg         armed;
   reg         pending;
+  reg         flipping;
+  reg         held;
+  reg         yield;
+  reg  [3:0]  poll_reports;
+  reg  [3:0]  poll_armed;
   reg         epoch;
   reg  [31:0] interval_count;
   reg  [31:0] report_count;
   reg  [2:0]  heavy_ways;
-  reg  [3:0]  ctrl_wait;
+  reg  [3:0]  answer_wait;
 
   reg         req_write;
   reg  [17:2] req_addr;
@@ -104,10 +111,18 @@ module hhd_reg_hub (
   assign heavy_slot_absent = (req_addr[14:12] >= heavy_ways);
   assign part_ctrl = (req_addr[7:2] == 6'd7);
 
-  assign status_value = {29'd0, pending, |sweep_busy, epoch};
+  assign status_value = {28'd0, held, pending, |sweep_busy, epoch};
   assign part_rdata = cfg_rsp_rdata[32*part_sel +: 32];
   assign part_err = cfg_rsp_err[part_sel];
   assign row_rdata = row_sel ? row_read_rsp_data[63:32] : row_read_rsp_data[31:0];
+
+  // Partition STATUS answers: bit 2 reports waiting, bit 1 start armed
+  wire [3:0] answer_reports = {cfg_rsp_rdata[98], cfg_rsp_rdata[66], cfg_rsp_rdata[34], cfg_rsp_rdata[2]};
+  wire [3:0] answer_armed = {cfg_rsp_rdata[97], cfg_rsp_rdata[65], cfg_rsp_rdata[33], cfg_rsp_rdata[1]};
+  wire [3:0] reports_seen = poll_reports | (answer_reports & cfg_rsp_valid);
+  wire [3:0] armed_seen = poll_armed | (answer_armed & cfg_rsp_valid);
+  wire       answers_done = ((answer_wait & ~cfg_rsp_valid) == 4'd0);
+  wire       link_waiting = link_req & armed & ~outstanding;
 
   // Copy the synchronized reset twice beside this unit
   always @(posedge clk) begin
@@ -140,10 +155,15 @@ module hhd_reg_hub (
       outstanding <= 1'b0;
       link_ack <= 1'b0;
       pending <= 1'b0;
+      flipping <= 1'b0;
+      held <= 1'b0;
+      yield <= 1'b0;
       epoch <= 1'b0;
       interval_count <= 32'd0;
       heavy_ways <= 3'd0;
-      ctrl_wait <= 4'd0;
+      answer_wait <= 4'd0;
+      poll_reports <= 4'd0;
+      poll_armed <= 4'd0;
       cfg_req_valid <= 4'd0;
       switch_epoch <= 1'b0;
       row_read_valid <= 2'd0;
@@ -172,15 +192,56 @@ module hhd_reg_hub (
           end
         end
 
+        // A held start polls the partitions and serves one waiting
+        // transfer between polls, so the block stays readable
         STATE_IDLE: begin
-          if (pending && (sweep_busy == 2'b00)) begin
-            switch_epoch <= 1'b1;
-            epoch <= ~epoch;
-            interval_count <= interval_count + 32'd1;
-            state <= STATE_CTRL_SEND;
-          end else if (link_req && armed && !outstanding) begin
+          if (pending && (flipping || (sweep_busy == 2'b00)) && !(yield && link_waiting)) begin
+            state <= STATE_POLL_SEND;
+          end else if (link_waiting) begin
             outstanding <= 1'b1;
+            yield <= 1'b0;
             state <= STATE_DECODE;
+          end
+        end
+
+        STATE_POLL_SEND: begin
+          cfg_req_valid <= 4'b1111;
+          answer_wait <= 4'b1111;
+          poll_reports <= 4'd0;
+          poll_armed <= 4'd0;
+          state <= STATE_POLL_WAIT;
+        end
+
+        // Switch the banks once no partition has reports waiting, then
+        // wait until every partition has flipped
+        STATE_POLL_WAIT: begin
+          answer_wait <= answer_wait & ~cfg_rsp_valid;
+          poll_reports <= reports_seen;
+          poll_armed <= armed_seen;
+          if (answers_done) begin
+            if (!flipping) begin
+              if (reports_seen == 4'd0) begin
+                switch_epoch <= 1'b1;
+                epoch <= ~epoch;
+                interval_count <= interval_count + 32'd1;
+                held <= 1'b0;
+                flipping <= 1'b1;
+                state <= STATE_CTRL_SEND;
+              end else begin
+                held <= 1'b1;
+                yield <= 1'b1;
+                state <= STATE_IDLE;
+              end
+            end else if (armed_seen == 4'd0) begin
+              pending <= 1'b0;
+              flipping <= 1'b0;
+              held <= 1'b0;
+              state <= STATE_IDLE;
+            end else begin
+              held <= |(armed_seen & reports_seen);
+              yield <= 1'b1;
+              state <= STATE_IDLE;
+            end
           end
         end
 
@@ -262,14 +323,13 @@ module hhd_reg_hub (
         // Start the interval in every partition, one cycle after the banks
         STATE_CTRL_SEND: begin
           cfg_req_valid <= 4'b1111;
-          ctrl_wait <= 4'b1111;
+          answer_wait <= 4'b1111;
           state <= STATE_CTRL_WAIT;
         end
 
         STATE_CTRL_WAIT: begin
-          ctrl_wait <= ctrl_wait & ~cfg_rsp_valid;
-          if ((ctrl_wait & ~cfg_rsp_valid) == 4'd0) begin
-            pending <= 1'b0;
+          answer_wait <= answer_wait & ~cfg_rsp_valid;
+          if (answers_done) begin
             state <= STATE_IDLE;
           end
         end
@@ -292,7 +352,7 @@ module hhd_reg_hub (
 
   // Drive the partition and row request fields
   always @(posedge clk) begin
-    if (state == STATE_INIT_SEND) begin
+    if ((state == STATE_INIT_SEND) || (state == STATE_POLL_SEND)) begin
       cfg_req_write <= 1'b0;
       cfg_req_addr <= PART_STATUS_ADDR;
     end else if (state == STATE_CTRL_SEND) begin

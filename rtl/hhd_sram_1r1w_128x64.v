@@ -8,6 +8,7 @@ module hhd_sram_1r1w_128x64 (
   output wire [63:0] read_data,
   input  wire        write_enable,
   input  wire [6:0]  write_addr,
+  input  wire [63:0] write_mask,
   input  wire [63:0] write_data
 );
 
@@ -38,7 +39,7 @@ module hhd_sram_1r1w_128x64 (
     .wen_in    (write_enable),
     .waddr_in  (write_addr),
     .wdata_in  (write_data),
-    .wmask_in  ({64{1'b1}})
+    .wmask_in  (write_mask)
   );
 
 endmodule

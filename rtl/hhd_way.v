@@ -10,16 +10,19 @@ module hhd_way #(
   input  wire         epoch,
   input  wire         interval_start,
   input  wire [23:0]  threshold,
+  input  wire         walk_all,
 
   input  wire         in_valid,
   input  wire [63:0]  in_key,
   input  wire [23:0]  in_count,
   input  wire         in_epoch,
+  input  wire         in_owed,
 
   output reg          out_valid,
   output reg  [63:0]  out_key,
   output reg  [23:0]  out_count,
   output reg          out_epoch,
+  output reg          out_owed,
 
   output reg          report_valid,
   output reg  [63:0]  report_key,
@@ -27,6 +30,7 @@ module hhd_way #(
   output wire [2:0]   report_way,
   input  wire         report_take,
   output reg          report_deferred,
+  output wire         way_quiet,
 
   input  wire         entry_read_start,
   input  wire [7:0]   entry_read_bucket,
@@ -78,6 +82,7 @@ module hhd_way #(
   reg  [63:0] w0_key;
   reg  [23:0] w0_count;
   reg         w0_epoch;
+  reg         w0_owed;
 
   reg         w1_valid;
   reg  [63:0] w1_key;
@@ -85,6 +90,7 @@ module hhd_way #(
   reg         w1_epoch;
   reg  [7:0]  w1_index;
   reg  [2:0]  w1_bypass;
+  reg         w1_owed;
 
   reg         w2_valid;
   reg  [63:0] w2_key;
@@ -93,6 +99,7 @@ module hhd_way #(
   reg  [7:0]  w2_index;
   reg  [2:0]  w2_bypass;
   reg         w2_stored_epoch;
+  reg         w2_owed;
 
   reg         w3_valid;
   reg  [63:0] w3_key;
@@ -107,6 +114,7 @@ module hhd_way #(
   reg         w3_bucket_evicted;
   reg         w3_bucket_reported;
   reg         w3_bucket_epoch;
+  reg         w3_owed;
 
   reg         w4_valid;
   reg  [7:0]  w4_index;
@@ -137,19 +145,45 @@ module hhd_way #(
   reg  [11:0] entry_wait;
   reg         entry_timeout;
   reg         entry1_valid;
+  reg         entry1_walk;
   reg  [7:0]  entry1_index;
   reg  [2:0]  entry1_bypass;
   reg         entry2_valid;
-  reg         entry2_half;
+  reg         entry2_walk;
+  reg  [7:0]  entry2_index;
   reg  [2:0]  entry2_bypass;
   reg         entry2_stored_epoch;
   reg         entry3_valid;
+  reg         entry3_walk;
+  reg  [7:0]  entry3_index;
   reg  [63:0] entry3_key;
   reg  [23:0] entry3_positive;
   reg  [23:0] entry3_negative;
   reg         entry3_evicted;
   reg         entry3_reported;
   reg         entry3_epoch;
+
+  reg  [6:0]  walk_pointer0;
+  reg  [6:0]  walk_pointer1;
+  reg         walk_pending0;
+  reg         walk_pending1;
+  reg  [6:0]  walk_clean0;
+  reg  [6:0]  walk_clean1;
+  reg         walk_turn;
+  reg         deferred_half;
+  reg         walk4_set;
+  reg         walk4_write0;
+  reg         walk4_write1;
+  reg  [7:0]  walk4_index;
+  reg         walk5_set;
+  reg  [7:0]  walk5_index;
+  reg         walk6_set;
+  reg  [7:0]  walk6_index;
+
+  wire        rewind0;
+  wire        rewind1;
+  wire        entry1_drop;
+  wire        entry2_drop;
 
   wire [63:0] half0_low;
   wire [63:0] half0_high;
@@ -160,8 +194,10 @@ module hhd_way #(
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w0_valid <= 1'b0;
+      w0_owed <= 1'b0;
     end else begin
       w0_valid <= in_valid;
+      w0_owed <= in_valid & in_owed;
     end
   end
 
@@ -196,6 +232,16 @@ module hhd_way #(
   // Entry read slot: idle cycle, other deep half or the same bucket
   wire entry_grant = entry_pending & (~w0_valid | (w0_index[7] != entry_read_bucket[7]) | (w0_index == entry_read_bucket));
 
+  // Walk slot: a pending half that the update leaves free, with the
+  // report buffer empty and no entry read granted
+  wire update_half0 = w0_valid & ~w0_index[7];
+  wire update_half1 = w0_valid & w0_index[7];
+  wire buffer_empty = ~report_valid;
+  wire walk_ready0 = walk_pending0 & buffer_empty & ~update_half0;
+  wire walk_ready1 = walk_pending1 & buffer_empty & ~update_half1;
+  wire walk_grant = ~entry_grant & (walk_ready0 | walk_ready1);
+  wire walk_half = walk_ready1 & (~walk_ready0 | walk_turn);
+
   wire entry0_match1 = w1_valid & (w1_index == entry_read_bucket);
   wire entry0_match2 = w2_valid & (w2_index == entry_read_bucket);
   wire entry0_match3 = w3_valid & (w3_index == entry_read_bucket);
@@ -204,6 +250,36 @@ module hhd_way #(
   assign entry0_bypass[0] = entry0_match1;
   assign entry0_bypass[1] = entry0_match2 & ~entry0_match1;
   assign entry0_bypass[2] = entry0_match3 & ~entry0_match2 & ~entry0_match1;
+
+  // Compare both walk pointers, then pick by the grant
+  wire [7:0] walk_index0 = {1'b0, walk_pointer0};
+  wire [7:0] walk_index1 = {1'b1, walk_pointer1};
+
+  wire walk0_match1 = w1_valid & (w1_index == walk_index0);
+  wire walk0_match2 = w2_valid & (w2_index == walk_index0);
+  wire walk0_match3 = w3_valid & (w3_index == walk_index0);
+  wire walk1_match1 = w1_valid & (w1_index == walk_index1);
+  wire walk1_match2 = w2_valid & (w2_index == walk_index1);
+  wire walk1_match3 = w3_valid & (w3_index == walk_index1);
+
+  wire [2:0] walk0_bypass;
+  assign walk0_bypass[0] = walk0_match1;
+  assign walk0_bypass[1] = walk0_match2 & ~walk0_match1;
+  assign walk0_bypass[2] = walk0_match3 & ~walk0_match2 & ~walk0_match1;
+
+  wire [2:0] walk1_bypass;
+  assign walk1_bypass[0] = walk1_match1;
+  assign walk1_bypass[1] = walk1_match2 & ~walk1_match1;
+  assign walk1_bypass[2] = walk1_match3 & ~walk1_match2 & ~walk1_match1;
+
+  wire [2:0] walk_bypass = walk_half ? walk1_bypass : walk0_bypass;
+  wire [7:0] walk_index = walk_half ? walk_index1 : walk_index0;
+
+  // Side-lane read address of each half, chosen from registers
+  wire       entry_half0 = entry_pending & ~entry_read_bucket[7];
+  wire       entry_half1 = entry_pending & entry_read_bucket[7];
+  wire [6:0] side_address0 = entry_half0 ? entry_read_bucket[6:0] : walk_pointer0;
+  wire [6:0] side_address1 = entry_half1 ? entry_read_bucket[6:0] : walk_pointer1;
 
   // Track the pending entry read and its time-out
   always @(posedge clk) begin
@@ -230,24 +306,25 @@ module hhd_way #(
   end
 
   // W1: read address and enables
-  wire update_half0 = w0_valid & ~w0_index[7];
-  wire update_half1 = w0_valid & w0_index[7];
-
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w1_valid <= 1'b0;
       w1_bypass <= 3'b000;
+      w1_owed <= 1'b0;
       entry1_valid <= 1'b0;
+      entry1_walk <= 1'b0;
       entry1_bypass <= 3'b000;
       read_half0 <= 1'b0;
       read_half1 <= 1'b0;
     end else begin
       w1_valid <= w0_valid;
       w1_bypass <= w0_bypass;
-      entry1_valid <= entry_grant;
-      entry1_bypass <= entry0_bypass & {3{entry_grant}};
-      read_half0 <= update_half0 | (entry_grant & ~entry_read_bucket[7]);
-      read_half1 <= update_half1 | (entry_grant & entry_read_bucket[7]);
+      w1_owed <= w0_owed;
+      entry1_valid <= entry_grant | walk_grant;
+      entry1_walk <= walk_grant;
+      entry1_bypass <= entry_grant ? entry0_bypass : (walk_bypass & {3{walk_grant}});
+      read_half0 <= update_half0 | (entry_grant & ~entry_read_bucket[7]) | (walk_grant & ~walk_half);
+      read_half1 <= update_half1 | (entry_grant & entry_read_bucket[7]) | (walk_grant & walk_half);
     end
   end
 
@@ -256,10 +333,22 @@ module hhd_way #(
     w1_count <= w0_count;
     w1_epoch <= w0_epoch;
     w1_index <= w0_index;
-    entry1_index <= entry_read_bucket;
-    read_address0 <= update_half0 ? w0_index[6:0] : entry_read_bucket[6:0];
-    read_address1 <= update_half1 ? w0_index[6:0] : entry_read_bucket[6:0];
+    entry1_index <= entry_grant ? entry_read_bucket : walk_index;
+    read_address0 <= update_half0 ? w0_index[6:0] : side_address0;
+    read_address1 <= update_half1 ? w0_index[6:0] : side_address1;
   end
+
+  // High-word write port: the update's write, or a walk step's flag alone
+  // through the bit mask. The two never meet on one half, because a walk
+  // step is granted only beside an update of the other half.
+  wire        write_high0 = w4_write_half0 | walk4_write0;
+  wire        write_high1 = w4_write_half1 | walk4_write1;
+  wire [6:0]  write_address_high0 = walk4_write0 ? walk4_index[6:0] : w4_index[6:0];
+  wire [6:0]  write_address_high1 = walk4_write1 ? walk4_index[6:0] : w4_index[6:0];
+  wire [63:0] write_mask_high0 = {15'h7FFF, {49{~walk4_write0}}};
+  wire [63:0] write_mask_high1 = {15'h7FFF, {49{~walk4_write1}}};
+  wire [63:0] write_data_high0 = {14'd0, w4_reported | walk4_write0, w4_evicted, w4_negative, w4_positive};
+  wire [63:0] write_data_high1 = {14'd0, w4_reported | walk4_write1, w4_evicted, w4_negative, w4_positive};
 
   // Bucket memories
   hhd_sram_1r1w_128x64 u_mem_d0_lo (
@@ -270,6 +359,7 @@ module hhd_way #(
     .read_data    (half0_low),
     .write_enable (w4_write_half0),
     .write_addr   (w4_index[6:0]),
+    .write_mask   ({64{1'b1}}),
     .write_data   (w4_key)
   );
 
@@ -279,9 +369,10 @@ module hhd_way #(
     .read_enable  (read_half0),
     .read_addr    (read_address0),
     .read_data    (half0_high),
-    .write_enable (w4_write_half0),
-    .write_addr   (w4_index[6:0]),
-    .write_data   ({14'd0, w4_reported, w4_evicted, w4_negative, w4_positive})
+    .write_enable (write_high0),
+    .write_addr   (write_address_high0),
+    .write_mask   (write_mask_high0),
+    .write_data   (write_data_high0)
   );
 
   hhd_sram_1r1w_128x64 u_mem_d1_lo (
@@ -292,6 +383,7 @@ module hhd_way #(
     .read_data    (half1_low),
     .write_enable (w4_write_half1),
     .write_addr   (w4_index[6:0]),
+    .write_mask   ({64{1'b1}}),
     .write_data   (w4_key)
   );
 
@@ -301,9 +393,10 @@ module hhd_way #(
     .read_enable  (read_half1),
     .read_addr    (read_address1),
     .read_data    (half1_high),
-    .write_enable (w4_write_half1),
-    .write_addr   (w4_index[6:0]),
-    .write_data   ({14'd0, w4_reported, w4_evicted, w4_negative, w4_positive})
+    .write_enable (write_high1),
+    .write_addr   (write_address_high1),
+    .write_mask   (write_mask_high1),
+    .write_data   (write_data_high1)
   );
 
   // An interval start flips the epoch, so the old epoch is the new stale
@@ -329,12 +422,16 @@ module hhd_way #(
     if (!rst_sync_n) begin
       w2_valid <= 1'b0;
       w2_bypass <= 3'b000;
+      w2_owed <= 1'b0;
       entry2_valid <= 1'b0;
+      entry2_walk <= 1'b0;
       entry2_bypass <= 3'b000;
     end else begin
       w2_valid <= w1_valid;
       w2_bypass <= w1_bypass;
-      entry2_valid <= entry1_valid;
+      w2_owed <= w1_owed;
+      entry2_valid <= entry1_valid & ~entry1_drop;
+      entry2_walk <= entry1_walk & ~entry1_drop;
       entry2_bypass <= entry1_bypass;
     end
   end
@@ -345,7 +442,7 @@ module hhd_way #(
     w2_epoch <= w1_epoch;
     w2_index <= w1_index;
     w2_stored_epoch <= interval_start ? stale_epoch : bucket_epoch[w1_index];
-    entry2_half <= entry1_index[7];
+    entry2_index <= entry1_index;
     entry2_stored_epoch <= interval_start ? stale_epoch : bucket_epoch[entry1_index];
   end
 
@@ -404,8 +501,8 @@ module hhd_way #(
                       (w2_from_memory & w2_match_memory);
 
   // Select the bucket for the entry read
-  wire [63:0] entry2_memory_key = entry2_half ? half1_low : half0_low;
-  wire [49:0] entry2_memory_high = entry2_half ? half1_high[49:0] : half0_high[49:0];
+  wire [63:0] entry2_memory_key = entry2_index[7] ? half1_low : half0_low;
+  wire [49:0] entry2_memory_high = entry2_index[7] ? half1_high[49:0] : half0_high[49:0];
   wire        entry2_from_memory = ~(|entry2_bypass);
 
   wire [63:0] entry2_key = ({64{entry2_bypass[0]}} & result_key) |
@@ -437,10 +534,14 @@ module hhd_way #(
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w3_valid <= 1'b0;
+      w3_owed <= 1'b0;
       entry3_valid <= 1'b0;
+      entry3_walk <= 1'b0;
     end else begin
       w3_valid <= w2_valid;
-      entry3_valid <= entry2_valid;
+      w3_owed <= w2_owed;
+      entry3_valid <= entry2_valid & ~entry2_drop;
+      entry3_walk <= entry2_walk & ~entry2_drop;
     end
   end
 
@@ -457,6 +558,7 @@ module hhd_way #(
     w3_bucket_evicted <= w2_bucket_evicted;
     w3_bucket_reported <= w2_bucket_reported;
     w3_bucket_epoch <= interval_start ? stale_epoch : w2_bucket_epoch;
+    entry3_index <= entry2_index;
     entry3_key <= entry2_key;
     entry3_positive <= entry2_positive;
     entry3_negative <= entry2_negative;
@@ -485,21 +587,44 @@ module hhd_way #(
 
   assign result_replace = ~w3_live | w3_evict;
 
+  // Flag of a walk step that loaded its report, for the updates and side
+  // steps of that bucket that read it before the write landed
+  wire w3_at_walk4 = (w3_index == walk4_index);
+  wire w3_at_walk5 = (w3_index == walk5_index);
+  wire w3_at_walk6 = (w3_index == walk6_index);
+  wire w3_walk_flag = (walk4_set & w3_at_walk4) | (walk5_set & w3_at_walk5) | (walk6_set & w3_at_walk6);
+
   // Test the report threshold on each possible new count
   wire [25:0] hit_margin = {2'd0, w3_bucket_positive} + {2'd0, w3_count} - {2'd0, threshold};
   wire        hit_reaches = ~hit_margin[25];
   wire        held_reaches = (w3_bucket_positive >= threshold);
   wire        report_enabled = |threshold;
-  wire        count_reaches = result_replace ? w3_count_reaches : (w3_hit ? hit_reaches : held_reaches);
-  wire        already_reported = ~result_replace & w3_bucket_reported;
-  wire        report_due = w3_valid & report_enabled & count_reaches & ~already_reported;
+  wire        w3_current = ~(w3_epoch ^ epoch);
+
+  // The placed count was compared at W2. In the cycle in which a new
+  // THRESHOLD takes effect that compare used the old value, so the test
+  // is left to the walk that the write starts.
+  wire        w3_placed_reaches = w3_count_reaches & ~walk_all;
+  wire        report_room = report_enabled & w3_current & ~report_valid;
+  wire        count_reaches = result_replace ? w3_placed_reaches : (w3_hit ? hit_reaches : held_reaches);
+  wire        already_reported = ~result_replace & (w3_bucket_reported | w3_walk_flag);
+  wire        report_due = w3_valid & report_enabled & w3_current & count_reaches & ~already_reported;
+
+  // An early superset of report_due, without the eviction compare, for the
+  // buffer's data select, the walk's turn at the buffer and the quiet test
+  wire        w3_unreported = ~(w3_bucket_reported | w3_walk_flag);
+  wire        may_due3 = w3_valid & report_enabled & w3_current &
+                         (w3_placed_reaches | (w3_unreported & (hit_reaches | held_reaches)));
+
+  // An evicted entry still owes its report when it was due and not made
+  wire        incumbent_owed = report_enabled & held_reaches & ~w3_bucket_reported & ~w3_walk_flag;
 
   // Form the new bucket
   assign result_key = result_replace ? w3_key : w3_bucket_key;
   assign result_positive = result_replace ? w3_count : (w3_hit ? positive_saturated : w3_bucket_positive);
   assign result_negative = result_replace ? 24'd0 : (w3_hit ? w3_bucket_negative : negative_saturated);
   assign result_evicted = w3_evict | (~result_replace & w3_bucket_evicted);
-  assign result_reported = already_reported | (report_enabled & count_reaches & ~report_valid);
+  assign result_reported = already_reported | (count_reaches & report_room);
 
   // W4: write data, out-candidate and report
   always @(posedge clk) begin
@@ -508,12 +633,14 @@ module hhd_way #(
       w4_write_half0 <= 1'b0;
       w4_write_half1 <= 1'b0;
       out_valid <= 1'b0;
+      out_owed <= 1'b0;
       report_deferred <= 1'b0;
     end else begin
       w4_valid <= w3_valid;
       w4_write_half0 <= w3_valid & ~w3_index[7];
       w4_write_half1 <= w3_valid & w3_index[7];
       out_valid <= w3_valid & w3_miss;
+      out_owed <= w3_valid & w3_miss & (w3_evict ? incumbent_owed : w3_owed);
       report_deferred <= report_due & report_valid;
     end
   end
@@ -529,13 +656,115 @@ module hhd_way #(
     out_key <= w3_evict ? w3_bucket_key : w3_key;
     out_count <= w3_evict ? w3_bucket_positive : w3_count;
     out_epoch <= w3_epoch;
+    deferred_half <= w3_index[7];
   end
 
-  // One-entry report buffer
+  // K3: walk test from the side-lane registers, without votes
+  wire entry3_live = ~(entry3_epoch ^ epoch);
+  wire side_flag = (walk4_set & (entry3_index == walk4_index)) |
+                   (walk5_set & (entry3_index == walk5_index)) |
+                   (walk6_set & (entry3_index == walk6_index));
+  wire walk_due = entry3_walk & entry3_live & report_enabled & (entry3_positive >= threshold) & ~(entry3_reported | side_flag);
+  wire walk_load = walk_due & buffer_empty & ~may_due3;
+  wire walk_defer = walk_due & ~walk_load;
+  wire walk_clean = entry3_walk & ~walk_defer;
+
+  // Rewind a half whose step deferred, and drop its younger steps
+  assign rewind0 = walk_defer & ~entry3_index[7];
+  assign rewind1 = walk_defer & entry3_index[7];
+  assign entry1_drop = entry1_walk & (entry1_index[7] ? rewind1 : rewind0);
+  assign entry2_drop = entry2_walk & (entry2_index[7] ? rewind1 : rewind0);
+
+  // Deferrals on each half, from the update's test a cycle late
+  wire defer0 = walk_all | rewind0 | (report_deferred & ~deferred_half);
+  wire defer1 = walk_all | rewind1 | (report_deferred & deferred_half);
+  wire clean0 = walk_clean & ~entry3_index[7];
+  wire clean1 = walk_clean & entry3_index[7];
+
+  // Walk pointers, pending flags and clean counts
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      walk_pointer0 <= 7'd0;
+      walk_pointer1 <= 7'd0;
+      walk_pending0 <= 1'b0;
+      walk_pending1 <= 1'b0;
+      walk_clean0 <= 7'd0;
+      walk_clean1 <= 7'd0;
+      walk_turn <= 1'b0;
+    end else begin
+      if (defer0) begin
+        walk_pending0 <= 1'b1;
+        walk_clean0 <= 7'd0;
+      end else if (clean0) begin
+        walk_clean0 <= walk_clean0 + 7'd1;
+        if (walk_clean0 == 7'd127) begin
+          walk_pending0 <= 1'b0;
+        end
+      end
+
+      if (defer1) begin
+        walk_pending1 <= 1'b1;
+        walk_clean1 <= 7'd0;
+      end else if (clean1) begin
+        walk_clean1 <= walk_clean1 + 7'd1;
+        if (walk_clean1 == 7'd127) begin
+          walk_pending1 <= 1'b0;
+        end
+      end
+
+      if (rewind0) begin
+        walk_pointer0 <= entry3_index[6:0];
+      end else if (walk_grant & ~walk_half) begin
+        walk_pointer0 <= walk_pointer0 + 7'd1;
+      end
+
+      if (rewind1) begin
+        walk_pointer1 <= entry3_index[6:0];
+      end else if (walk_grant & walk_half) begin
+        walk_pointer1 <= walk_pointer1 + 7'd1;
+      end
+
+      if (walk_defer) begin
+        walk_turn <= entry3_index[7];
+      end else if (walk_grant) begin
+        walk_turn <= ~walk_half;
+      end
+    end
+  end
+
+  // K4 to K6: flag write and the bucket it went to. A younger update that
+  // replaces the entry of that bucket ends the stage's match, because the
+  // flag belongs to the entry that was reported.
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      walk4_set <= 1'b0;
+      walk4_write0 <= 1'b0;
+      walk4_write1 <= 1'b0;
+      walk5_set <= 1'b0;
+      walk6_set <= 1'b0;
+    end else begin
+      walk4_set <= walk_load;
+      walk4_write0 <= walk_load & ~entry3_index[7];
+      walk4_write1 <= walk_load & entry3_index[7];
+      walk5_set <= walk4_set & ~(w3_valid & result_replace & w3_at_walk4);
+      walk6_set <= walk5_set & ~(w3_valid & result_replace & w3_at_walk5);
+    end
+  end
+
+  always @(posedge clk) begin
+    walk4_index <= entry3_index;
+    walk5_index <= walk4_index;
+    walk6_index <= walk5_index;
+  end
+
+  // One-entry report buffer. A walk step loads only when no update of the
+  // cycle can be due, so the data select needs only the early may_due3.
+  wire buffer_load = (report_due & ~report_valid) | walk_load;
+
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       report_valid <= 1'b0;
-    end else if (report_due & ~report_valid) begin
+    end else if (buffer_load) begin
       report_valid <= 1'b1;
     end else if (report_take) begin
       report_valid <= 1'b0;
@@ -543,9 +772,9 @@ module hhd_way #(
   end
 
   always @(posedge clk) begin
-    if (report_due & ~report_valid) begin
-      report_key <= result_key;
-      report_count <= result_positive;
+    if (buffer_load) begin
+      report_key <= may_due3 ? result_key : entry3_key;
+      report_count <= may_due3 ? result_positive : entry3_positive;
     end
   end
 
@@ -559,11 +788,14 @@ module hhd_way #(
     hold_epoch <= interval_start ? stale_epoch : w4_epoch;
   end
 
-  // Entry read result, zero for a bucket that is not live
-  wire entry3_live = ~(entry3_epoch ^ epoch);
+  // Quiet: nothing owed, deferred, buffered or under test in this way
+  assign way_quiet = ~walk_all & ~walk_pending0 & ~walk_pending1 & buffer_empty & ~may_due3 &
+                     ~entry1_walk & ~entry2_walk & ~entry3_walk &
+                     ~w0_owed & ~w1_owed & ~w2_owed & ~w3_owed & ~out_owed;
 
-  assign entry_read_done = entry3_valid | entry_timeout;
+  // Entry read result, zero for a bucket that is not live
+  assign entry_read_done = (entry3_valid & ~entry3_walk) | entry_timeout;
   assign entry_read_error = entry_timeout;
-  assign entry_read_data = {128{entry3_live}} & {1'b1, 13'd0, entry3_reported, entry3_evicted, entry3_negative, entry3_positive, entry3_key};
+  assign entry_read_data = {128{entry3_live}} & {1'b1, 13'd0, entry3_reported | side_flag, entry3_evicted, entry3_negative, entry3_positive, entry3_key};
 
 endmodule

@@ -25,12 +25,23 @@ module hhd_tb;
   localparam int ROUND_ROBIN_MARGIN = 12;
   localparam int HELD_REPORTS = 4;
 
+  // Reports that a partition can hold in its path to the pins (top queue, partition queue, way
+  // buffers). Further reports held back by rpt_ready were deferred, and the walk makes them at
+  // its own pace, so the round robin is checked only over the reports that were in the path.
+  localparam int PATH_REPORTS = 8 + 16 + 7;
+
   // Deferred report run: entries that cross in way 0 of partition 0 with rpt_ready low, more than
   // the report path holds (9 at the top, 16 in the partition queue, 1 way buffer), and the time
   // allowed after rpt_ready rises for every crossing to come out
   localparam int DEFERRED_KEYS = 40;
   localparam int DEFERRED_THRESHOLD = 2;
   localparam longint DEFERRED_WAIT = 4096;
+
+  // Report walk run: offsets of the eviction after the THRESHOLD write that straddle the walk step,
+  // and the crossings that fill the report path ahead of the deferred entries
+  localparam int WALK_FIRST_OFFSET = 2;
+  localparam int WALK_OFFSETS = 20;
+  localparam int WALK_CROSSERS = 60;
 
   localparam int BG_IDLE = 0;
   localparam int BG_WORKLOAD = 1;
@@ -818,14 +829,22 @@ module hhd_tb;
     if (value != 32'(reports_per_part[part])) begin
       fail($sformatf("p%0d REPORTS %0d, reports seen at the pins %0d", part, value, reports_per_part[part]));
     end
+    // Each report may also have come from the walk after its own test was deferred
     read_ok(part_register(part, 4), value);
     sure = model.event_tally(part, 1);
     optional = model.event_tally(part, 2);
     optional += model.ambiguous[part];
-    if (exact_reports && optional == 0 && value != 32'(sure)) begin
+    if (exact_reports && optional == 0 && model.walk_matches[part] == 0 && value != 32'(sure)) begin
       fail($sformatf("p%0d REPORT_DEFERRED %0d, model %0d", part, value, sure));
-    end else if (value < 32'(sure) || value > 32'(sure + optional)) begin
-      fail($sformatf("p%0d REPORT_DEFERRED %0d outside model %0d to %0d", part, value, sure, sure + optional));
+    end else if (value < 32'(sure) || value > 32'(sure + optional + model.walk_matches[part])) begin
+      fail($sformatf("p%0d REPORT_DEFERRED %0d outside model %0d to %0d", part, value, sure,
+                     sure + optional + model.walk_matches[part]));
+    end
+    read_ok(part_register(part, 8), value);
+    sure = model.lost_tally(part, 0);
+    optional = model.lost_tally(part, 1);
+    if (value < 32'(sure) || value > 32'(sure + optional)) begin
+      fail($sformatf("p%0d REPORT_LOST %0d outside model %0d to %0d", part, value, sure, sure + optional));
     end
     read_ok(part_register(part, 5), value);
     if (value > 32'(model.light_requests[part]) ||
@@ -882,6 +901,27 @@ module hhd_tb;
         break;
       end
       wait_cycles(20);
+    end
+  endtask
+
+  // Wait until no partition has reports waiting in its ways (partition STATUS bit 2)
+  task automatic wait_ways_quiet();
+    bit [31:0] status;
+    for (int part = 0; part < LANES; part++) begin
+      int tries;
+      tries = 0;
+      forever begin
+        read_ok(part_register(part, 1), status);
+        if (!status[2]) begin
+          break;
+        end
+        tries++;
+        if (tries > 2000) begin
+          fail($sformatf("p%0d STATUS bit 2 never cleared", part));
+          break;
+        end
+        wait_cycles(20);
+      end
     end
   endtask
 
@@ -1016,7 +1056,7 @@ module hhd_tb;
 
   task automatic set_threshold(int part, int value);
     write_ok(part_register(part, 0), 32'(value));
-    model.threshold[part] = value;
+    model.threshold_walk(part, value, model.updates[part]);
   endtask
 
   // Keys with prescribed hash bits
@@ -1989,7 +2029,8 @@ module hhd_tb;
       int part;
       part = report_seen[index][4:3];
       if (waiting[0] < ROUND_ROBIN_MARGIN || waiting[1] < ROUND_ROBIN_MARGIN ||
-          waiting[2] < ROUND_ROBIN_MARGIN || waiting[3] < ROUND_ROBIN_MARGIN) begin
+          waiting[2] < ROUND_ROBIN_MARGIN || waiting[3] < ROUND_ROBIN_MARGIN ||
+          index >= release_index + LANES * PATH_REPORTS) begin
         break;
       end
       if (index > release_index + HELD_REPORTS && part != (int'(report_seen[index - 1][4:3]) + 1) % LANES) begin
@@ -2087,6 +2128,301 @@ module hhd_tb;
     end
     expect_register(part_register(0, 3), 32'(report_seen.size()), "p0 REPORTS");
     expect_register(18'h3100C, 32'(report_seen.size()), "RPT_SENT");
+  endtask
+
+  // Reports of one key at the pins, from one partition and way, with the given count or any (-1)
+  function automatic int reports_of(bit [63:0] key, int part, int way, int count = -1);
+    int seen;
+    seen = 0;
+    foreach (report_seen[index]) begin
+      if (report_seen[index][95:32] == key && report_seen[index][4:3] == 2'(part) && report_seen[index][2:0] == 3'(way) &&
+          (count < 0 || report_seen[index][31:8] == 24'(count))) begin
+        seen++;
+      end
+    end
+    return seen;
+  endfunction
+
+  // A key with the given buckets in ways 0 and 1, whose way-1 bucket is none of the listed ones
+  task automatic key_away_from(input bit [7:0] first, input bit [7:0] avoid [3], output bit [63:0] key);
+    bit [7:0] route [7];
+    route[0] = first;
+    do begin
+      route[1] = 8'(random_below(256));
+    end while (route[1] == avoid[0] || route[1] == avoid[1] || route[1] == avoid[2]);
+    key_with_bucket(2, route, key);
+  endtask
+
+  // Walk step then a replacing update and a hit on the same bucket
+  // After a core reset the walk of deep half 0 starts at bucket 0, so the THRESHOLD write's walk
+  // reaches entry KE there within a few cycles. The new key KV evicts KE and hits once more, at an
+  // offset that is swept across the walk step. KV crosses and must be reported once, whatever the
+  // offset. KE is reported from way 1, where it is kept, and from way 0 only when the walk came first.
+  task automatic walk_then_replace();
+    bit [63:0] entry_key;
+    bit [63:0] new_key;
+    bit [63:0] filler [15];
+    bit [7:0]  avoid [3];
+    bit [7:0]  route [7];
+    int        walk_first;
+    int        evicted_first;
+    $display("[cycle %0d] report_walk: eviction and hit %0d to %0d cycles after a THRESHOLD write, p0 way 0 bucket 0",
+             cycle, WALK_FIRST_OFFSET, WALK_FIRST_OFFSET + WALK_OFFSETS - 1);
+    walk_first = 0;
+    evicted_first = 0;
+    for (int offset = WALK_FIRST_OFFSET; offset < WALK_FIRST_OFFSET + WALK_OFFSETS; offset++) begin
+      pulse_core_reset(4);
+      route[0] = 8'd0;
+      route[1] = 8'(1 + random_below(255));
+      avoid[0] = route[1];
+      avoid[1] = route[1];
+      avoid[2] = route[1];
+      for (int index = 0; index < 15; index++) begin
+        key_away_from(8'd0, avoid, filler[index]);
+      end
+      key_with_bucket(2, route, entry_key);
+      key_with_bucket(1, route, new_key);
+      repeat (2) send(0, entry_key);
+      for (int index = 0; index < 15; index++) begin
+        send(0, filler[index]);
+      end
+      wait_lanes_empty();
+      wait_cycles(20);
+      fork
+        write_ok(part_register(0, 0), 32'd2);
+        begin
+          send_idle(0, offset);
+          send(0, new_key);
+          send(0, new_key);
+        end
+      join
+      wait_lanes_empty();
+      wait_cycles(600);
+      if (reports_of(new_key, 0, 0) != 1 || reports_of(new_key, 0, 0, 2) != 1) begin
+        fail($sformatf("offset %0d: KV %016h crossed in p0 way 0 and was reported %0d times", offset, new_key,
+                       reports_of(new_key, 0, 0)));
+      end
+      if (reports_of(entry_key, 0, 1, 2) != 1) begin
+        fail($sformatf("offset %0d: KE %016h kept by p0 way 1 with 2 votes was reported %0d times from there",
+                       offset, entry_key, reports_of(entry_key, 0, 1)));
+      end
+      if (reports_of(entry_key, 0, 0) > 1) begin
+        fail($sformatf("offset %0d: KE %016h reported %0d times from p0 way 0", offset, entry_key,
+                       reports_of(entry_key, 0, 0)));
+      end
+      if (report_seen.size() != 2 + reports_of(entry_key, 0, 0)) begin
+        fail($sformatf("offset %0d: %0d reports, expected KV and KE only", offset, report_seen.size()));
+      end
+      walk_first += reports_of(entry_key, 0, 0);
+      expect_register(part_register(0, 4), 32'd0, $sformatf("offset %0d: p0 REPORT_DEFERRED", offset));
+      expect_register(part_register(0, 8), 32'd0, $sformatf("offset %0d: p0 REPORT_LOST", offset));
+    end
+    evicted_first = WALK_OFFSETS - walk_first;
+    $display("[cycle %0d] report_walk: walk reported KE before its eviction at %0d offsets, KE evicted first at %0d",
+             cycle, walk_first, evicted_first);
+    if (walk_first == 0 || evicted_first == 0) begin
+      fail("the offsets did not straddle the walk step, so the run did not reach its case");
+    end
+    pulse_core_reset(4);
+  endtask
+
+  // Deferred entries evicted: one kept by way 1, one that misses in every later way
+  // Scaffold entries hold KE's buckets in ways 1 and up, so its candidate passes them all.
+  task automatic evicted_while_deferred();
+    bit [63:0] scaffold [7];
+    bit [63:0] holder [7];
+    bit [63:0] lost_key;
+    bit [63:0] kept_key;
+    bit [63:0] key;
+    bit [63:0] crossers [WALK_CROSSERS];
+    bit [7:0]  route [7];
+    bit [7:0]  held_route [7];
+    bit [7:0]  kept_route [7];
+    bit [7:0]  avoid [3];
+    bit [31:0] status;
+    bit [31:0] intervals;
+    bit        used [256];
+    int        ways;
+    ways = model.heavy_ways;
+    set_threshold(0, 2);
+    $display("[cycle %0d] report_walk: scaffold over %0d ways in p0", cycle, ways);
+    for (int bucket = 0; bucket < 256; bucket++) begin
+      used[bucket] = 1'b0;
+    end
+    for (int way = 0; way < ways; way++) begin
+      do begin
+        route[way] = 8'(random_below(256));
+        held_route[way] = 8'(random_below(256));
+      end while (route[way] == held_route[way] || (way == 0 && (used[route[0]] || used[held_route[0]])));
+    end
+    used[route[0]] = 1'b1;
+    used[held_route[0]] = 1'b1;
+
+    // Scaffold entries at route[w] of way w, and holders of KE's buckets held_route[w]
+    for (int way = 0; way < ways - 1; way++) begin
+      key_with_bucket(way + 1, route, scaffold[way]);
+      repeat (40) send(0, scaffold[way]);
+      wait_lanes_empty();
+    end
+    for (int way = 1; way < ways; way++) begin
+      bit [7:0] path [7];
+      for (int upper = 0; upper < way; upper++) begin
+        path[upper] = route[upper];
+      end
+      path[way] = held_route[way];
+      key_with_bucket(way + 1, path, holder[way]);
+      repeat (10) send(0, holder[way]);
+      wait_lanes_empty();
+    end
+    key_with_bucket(ways, held_route, lost_key);
+    do begin
+      kept_route[0] = 8'(random_below(256));
+      kept_route[1] = 8'(random_below(256));
+    end while (used[kept_route[0]] || kept_route[1] == route[1] || kept_route[1] == held_route[1]);
+    used[kept_route[0]] = 1'b1;
+    key_with_bucket(2, kept_route, kept_key);
+    wait_cycles(300);
+    drain_reports();
+
+    // Fill the report path with rpt_ready low, then cross KE and KP, which are deferred
+    $display("[cycle %0d] report_walk: rpt_ready low, %0d crossings fill the path, then KE and KP cross", cycle, WALK_CROSSERS);
+    ready_mode = READY_LOW;
+    for (int index = 0; index < WALK_CROSSERS; index++) begin
+      bit [7:0] path [7];
+      do begin
+        path[0] = 8'(random_below(256));
+      end while (used[path[0]]);
+      used[path[0]] = 1'b1;
+      key_with_bucket(1, path, crossers[index]);
+      repeat (2) send(0, crossers[index]);
+    end
+    repeat (2) send(0, lost_key);
+    repeat (2) send(0, kept_key);
+    wait_lanes_empty();
+    wait_cycles(50);
+
+    // Evict both with 16 misses each; the misses land in way 1 away from the buckets in use
+    avoid[0] = route[1];
+    avoid[1] = held_route[1];
+    avoid[2] = kept_route[1];
+    for (int index = 0; index < 16; index++) begin
+      key_away_from(held_route[0], avoid, key);
+      send(0, key);
+      key_away_from(kept_route[0], avoid, key);
+      send(0, key);
+    end
+    wait_lanes_empty();
+    wait_cycles(50);
+    read_ok(part_register(0, 1), status);
+    if (!status[2] || status[1]) begin
+      fail($sformatf("p0 STATUS %08h with reports deferred, expected bit 2 set and bit 1 clear", status));
+    end
+    expect_register(part_register(0, 8), 32'd1, "p0 REPORT_LOST after KE left the last way");
+
+    // An interval start waits for the deferred reports, and AXI is answered meanwhile
+    $display("[cycle %0d] report_walk: interval start with reports deferred and rpt_ready low", cycle);
+    wait_light_settled();
+    read_ok(18'h31008, intervals);
+    write_ok(18'h31000, 32'd1);
+    wait_cycles(400);
+    read_ok(18'h31004, status);
+    if (status[3:2] != 2'b11) begin
+      fail($sformatf("top STATUS %08h while the start waits for reports, expected bits 2 and 3 set", status));
+    end
+    expect_register(18'h31008, intervals, "INTERVALS while the start is held");
+    read_ok(part_register(0, 1), status);
+    if (!status[2] || status[1]) begin
+      fail($sformatf("p0 STATUS %08h while the start is held, expected bit 2 set and bit 1 clear", status));
+    end
+    for (int part = 1; part < LANES; part++) begin
+      expect_register(part_register(part, 1), {25'd0, 3'(ways), 4'd0}, $sformatf("p%0d STATUS while p0 holds the start", part));
+    end
+
+    // Let the stream go: the walk makes the deferred reports, then the start is carried out
+    ready_mode = READY_ALWAYS;
+    wait_light_settled();
+    expect_register(18'h31008, intervals + 32'd1, "INTERVALS after the held start");
+    read_ok(18'h31004, status);
+    if (status[3:2] != 2'b00) begin
+      fail($sformatf("top STATUS %08h after the held start, expected bits 2 and 3 clear", status));
+    end
+    drain_reports();
+    for (int index = 0; index < WALK_CROSSERS; index++) begin
+      if (reports_of(crossers[index], 0, 0, 2) != 1) begin
+        fail($sformatf("crossing %016h of p0 way 0 reported %0d times", crossers[index], reports_of(crossers[index], 0, 0)));
+      end
+    end
+    if (reports_of(lost_key, 0, 0) != 0) begin
+      fail($sformatf("KE %016h reported although it was evicted before its report was made", lost_key));
+    end
+    if (reports_of(kept_key, 0, 1, 2) != 1 || reports_of(kept_key, 0, 0) != 0) begin
+      fail($sformatf("KP %016h reported %0d times from way 1 and %0d from way 0, expected once from way 1",
+                     kept_key, reports_of(kept_key, 0, 1), reports_of(kept_key, 0, 0)));
+    end
+    $display("[cycle %0d] report_walk: %0d reports after the held start, KE lost and counted, KP reported from way 1",
+             cycle, report_seen.size());
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_part_counters(lane, 1'b1);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      model.heavy_clear(lane, cycle);
+    end
+    model.light_clear();
+    clear_touched();
+  endtask
+
+  // THRESHOLD lowered under traffic: the walk reports the entries already above it
+  task automatic threshold_lowered();
+    bit [63:0] keys [32];
+    int        votes [32];
+    $display("[cycle %0d] report_walk: p1 THRESHOLD 60 lowered to 10 over 32 entries of 4 to 19 votes", cycle);
+    set_threshold(1, 60);
+    for (int index = 0; index < 32; index++) begin
+      keys[index] = random_key();
+      votes[index] = 4 + index % 16;
+      repeat (votes[index]) send(1, keys[index]);
+    end
+    wait_lanes_empty();
+    wait_cycles(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      background[lane] = BG_RANDOM;
+    end
+    wait_cycles(100);
+    set_threshold(1, 10);
+    wait_cycles(400);
+    quiesce(200);
+    drain_reports();
+    for (int index = 0; index < 32; index++) begin
+      int seen;
+      seen = 0;
+      for (int way = 0; way < model.heavy_ways; way++) begin
+        seen += reports_of(keys[index], 1, way);
+      end
+      if (seen != (votes[index] >= 10 ? 1 : 0)) begin
+        fail($sformatf("p1 key %016h with %0d votes reported %0d times after THRESHOLD fell to 10", keys[index],
+                       votes[index], seen));
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_part_counters(lane, 1'b1);
+    end
+    for (int index = 0; index < 32; index++) begin
+      int way;
+      way = 0;
+      for (int candidate = 0; candidate < model.heavy_ways; candidate++) begin
+        if (model.bucket_key[1][candidate][model.bucket_of(candidate, keys[index])] == keys[index]) begin
+          way = candidate;
+        end
+      end
+      check_entry(1, way, model.bucket_of(way, keys[index]), 1'b1);
+    end
+  endtask
+
+  // Report walk: deferred reports, evicted entries, a held interval start and THRESHOLD writes
+  task automatic test_report_walk();
+    walk_then_replace();
+    evicted_while_deferred();
+    threshold_lowered();
   endtask
 
   // Queue overflow, drops in lane order, stale requests at an interval start
@@ -2425,8 +2761,9 @@ module hhd_tb;
       expect_write(part_register(part, 2), SLVERR, "UPDATES write");
       expect_read(part_register(part, 7), SLVERR, "partition CTRL read");
       expect_write(part_register(part, 7), SLVERR, "partition CTRL write");
-      expect_read(part_register(part, 8 + random_below(56)), SLVERR, "partition index above 7");
-      expect_write(part_register(part, 8 + random_below(56)), SLVERR, "partition index above 7");
+      expect_write(part_register(part, 8), SLVERR, "REPORT_LOST write");
+      expect_read(part_register(part, 9 + random_below(55)), SLVERR, "partition index above 8");
+      expect_write(part_register(part, 9 + random_below(55)), SLVERR, "partition index above 8");
     end
     expect_write(light_address(1, 4, 17, 1), SLVERR, "light word write");
     expect_write(18'h31004, SLVERR, "top STATUS write");
@@ -2460,6 +2797,13 @@ module hhd_tb;
       response_wait = 0;
       model.threshold[part] = 17 * part + 3;
     end
+
+    // Each THRESHOLD write starts a walk of its partition's ways, which ends within a lap of each half
+    read_ok(part_register(3, 1), status);
+    if (status[2:1] != 2'b10) begin
+      fail($sformatf("p3 STATUS %08h just after a THRESHOLD write, expected bit 2 set and bit 1 clear", status));
+    end
+    wait_ways_quiet();
 
     // Error responses held while the master is not ready
     write_gap = -2;
@@ -2542,6 +2886,7 @@ module hhd_tb;
       "deferred_report": test_deferred_report();
       "registers":       test_registers();
       "way_paths":       test_way_paths();
+      "report_walk":     test_report_walk();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("[cycle %0d] test %s finished with %0d errors", cycle, test_name, errors);
