@@ -55,9 +55,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0
-# Wide M8 straps on the same centers as before, for the partitions' west and
-# east edges, which lie up to 28 um from their nearest bump of the same supply
-add_pdn_stripe -grid top -layer M8 -width 2.6 -spacing 1.0 -pitch 7.2 -offset 3.7
+# M8 straps at their widest (2.0 um, with the 1.0 um spacing of wide metal)
+# every 6.0 um, for the partitions' west and east edges, which lie up to 28 um
+# from their nearest bump of the same supply
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
 foreach {net net_offset} [list VSS 0.0 VDD [expr {$bump_pitch / 2.0}]] {
   for {set strap 0} {$strap < $m9_straps} {incr strap} {
     add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
