@@ -32,8 +32,20 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $nets] nets span [format %.1f $::env(HHD_ECO_SPAN_UM)] um or more across a partition"
+
+# Check the span setting against the partitions, since a layout may have no such net
+set tallest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set box [$inst getBBox]
+  set tallest [expr {max($tallest, [$box yMax] - [$box yMin])}]
+}
+if {$tallest < $span} {
+  error "eco: no partition is [format %.1f $::env(HHD_ECO_SPAN_UM)] um tall; the span setting does not match the layout"
+}
 if {[llength $nets] == 0} {
-  error "eco: no net crosses a partition; the span setting does not match the layout"
+  puts "eco: no net to widen"
+  exit 0
 }
 
 # Widen them and route them again

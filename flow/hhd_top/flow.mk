@@ -31,9 +31,11 @@ HHD_TOP_FINAL      = $(HHD_TOP_WORK)/final
 # Import the netlist and the constraints
 # A stamp over the netlist, constraints, partition views and layout scripts
 # reruns every stage when their content changes, and never on a date alone.
+# The routed ECO's scripts are prerequisites of the ECO rule alone.
 HHD_TOP_LAYOUT_INPUTS = $(HHD_TOP_NETLIST) $(sort $(wildcard $(HHD_ROOT)/constraints/hhd_top*.sdc)) \
   $(HHD_ROOT)/constraints/derates.sdc $(HHD_TOP_VIEWS)/hhd_part.lef $(HHD_TOP_VIEWS)/hhd_part_slow.lib \
-  $(HHD_TOP_VIEWS)/hhd_part_fast.lib $(HHD_TOP_VIEWS)/hhd_part_latency.txt $(sort $(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk)) \
+  $(HHD_TOP_VIEWS)/hhd_part_fast.lib $(HHD_TOP_VIEWS)/hhd_part_latency.txt \
+  $(sort $(filter-out $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl,$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
   $(sort $(wildcard $(HHD_ROOT)/tools/pnr.mk $(HHD_ROOT)/tools/top_pnr.mk $(HHD_ROOT)/tools/hhd_top_*.tcl))
 $(eval $(call stamp_rule,hhd_top-layout,$(HHD_TOP_LAYOUT_INPUTS)))
 
