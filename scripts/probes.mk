@@ -1,8 +1,8 @@
 # Internal probes and the way bench, outside sign-off
 
-# Runs of the top-level testbench with the probes bound in. deferred_report is left
-# out while it fails as a listed miss (bench-deferred-report-limit).
-PROBE_TESTS ?= workload core_reset axi_reset light_bypass deep_half reports overflow registers way_paths
+# Runs of the top-level testbench with the probes bound in
+PROBE_TESTS ?= workload core_reset axi_reset light_bypass deep_half reports overflow registers way_paths \
+  deferred_report report_walk
 
 # Run the top-level testbench with the probes
 probes:

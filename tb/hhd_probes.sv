@@ -40,6 +40,11 @@ package hhd_probe_pkg;
   longint way_bypassed;
   longint way_youngest;
   longint way_entry_reads;
+  longint way_walk_steps;
+  longint way_walk_bypassed;
+  longint way_walk_flags;
+  longint way_walk_passed;
+  longint way_side_compared;
 
   // Sweep and clock gate figures
   longint sweeps_started;
@@ -405,7 +410,19 @@ module hhd_way_probe (
   input wire         w1_valid,
   input wire [7:0]   w1_index,
   input wire         entry1_valid,
+  input wire         entry1_walk,
   input wire [7:0]   entry1_index,
+  input wire [2:0]   entry1_bypass,
+  input wire         entry3_valid,
+  input wire         entry3_walk,
+  input wire [7:0]   entry3_index,
+  input wire [63:0]  entry3_key,
+  input wire [23:0]  entry3_positive,
+  input wire [23:0]  entry3_negative,
+  input wire         entry3_evicted,
+  input wire         entry3_reported,
+  input wire         side_flag,
+  input wire         walk_load,
   input wire         read_half0,
   input wire [6:0]   read_address0,
   input wire         read_half1,
@@ -417,6 +434,7 @@ module hhd_way_probe (
   input wire [23:0]  w3_bucket_negative,
   input wire         w3_bucket_evicted,
   input wire         w3_bucket_reported,
+  input wire         w3_walk_flag,
   input wire         w4_write_half0,
   input wire         w4_write_half1,
   input wire [7:0]   w4_index,
@@ -424,7 +442,15 @@ module hhd_way_probe (
   input wire [23:0]  w4_positive,
   input wire [23:0]  w4_negative,
   input wire         w4_evicted,
-  input wire         w4_reported
+  input wire         w4_reported,
+  input wire         write_high0,
+  input wire [6:0]   write_address_high0,
+  input wire [63:0]  write_mask_high0,
+  input wire [63:0]  write_data_high0,
+  input wire         write_high1,
+  input wire [6:0]   write_address_high1,
+  input wire [63:0]  write_mask_high1,
+  input wire [63:0]  write_data_high1
 );
 
   import hhd_probe_pkg::*;
@@ -442,6 +468,7 @@ module hhd_way_probe (
   longint     cycle = 0;
   update_t    updates [$];
   int         serials [$];
+  bit [7:0]   walk_loads [$];
 
   // Shadow of the last write to each bucket, and the cycles of its last three writes
   bit [113:0] written [256];
@@ -463,6 +490,54 @@ module hhd_way_probe (
     bit         half;
     bit [113:0] value;
     int         in_flight;
+
+    // Apply the flag writes of walk steps. A high-word write with no update write-back
+    // on its half must be the flag of the walk step that loaded last, masked to bit 49.
+    for (int side = 0; side < 2; side++) begin
+      bit         high;
+      bit         update_write;
+      bit [6:0]   address;
+      bit [63:0]  mask;
+      bit [63:0]  data;
+      bit [7:0]   bucket;
+      high = side ? write_high1 : write_high0;
+      update_write = side ? w4_write_half1 : w4_write_half0;
+      address = side ? write_address_high1 : write_address_high0;
+      mask = side ? write_mask_high1 : write_mask_high0;
+      data = side ? write_data_high1 : write_data_high0;
+      bucket = {1'(side), address};
+      if (!high || update_write) begin
+        if (high && mask[49:0] != {50{1'b1}}) begin
+          error("way", cycle, $sformatf("%s writes back bucket %0d through mask %h", path, bucket, mask));
+        end
+        continue;
+      end
+      if (mask[49:0] != 50'h2_0000_0000_0000 || data[49] != 1'b1) begin
+        error("way", cycle, $sformatf("%s writes bucket %0d with no update write-back, mask %h data bit 49 %0d",
+                                      path, bucket, mask, data[49]));
+      end
+      if (walk_loads.size() == 0) begin
+        error("way", cycle, $sformatf("%s writes the flag of bucket %0d with no walk step loaded", path, bucket));
+      end else begin
+        bit [7:0] loaded;
+        loaded = walk_loads.pop_front();
+        if (loaded != bucket) begin
+          error("way", cycle, $sformatf("%s writes the flag of bucket %0d, the walk step loaded bucket %0d", path, bucket, loaded));
+        end
+      end
+      way_walk_flags++;
+      written[bucket][113:64] = (written[bucket][113:64] & ~mask[49:0]) | (data[49:0] & mask[49:0]);
+    end
+    if (walk_loads.size() > 0) begin
+      error("way", cycle, $sformatf("%s: walk step of bucket %0d loaded its report and wrote no flag", path, walk_loads[0]));
+      walk_loads.delete();
+    end
+    if (walk_load) begin
+      if (!(entry3_valid && entry3_walk)) begin
+        error("way", cycle, $sformatf("%s loads a walk report with no walk step at its test", path));
+      end
+      walk_loads.push_back(entry3_index);
+    end
 
     // Write-back of the oldest update, against the shadow of the writes before it
     if (w4_write_half0 || w4_write_half1) begin
@@ -510,6 +585,17 @@ module hhd_way_probe (
       write_cycle[w4_index][0] = cycle;
     end
 
+    // Bucket a side-lane step tests: every write of the updates granted before it, and the
+    // flags of walk steps still on their way to the macro
+    if (entry3_valid && known[entry3_index]) begin
+      value = {entry3_reported | side_flag, entry3_evicted, entry3_negative, entry3_positive, entry3_key};
+      way_side_compared++;
+      if (value != written[entry3_index]) begin
+        error("way", cycle, $sformatf("%s: %s of bucket %0d read %h, the youngest older write was %h", path,
+                                      entry3_walk ? "walk step" : "entry read", entry3_index, value, written[entry3_index]));
+      end
+    end
+
     // Bucket the update used, after the bypass
     if (w3_valid) begin
       int pick;
@@ -524,18 +610,28 @@ module hhd_way_probe (
         error("way", cycle, $sformatf("%s: update of bucket %0d reached W3 without its read", path, w3_index));
       end else begin
         updates[pick].seen = 1'b1;
-        updates[pick].used = {w3_bucket_reported, w3_bucket_evicted, w3_bucket_negative, w3_bucket_positive, w3_bucket_key};
+        updates[pick].used = {w3_bucket_reported | w3_walk_flag, w3_bucket_evicted, w3_bucket_negative, w3_bucket_positive,
+                              w3_bucket_key};
+        if (w3_walk_flag && !w3_bucket_reported) way_walk_passed++;
       end
     end
 
-    // Read enables: an update's own half, or a granted entry read
+    // Read enables: an update's own half, or a granted entry read or walk step on the side
+    // lane, which reads the half that the update leaves free
     if (read_half0 && !((w1_valid && !w1_index[7]) || (entry1_valid && !entry1_index[7]))) begin
-      error("idle_read", cycle, $sformatf("%s reads deep half 0 with no update or granted entry read there", path));
+      error("idle_read", cycle, $sformatf("%s reads deep half 0 with no update, entry read or walk step there", path));
     end
     if (read_half1 && !((w1_valid && w1_index[7]) || (entry1_valid && entry1_index[7]))) begin
-      error("idle_read", cycle, $sformatf("%s reads deep half 1 with no update or granted entry read there", path));
+      error("idle_read", cycle, $sformatf("%s reads deep half 1 with no update, entry read or walk step there", path));
     end
-    if (entry1_valid) way_entry_reads++;
+    if (entry1_valid && !(w1_valid && w1_index[7] == entry1_index[7])) begin
+      if (!(entry1_index[7] ? read_half1 : read_half0) || (entry1_index[7] ? read_address1 : read_address0) != entry1_index[6:0]) begin
+        error("way", cycle, $sformatf("%s: side-lane read of bucket %0d has no macro read of its bucket", path, entry1_index));
+      end
+    end
+    if (entry1_valid && entry1_walk) way_walk_steps++;
+    if (entry1_valid && entry1_walk && entry1_bypass != 3'b000) way_walk_bypassed++;
+    if (entry1_valid && !entry1_walk) way_entry_reads++;
     if (w1_valid) begin
       if (!(w1_index[7] ? read_half1 : read_half0) || (w1_index[7] ? read_address1 : read_address0) != w1_index[6:0]) begin
         error("way", cycle, $sformatf("%s: update of bucket %0d has no macro read of its bucket", path, w1_index));
@@ -573,6 +669,7 @@ module hhd_way_probe (
     if (rst_sync_n !== 1'b1) begin
       updates.delete();
       serials.delete();
+      walk_loads.delete();
       passing[part][way].delete();
       if (way == 0) begin
         update_serial[part] = 0;
@@ -617,6 +714,8 @@ module hhd_probe_summary (
     $display("PROBE light_request: %0d row entries still queued or in flight at the end", in_flight);
     $display("PROBE way: %0d write-backs, worst read to write %0d cycles (limit %0d), %0d buckets compared, %0d with an older write in flight, %0d with two or more, %0d granted entry reads",
              way_updates, way_worst, WAY_LIMIT, way_compared, way_bypassed, way_youngest, way_entry_reads);
+    $display("PROBE way: %0d walk steps read (%0d from an update in flight), %0d flags written, %0d updates took a flag not yet written, %0d side-lane buckets compared",
+             way_walk_steps, way_walk_bypassed, way_walk_flags, way_walk_passed, way_side_compared);
     $display("PROBE sweep: %0d sweeps started, %0d checked complete, longest %0d cycles", sweeps_started, sweeps_checked,
              sweep_longest);
     $display("PROBE clock_gate: %0d macro clock pulses checked", gate_pulses);
@@ -687,35 +786,56 @@ bind hhd_sram_1r1w_128x64 hhd_sram_probe u_sram_probe (
 );
 
 bind hhd_way hhd_way_probe u_way_probe (
-  .clk                (clk),
-  .rst_sync_n         (rst_sync_n),
-  .epoch              (epoch),
-  .in_valid           (in_valid),
-  .w3_epoch           (w3_epoch),
-  .w3_miss            (w3_miss),
-  .w1_valid           (w1_valid),
-  .w1_index           (w1_index),
-  .entry1_valid       (entry1_valid),
-  .entry1_index       (entry1_index),
-  .read_half0         (read_half0),
-  .read_address0      (read_address0),
-  .read_half1         (read_half1),
-  .read_address1      (read_address1),
-  .w3_valid           (w3_valid),
-  .w3_index           (w3_index),
-  .w3_bucket_key      (w3_bucket_key),
-  .w3_bucket_positive (w3_bucket_positive),
-  .w3_bucket_negative (w3_bucket_negative),
-  .w3_bucket_evicted  (w3_bucket_evicted),
-  .w3_bucket_reported (w3_bucket_reported),
-  .w4_write_half0     (w4_write_half0),
-  .w4_write_half1     (w4_write_half1),
-  .w4_index           (w4_index),
-  .w4_key             (w4_key),
-  .w4_positive        (w4_positive),
-  .w4_negative        (w4_negative),
-  .w4_evicted         (w4_evicted),
-  .w4_reported        (w4_reported)
+  .clk                 (clk),
+  .rst_sync_n          (rst_sync_n),
+  .epoch               (epoch),
+  .in_valid            (in_valid),
+  .w3_epoch            (w3_epoch),
+  .w3_miss             (w3_miss),
+  .w1_valid            (w1_valid),
+  .w1_index            (w1_index),
+  .entry1_valid        (entry1_valid),
+  .entry1_walk         (entry1_walk),
+  .entry1_index        (entry1_index),
+  .entry1_bypass       (entry1_bypass),
+  .entry3_valid        (entry3_valid),
+  .entry3_walk         (entry3_walk),
+  .entry3_index        (entry3_index),
+  .entry3_key          (entry3_key),
+  .entry3_positive     (entry3_positive),
+  .entry3_negative     (entry3_negative),
+  .entry3_evicted      (entry3_evicted),
+  .entry3_reported     (entry3_reported),
+  .side_flag           (side_flag),
+  .walk_load           (walk_load),
+  .read_half0          (read_half0),
+  .read_address0       (read_address0),
+  .read_half1          (read_half1),
+  .read_address1       (read_address1),
+  .w3_valid            (w3_valid),
+  .w3_index            (w3_index),
+  .w3_bucket_key       (w3_bucket_key),
+  .w3_bucket_positive  (w3_bucket_positive),
+  .w3_bucket_negative  (w3_bucket_negative),
+  .w3_bucket_evicted   (w3_bucket_evicted),
+  .w3_bucket_reported  (w3_bucket_reported),
+  .w3_walk_flag        (w3_walk_flag),
+  .w4_write_half0      (w4_write_half0),
+  .w4_write_half1      (w4_write_half1),
+  .w4_index            (w4_index),
+  .w4_key              (w4_key),
+  .w4_positive         (w4_positive),
+  .w4_negative         (w4_negative),
+  .w4_evicted          (w4_evicted),
+  .w4_reported         (w4_reported),
+  .write_high0         (write_high0),
+  .write_address_high0 (write_address_high0),
+  .write_mask_high0    (write_mask_high0),
+  .write_data_high0    (write_data_high0),
+  .write_high1         (write_high1),
+  .write_address_high1 (write_address_high1),
+  .write_mask_high1    (write_mask_high1),
+  .write_data_high1    (write_data_high1)
 );
 
 bind hhd_top hhd_probe_summary u_probe_summary (

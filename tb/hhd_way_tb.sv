@@ -37,12 +37,14 @@ module hhd_way_tb;
   wire  [63:0]  out_key;
   wire  [23:0]  out_count;
   wire          out_epoch;
+  wire          out_owed;
   wire          report_valid;
   wire  [63:0]  report_key;
   wire  [23:0]  report_count;
   wire  [2:0]   report_way;
   logic         report_take;
   wire          report_deferred;
+  wire          way_quiet;
   logic         entry_read_start;
   logic [7:0]   entry_read_bucket;
   wire          entry_read_done;
@@ -58,20 +60,24 @@ module hhd_way_tb;
     .epoch             (epoch),
     .interval_start    (interval_start),
     .threshold         (threshold),
+    .walk_all          (1'b0),
     .in_valid          (in_valid),
     .in_key            (in_key),
     .in_count          (in_count),
     .in_epoch          (in_epoch),
+    .in_owed           (1'b0),
     .out_valid         (out_valid),
     .out_key           (out_key),
     .out_count         (out_count),
     .out_epoch         (out_epoch),
+    .out_owed          (out_owed),
     .report_valid      (report_valid),
     .report_key        (report_key),
     .report_count      (report_count),
     .report_way        (report_way),
     .report_take       (report_take),
     .report_deferred   (report_deferred),
+    .way_quiet         (way_quiet),
     .entry_read_start  (entry_read_start),
     .entry_read_bucket (entry_read_bucket),
     .entry_read_done   (entry_read_done),
