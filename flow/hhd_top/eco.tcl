@@ -1,5 +1,14 @@
 # Routed ECO on the top
 
+# Read the slow corner's libraries, so that buffers are known as such
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach flavour {LVT SLVT} {
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
+    read_liberty $library
+  }
+}
+read_liberty $::env(HHD_ECO_VIEWS)/hhd_part_slow.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(HHD_ECO_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,13 +18,22 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Stop on any router violation left
+proc check_router_result {report} {
+  set violations [llength [regexp -all -inline {violation type} [read [open $report]]]]
+  puts "eco: $violations router violations left"
+  if {$violations > 0} {
+    error "eco: the router left $violations violations"
+  }
+}
+
 # Find the nets whose pins lie on both sides of a partition
 # Over a partition only M7 is open, and no repeater can stand there, so such a
 # net crosses the 143 um in one M7 wire. At the minimum width two of them broke
 # the 60 ps slew limit at sign-off (hhd_top run 13), so they get twice the
 # width and spacing.
 set span [expr {int($::env(HHD_ECO_SPAN_UM) * $dbu)}]
-set nets {}
+set wide_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set low {}
@@ -28,10 +46,10 @@ foreach net [$block getNets] {
     set high [expr {$high eq "" ? $y : max($high, $y)}]
   }
   if {$low ne "" && $high - $low >= $span} {
-    lappend nets $net
+    lappend wide_nets $net
   }
 }
-puts "eco: [llength $nets] nets span [format %.1f $::env(HHD_ECO_SPAN_UM)] um or more across a partition"
+puts "eco: [llength $wide_nets] nets span [format %.1f $::env(HHD_ECO_SPAN_UM)] um or more across a partition"
 
 # Check the span setting against the partitions, since a layout may have no such net
 set tallest 0
@@ -43,17 +61,146 @@ foreach inst [$block getInsts] {
 if {$tallest < $span} {
   error "eco: no partition is [format %.1f $::env(HHD_ECO_SPAN_UM)] um tall; the span setting does not match the layout"
 }
-if {[llength $nets] == 0} {
-  puts "eco: no net to widen"
-  exit 0
+
+# Find the repeater chains into partition inputs that run far off their line
+# Timing-driven placement can pull a chain of buffers and inverters from its
+# register toward the center and back, so a 40 um connection took 480 ps and
+# missed setup by 61 ps (hhd_top run 17). Such a chain loses its buffers and
+# its inverters stand evenly on the line from the register to the pin.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# A chain counts as a detour when it is more than twice the straight length
+# plus 40 um. It keeps one buffer for each 50 um of the straight length.
+set detour_factor 2
+set detour_slack [expr {40 * $dbu}]
+set buffer_reach [expr {50 * $dbu}]
+set removed {}
+set moved {}
+set touched {}
+set chains 0
+foreach part [$block getInsts] {
+  if {![string match u_part* [$part getName]]} continue
+  foreach iterm [$part getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+    # Walk back through repeaters that drive only the next stage, to the
+    # first cell that is no repeater or that drives more than one load
+    set chain {}
+    set source ""
+    while {1} {
+      set drivers [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }]
+      if {[llength $drivers] != 1 || [llength [$net getBTerms]] != 0} {
+        break
+      }
+      set inst [[lindex $drivers 0] getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)x} $master] || [llength [$net getITerms]] != 2} {
+        set source $inst
+        break
+      }
+      lappend chain $inst
+      set inputs [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$source eq "" || [llength $chain] == 0} continue
+
+    # Compare the chain's length with the straight connection
+    set points [list $pin]
+    foreach inst $chain {
+      lappend points [center_of $inst]
+    }
+    lappend points [center_of $source]
+    set length 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      incr length [distance [lindex $points [expr {$index - 1}]] [lindex $points $index]]
+    }
+    set direct [distance $pin [center_of $source]]
+    if {$length <= $detour_factor * $direct + $detour_slack} continue
+
+    # Take the surplus buffers out and spread the rest along the line
+    incr chains
+    set keep_buffers [expr {$direct / $buffer_reach}]
+    set kept {}
+    foreach inst [lreverse $chain] {
+      if {[string match INVx* [[$inst getMaster] getName]]} {
+        lappend kept $inst
+      } elseif {$keep_buffers > 0} {
+        lappend kept $inst
+        incr keep_buffers -1
+      }
+    }
+    set start [center_of $source]
+    set count [llength $kept]
+    set step 0
+    foreach inst $kept {
+      incr step
+      set x [expr {[lindex $start 0] + ([lindex $pin 0] - [lindex $start 0]) * $step / ($count + 1)}]
+      set y [expr {[lindex $start 1] + ([lindex $pin 1] - [lindex $start 1]) * $step / ($count + 1)}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend moved [$inst getName]
+    }
+    foreach inst $chain {
+      foreach term [$inst getITerms] {
+        set chain_net [$term getNet]
+        if {$chain_net ne "NULL" && [$chain_net getSigType] eq "SIGNAL"} {
+          lappend touched [$chain_net getName]
+        }
+      }
+      if {[lsearch -exact $kept $inst] < 0} {
+        lappend removed [$inst getName]
+      }
+    }
+    puts [format "eco: %s/%s: %d repeaters over %.1f um for %.1f um from %s, %d out, %d on the line" \
+      [$part getName] [[$iterm getMTerm] getName] [llength $chain] [expr {$length / double($dbu)}] \
+      [expr {$direct / double($dbu)}] [$source getName] [expr {[llength $chain] - $count}] $count]
+  }
+}
+puts "eco: $chains chains into partition inputs straightened, [llength $removed] repeaters out, [llength $moved] moved"
+
+# Legalize the moved inverters alone
+# The fillers go first so that the inverters find room, and every other cell
+# is locked while the placer works.
+remove_fillers
+global_route -start_incremental
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+  set left [lmap name $removed { expr {[$block findInst $name] ne "NULL" ? $name : [continue]} }]
+  if {[llength $left]} {
+    error "eco: [llength $left] of [llength $removed] buffers stayed in ([lrange $left 0 4])"
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved [$inst getName]] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
-# Widen them and route them again
+# Widen the nets across a partition, and route every touched net again
 create_ndr -name over_partition -width {M7 *2} -spacing {M7 *2}
-global_route -start_incremental
-foreach net $nets {
+foreach net $wide_nets {
   puts "eco: [$net getName] gets the wide rule"
   assign_ndr -ndr over_partition -net [$net getName]
+  lappend touched [$net getName]
+}
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -61,11 +208,74 @@ foreach net $nets {
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(HHD_ECO_DRC) -droute_end_iter 64 -verbose 1
+check_router_result $::env(HHD_ECO_DRC)
 
-# Stop on any router violation left
-set violations [llength [regexp -all -inline {violation type} [read [open $::env(HHD_ECO_DRC)]]]]
-puts "eco: $violations router violations left"
-if {$violations > 0} {
-  error "eco: the router left $violations violations"
+# Time the routed top at SS on its extracted wires
+set ::clock_tree_built 1
+set ::env(SIGNOFF_ROLE) slow
+source $::env(HHD_ROOT)/constraints/hhd_top.flow.sdc
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
 }
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $::env(HHD_ECO_REPORTS) eco_repair.spef]
+write_spef $spef
+read_spef $spef
+puts "eco: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
+
+# Repair the last setup and hold misses, and legalize only what the repair changed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+remove_fillers
+# The repair may size cells and add buffers, but takes none out, so that
+# every net whose wires change is found from the changed cells.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_remap -skip_cell_moves
+repair_timing -hold -hold_margin 3 -repair_tns 100
+dict for {name data} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    error "eco: the repair took $name out"
+  }
+}
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: repair changed [llength $changed] cells on [dict size $nets] nets"
+global_route -end_incremental
+detailed_route -output_drc $::env(HHD_ECO_DRC) -droute_end_iter 64 -verbose 1
+
+# Fill the rows again and connect the supplies
+filler_placement [concat {*}[lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { list ${cell}_ASAP7_75t_L ${cell}_ASAP7_75t_SL }]]
+global_connect
+check_router_result $::env(HHD_ECO_DRC)
 write_db $::env(HHD_ECO_DB)
