@@ -35,7 +35,7 @@ HHD_TOP_FINAL      = $(HHD_TOP_WORK)/final
 HHD_TOP_LAYOUT_INPUTS = $(HHD_TOP_NETLIST) $(sort $(wildcard $(HHD_ROOT)/constraints/hhd_top*.sdc)) \
   $(HHD_ROOT)/constraints/derates.sdc $(HHD_TOP_VIEWS)/hhd_part.lef $(HHD_TOP_VIEWS)/hhd_part_slow.lib \
   $(HHD_TOP_VIEWS)/hhd_part_fast.lib $(HHD_TOP_VIEWS)/hhd_part_latency.txt \
-  $(sort $(filter-out $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl,$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
+  $(sort $(filter-out $(addprefix $(HHD_TOP_SCRIPTS)/,eco.tcl eco_port_hold.tcl eco_repair.tcl),$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
   $(sort $(wildcard $(HHD_ROOT)/tools/pnr.mk $(HHD_ROOT)/tools/top_pnr.mk $(HHD_ROOT)/tools/hhd_top_*.tcl))
 $(eval $(call stamp_rule,hhd_top-layout,$(HHD_TOP_LAYOUT_INPUTS)))
 
@@ -96,15 +96,17 @@ $(HHD_TOP_RESULTS)/5_1_grt.odb: $(HHD_TOP_RESULTS)/4_cts.odb $(HHD_TOP_ROUTE_HOO
 $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 	$(HHD_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Routed ECO: twice the M7 width for the nets that cross a partition, then
-# the hold buffers that output ports short of setup at SS do not need at FF,
-# each corner timed in a session of its own.
+# Routed ECO: twice the M7 width for the nets that cross a partition and
+# straight repeater chains into partition inputs, then the hold buffers that
+# output ports short of setup at SS do not need at FF, each corner timed in a
+# session of its own, then a last repair of setup, hold and slew at SS.
 # The scripts rewrite 5_route.odb in place, and the marker records that they ran.
 HHD_TOP_ECO = $(HHD_TOP_RESULTS)/5_route_eco.done
 HHD_TOP_ECO_REPORTS = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base
 HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(HHD_TOP_ECO_REPORTS) \
   HHD_ECO_VIEWS=$(HHD_TOP_VIEWS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6
-$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
+$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl \
+    $(HHD_TOP_SCRIPTS)/eco_repair.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=slow \
@@ -114,6 +116,8 @@ $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_port_hold_drc.rpt \
 	HHD_ECO_SETUP_TARGET_PS=20 HHD_ECO_HOLD_KEEP_PS=10 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_repair_drc.rpt \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_repair.tcl
 	touch $@
 
 # Density fill, final report, DEF and the GDS merged with the partitions' own

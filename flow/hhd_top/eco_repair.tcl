@@ -1,0 +1,103 @@
+# Last repair on the routed top
+
+# Read the slow corner's libraries and the routed top
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach flavour {LVT SLVT} {
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]] {
+    read_liberty $library
+  }
+}
+read_liberty $::env(HHD_ECO_VIEWS)/hhd_part_slow.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_db $::env(HHD_ECO_DB)
+set block [ord::get_db_block]
+
+# Route layers as in the flow
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Time the routed top at SS on its extracted wires
+set ::clock_tree_built 1
+set ::env(SIGNOFF_ROLE) slow
+source $::env(HHD_ROOT)/constraints/hhd_top.flow.sdc
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file join $::env(HHD_ECO_REPORTS) eco_repair.spef]
+write_spef $spef
+read_spef $spef
+puts "eco_repair: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
+
+# Repair the last setup misses, and legalize only what the repair changed
+# Hold is not repaired here: on the port budgets this timer reads hold up to
+# 18 ps worse than sign-off, and the hold buffers that it added on rpt_ready
+# cost that port 48 ps of setup at sign-off (hhd_top run 17).
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+# The repair may size cells and add buffers, but takes none out, so that
+# every net whose wires change is found from the changed cells.
+# It runs after the port hold step, whose removed buffers can leave a weak
+# hold cell driving a port's wire, so repair_design follows the timing repair.
+# After a repair to 5 ps in this timer, sign-off still read -21 ps on the
+# report merge's clock gate enables (hhd_top run 17), so the setup margin is
+# 25 ps.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_remap -skip_cell_moves
+repair_design
+dict for {name data} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    error "eco_repair: the repair took $name out"
+  }
+}
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set nets {}
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_repair: repair changed [llength $changed] cells on [dict size $nets] nets"
+puts "eco_repair: after repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
+global_route -end_incremental
+detailed_route -output_drc $::env(HHD_ECO_DRC) -droute_end_iter 64 -verbose 1
+
+# Fill the rows again and connect the supplies
+filler_placement [concat {*}[lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { list ${cell}_ASAP7_75t_L ${cell}_ASAP7_75t_SL }]]
+global_connect
+
+# Stop on any router violation left
+set violations [llength [regexp -all -inline {violation type} [read [open $::env(HHD_ECO_DRC)]]]]
+puts "eco_repair: $violations router violations left"
+if {$violations > 0} {
+  error "eco_repair: the router left $violations violations"
+}
+write_db $::env(HHD_ECO_DB)
