@@ -32,8 +32,8 @@ read_spef $spef
 puts "eco_repair: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
 
 # Repair the last setup misses, and legalize only what the repair changed
-# Hold is not repaired here: on the port budgets this timer reads hold up to
-# 18 ps worse than sign-off, and the hold buffers that it added on rpt_ready
+# Hold is not repaired here: this timer read hold -8.7 ps where sign-off reads
+# +3.2 ps on the same layout, and the hold buffers that it added on rpt_ready
 # cost that port 48 ps of setup at sign-off (hhd_top run 17).
 remove_fillers
 set before {}
