@@ -1273,13 +1273,11 @@ module hhd_tb;
         flip_at[lane] = marker_last[lane] - longint'(image[87:64]) + 1;
       end
     end
-    for (int lane = 1; lane < LANES; lane++) begin
-      if (flip_at[lane] != flip_at[0]) begin
-        fail($sformatf("partitions flipped at different updates: p0 at %0d, p%0d at %0d",
-                       flip_at[0], lane, flip_at[lane]));
-      end
+    // A partition flips in the first cycle in which all its ways are quiet, so the partitions
+    // may flip a few updates apart, and each lane is replayed at its own flip.
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("[cycle %0d] interval start: p%0d flipped with its update %0d", cycle, lane, flip_at[lane]);
     end
-    $display("[cycle %0d] interval start: partitions flipped with the update of cycle %0d", cycle, flip_at[0]);
     resolve_interval();
     for (int lane = 0; lane < LANES; lane++) begin
       exclude_bucket[lane] = -1;
@@ -2418,10 +2416,134 @@ module hhd_tb;
     end
   endtask
 
+  // Deferred reports in one deep half of each way, the halves alternating by way and swapped by
+  // flip, walked while entry reads of the same ways run. Holders reach the later ways past
+  // scaffold entries, as in evicted_while_deferred. The first holder of a way is in the other half
+  // and takes the way's buffer, so only the walk of the holders' half can make their reports. Each
+  // holder has a twin below THRESHOLD in the same bucket of the other half, whose flag the walk
+  // must not set.
+  task automatic deferred_in_every_way(int part, int flip);
+    bit [63:0] scaffold [7];
+    bit [63:0] holders [7][4];
+    bit [63:0] twins [7][4];
+    bit [63:0] crossers [WALK_CROSSERS];
+    bit [31:0] deferred_before;
+    bit [31:0] deferred_after;
+    bit [7:0]  route [7];
+    bit [7:0]  path [7];
+    bit        used [7][256];
+    int        ways;
+    int        missing;
+    ways = model.heavy_ways;
+    $display("[cycle %0d] report_walk: p%0d defers holders in one deep half of each of its %0d ways", cycle, part, ways);
+    for (int way = 0; way < 7; way++) begin
+      for (int bucket = 0; bucket < 256; bucket++) begin
+        used[way][bucket] = model.bucket_live[part][way][bucket];
+      end
+    end
+
+    // Scaffold and holders with THRESHOLD 0, so that nothing reports yet
+    set_threshold(part, 0);
+    for (int way = 0; way < ways - 1; way++) begin
+      do begin
+        route[way] = 8'(random_below(256));
+      end while (used[way][route[way]]);
+      used[way][route[way]] = 1'b1;
+      key_with_bucket(way + 1, route, scaffold[way]);
+      repeat (40) send(part, scaffold[way]);
+      wait_lanes_empty();
+    end
+    for (int way = 0; way < ways; way++) begin
+      for (int holder = 0; holder < 4; holder++) begin
+        for (int upper = 0; upper < way; upper++) begin
+          path[upper] = route[upper];
+        end
+        do begin
+          path[way] = {1'((way + flip) % 2) ^ (holder == 0), 7'(random_below(128))};
+        end while (used[way][path[way]] || used[way][path[way] ^ 8'h80]);
+        used[way][path[way]] = 1'b1;
+        used[way][path[way] ^ 8'h80] = 1'b1;
+        key_with_bucket(way + 1, path, holders[way][holder]);
+        send(part, holders[way][holder]);
+        path[way] = path[way] ^ 8'h80;
+        key_with_bucket(way + 1, path, twins[way][holder]);
+        send(part, twins[way][holder]);
+      end
+    end
+    for (int index = 0; index < WALK_CROSSERS; index++) begin
+      do begin
+        path[0] = 8'(random_below(256));
+      end while (used[0][path[0]]);
+      used[0][path[0]] = 1'b1;
+      key_with_bucket(1, path, crossers[index]);
+      send(part, crossers[index]);
+    end
+    wait_lanes_empty();
+    wait_cycles(50);
+
+    // Report the scaffold by the THRESHOLD write's walk while the stream moves
+    set_threshold(part, 2);
+    wait_cycles(600);
+
+    // Fill the report path with rpt_ready low, then let every holder cross. Way 0's buffer is
+    // full, so its four holders are deferred. Each later way loads its first holder and defers
+    // the other three.
+    ready_mode = READY_LOW;
+    for (int index = 0; index < WALK_CROSSERS; index++) begin
+      send(part, crossers[index]);
+    end
+    wait_lanes_empty();
+    wait_cycles(50);
+    read_ok(part_register(part, 4), deferred_before);
+    for (int way = 0; way < ways; way++) begin
+      for (int holder = 0; holder < 4; holder++) begin
+        send(part, holders[way][holder]);
+      end
+    end
+    wait_lanes_empty();
+    wait_cycles(100);
+    read_ok(part_register(part, 4), deferred_after);
+    if (deferred_after - deferred_before != 32'(4 + 3 * (ways - 1))) begin
+      fail($sformatf("p%0d REPORT_DEFERRED rose by %0d for the holders, expected %0d", part, deferred_after - deferred_before,
+                     4 + 3 * (ways - 1)));
+    end
+
+    // Release the stream and read an entry of each way while its walk runs
+    ready_mode = READY_ALWAYS;
+    for (int way = ways - 1; way >= 0; way--) begin
+      check_entry(part, way, model.bucket_of(way, holders[way][way % 4]), 1'b0);
+    end
+    wait_cycles(1500);
+    drain_reports();
+    missing = 0;
+    for (int way = 0; way < ways; way++) begin
+      for (int holder = 0; holder < 4; holder++) begin
+        if (reports_of(holders[way][holder], part, way, 2) != 1) begin
+          missing++;
+          fail($sformatf("p%0d way %0d holder %016h in deep half %0d reported %0d times", part, way, holders[way][holder],
+                         model.bucket_of(way, holders[way][holder]) >> 7, reports_of(holders[way][holder], part, way)));
+        end
+      end
+    end
+    $display("[cycle %0d] report_walk: %0d holders in %0d ways reported once each, %0d not", cycle, 4 * ways - missing,
+             ways, missing);
+    for (int way = 0; way < ways; way++) begin
+      for (int holder = 0; holder < 4; holder++) begin
+        check_entry(part, way, model.bucket_of(way, holders[way][holder]), 1'b1);
+        check_entry(part, way, model.bucket_of(way, twins[way][holder]), 1'b1);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_part_counters(lane, 1'b1);
+    end
+  endtask
+
   // Report walk: deferred reports, evicted entries, a held interval start and THRESHOLD writes
   task automatic test_report_walk();
     walk_then_replace();
     evicted_while_deferred();
+    deferred_in_every_way(2, 0);
+    deferred_in_every_way(3, 1);
     threshold_lowered();
   endtask
 
