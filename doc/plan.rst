@@ -1013,22 +1013,25 @@ carry power only.
    :widths: 14 86
 
    * - Level
-     - Grid (``hhd_part`` placement 05, ``hhd_top`` placement 03)
+     - Grid (``hhd_part`` run 18, ``hhd_top`` run 17)
    * - Partition
      - M1 and M2 rails on the rows. M5 straps (0.12 um) and M6 straps
        (0.288 um) in VDD and VSS pairs every 5.4 um. The M6 straps are the
        supply pins. Each macro's M4 rails join the M5 straps that cross it.
    * - Top
-     - M1 and M2 rails. M5 pairs every 10.8 um. One M6 pair along the middle
-       of each channel (pitch 10.944 um). M7 pairs (0.544 um) every 10.8 um,
-       which join the partitions' M6 pins. M8 pairs (1.6 um) every 21.6 um
-       and M9 pairs (1.6 um) every 43.2 um. The banks' M4 pins join M5
-       straps of their own every 2.16 um.
+     - M1 and M2 rails. M5 pairs (0.12 um) every 10.8 um. M6 pairs
+       (0.288 um) about every 10.4 um, one along the middle of each
+       channel. M7 pairs (0.544 um) every 10.8 um, which join the
+       partitions' M6 pins. M8 pairs (2.0 um, the layer's widest) every
+       6.0 um. M9 straps (1.6 um) in groups of four for each supply every
+       43.2 um. The banks' M4 pins join M5 straps of their own every
+       2.16 um.
 
-One bump of each supply stands on each of its 23 M9 straps in 4 rows, 43.2
-um apart, with the ground rows half a pitch above the power rows, so each
-supply has 92. The grid step writes these positions as the power sources
-of the top's sign-off (``hhd_top`` placement 03). In the partition, one VDD
+Each supply's bumps stand on its M9 groups in 4 rows, 43.2 um apart, with
+the ground rows half a pitch above the power rows. A bump is the set of
+points where its group's M9 straps cross the same supply's M8 straps under
+its 16 um pad, 828 points a supply. The grid step writes these points as
+the power sources of the top's sign-off. In the partition, one VDD
 strap at x = 110.92 um lands on the edge of a macro's rails and gets no via
 there, so that macro takes its VDD from the next strap (``hhd_part``
 placement 05).

@@ -2414,14 +2414,37 @@ module hhd_tb;
       end
       check_entry(1, way, model.bucket_of(way, keys[index]), 1'b1);
     end
+
+    // Write THRESHOLD again with the lanes idle, and read word 0 of an entry in every way while
+    // the walk that the write starts passes the way's side lane, one step a cycle
+    set_threshold(1, 10);
+    for (int way = 0; way < model.heavy_ways; way++) begin
+      bit [31:0]  data;
+      bit [1:0]   response;
+      bit [127:0] expected;
+      int         bucket;
+      bucket = 0;
+      for (int candidate = 255; candidate >= 0; candidate--) begin
+        if (model.bucket_live[1][way][candidate]) begin
+          bucket = candidate;
+        end
+      end
+      expected = model.entry_image(1, way, bucket);
+      axi_read(entry_address(1, way, bucket, 0), data, response);
+      if (response != OKAY || data != expected[31:0]) begin
+        fail($sformatf("p1 way %0d bucket %0d word 0 during a walk reads %08h (response %0d), model %08h", way, bucket,
+                       data, response, expected[31:0]));
+      end
+    end
   endtask
 
   // Deferred reports in one deep half of each way, the halves alternating by way and swapped by
   // flip, walked while entry reads of the same ways run. Holders reach the later ways past
   // scaffold entries, as in evicted_while_deferred. The first holder of a way is in the other half
-  // and takes the way's buffer, so only the walk of the holders' half can make their reports. Each
-  // holder has a twin below THRESHOLD in the same bucket of the other half, whose flag the walk
-  // must not set.
+  // and takes the way's buffer, so only the walk of the holders' half can make their reports. The
+  // other three sit in consecutive buckets, so the two steps behind a loading one defer and the
+  // walk goes back. Each holder has a twin below THRESHOLD in the same bucket of the other half,
+  // whose flag the walk must not set.
   task automatic deferred_in_every_way(int part, int flip);
     bit [63:0] scaffold [7];
     bit [63:0] holders [7][4];
@@ -2460,7 +2483,13 @@ module hhd_tb;
         end
         do begin
           path[way] = {1'((way + flip) % 2) ^ (holder == 0), 7'(random_below(128))};
-        end while (used[way][path[way]] || used[way][path[way] ^ 8'h80]);
+          if (holder > 1) begin
+            path[way] = model.bucket_of(way, holders[way][holder - 1]) + 8'd1;
+          end
+        end while (used[way][path[way]] || used[way][path[way] ^ 8'h80] ||
+                   (holder == 1 && (path[way][6:0] > 7'd125 ||
+                                    used[way][path[way] + 8'd1] || used[way][(path[way] + 8'd1) ^ 8'h80] ||
+                                    used[way][path[way] + 8'd2] || used[way][(path[way] + 8'd2) ^ 8'h80])));
         used[way][path[way]] = 1'b1;
         used[way][path[way] ^ 8'h80] = 1'b1;
         key_with_bucket(way + 1, path, holders[way][holder]);
