@@ -1061,12 +1061,51 @@ own in ``hhd_top`` run 05).
        358 mW, or 512 mA through the top's grid. The grid from the bumps to
        the partition pins must stay below 10.5 / 512 = 20.5 mOhm.
 
-IR drop has not been measured at either level. The sign-off power and ir
-groups have not run on either routed level (``hhd_part`` run 12,
-``hhd_top`` run 05), and the flow does no drop analysis, because the kit
-gives M8 and M9 no resistance (``hhd_top`` placement 03). The IR split
-script holds each level to its share and each rail to 2.5% once both
-levels' sign-off reports give their drops.
+Sign-off counts each SRAM at the power of its Liberty view alone, about
+2.7 mW for a way SRAM in the power workload, above the 1.8 mW of the
+specification's estimate, so its IR figures stay on the safe side. Until
+``hhd_part`` run 17 and ``hhd_top`` run 16 the locked limits added 1.8 mW to
+each SRAM's own power, which counted every SRAM twice (178.3 mW a partition,
+799.4 mW for the block). The measured powers at TT are 130.4 mW a partition
+(``hhd_part`` run 18) and 579.5 mW for the block (the flat analysis on
+``hhd_top`` run 17, 57.8 mW of it in the top's own cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Drop at TT, VDD / VSS
+     - Share
+     - Sign-off
+     - Flat analysis
+   * - Partition, its own cells from its pins
+     - 1.0%
+     - 0.69% / 0.62%
+     - not run alone
+   * - Top, its own cells
+     - 1.5%
+     - 1.76% / 1.59%
+     - 1.72% / 1.58%
+   * - Top, at the partitions' landings
+     - 1.5%
+     - 2.55% / 2.51% (one terminal a partition)
+     - 1.03% / 1.21%
+   * - Both levels, at partition cells
+     - 2.5%
+     - 3.24% / 3.13% (sum of the above)
+     - 1.49% / 1.73%
+
+Sign-off ties each partition's whole current to one node of each of its M6
+supply pins, the node nearest the partition's center, so its figure at the
+partitions measures that model. The flat analysis (``make levels-ir-flat``)
+copies every partition cell and the partition's grid into the top at each
+instance's place and gives each cell the power of its level's sign-off run.
+The top's own cells miss their share in both, about two thirds of their drop
+in the rails and via stacks below M5, beside the light banks that feed the
+rails from one side. M5 pairs every 5.4 um cut it to 1.34% in an in-memory
+estimate, but their vias raised global routing's overflow from 1,544 to 3,947
+and broke setup (``hhd_top`` run 17), so M5 stays at 10.8 um. M8 at its
+widest took the landings from 1.52% to 1.03%.
 
 
 Scan
@@ -1166,27 +1205,24 @@ for other synthesis settings, so both levels pass the size check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a1e7835`` (the report merge's relay
-register): no file under ``rtl/`` has changed since, and the layouts, sign-off
-runs and figures below are built from it. The earlier freeze at ``04b582c``
-was reopened once, because the top missed setup at SS by 69.4 ps on the wire
-from partition 3's queue heads to the front stage (``hhd_top`` run 11 and
+The RTL is frozen at commit ``b75a529`` (the report walk): no file under
+``rtl/`` has changed since, and the layouts, sign-off runs and figures below
+are built from it. The freeze at ``a1e7835`` was reopened because the
+specification requires every crossing to be reported, and a report deferred at
+a busy way buffer was lost when its entry was not updated again (bench run
+``deferred_report``). The report walk and the interval start's wait for
+deferred reports were specified here and in the interface guide ahead of the
+RTL, and revised after the review of the report walk (cases W1 to W13 in the
+design review). They change ``hhd_way``, ``hhd_part``, ``hhd_reg_hub``, the
+SRAM wrapper and the light bank. Earlier, the freeze at ``04b582c`` was
+reopened once, because the top missed setup at SS by 69.4 ps on the wire from
+partition 3's queue heads to the front stage (``hhd_top`` run 11 and
 placement 04). A later RTL change needs a reason from a report, a review or a
 failing test, and reopens every level's sign-off.
 
-The report walk and the interval start's wait for deferred reports
-(Partition) were specified here and in the interface guide ahead of the RTL,
-and revised after the review of the report walk (cases W1 to W13 in the
-design review). They close the open part of review case S2. They change
-``hhd_way``, ``hhd_part``, ``hhd_reg_hub``, the SRAM wrapper and the light
-bank, and reopen the freeze. The bench's runs pass on the new RTL at both
-levels. The walk has not been placed yet, so its timing and area figures are
-estimates.
-
 The outlines as measured at freeze, on the layouts built by ``make`` from
-the committed files (``hhd_part`` run 16 and ``hhd_top`` run 14 in ``runs/``;
-the top's run 15 changed only 33 hold buffers by routed ECO, and partition
-run 17 only 30 supply vias):
+the committed files (``hhd_part`` run 18 and ``hhd_top`` run 17 in
+``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -1195,18 +1231,18 @@ run 17 only 30 supply vias):
    * - Item
      - Measured
    * - Partition outline
-     - 208.656 x 143.100 um (29,859 um2): 265 pairs of rows. The outline step
-       now solves the strip for 143.10 um, one pair of rows less than the
-       143.640 um of ``hhd_part`` placement 09 above.
+     - 214.704 x 146.880 um (31,536 um2). The outline step sizes the
+       partition for 62% utilization from its synthesized cells, which the
+       walk grew by 4.7%, so the outline is 5.6% larger than the 208.656 x
+       143.100 um (29,859 um2) of the freeze at ``a1e7835``.
    * - Partition utilization
-     - 62.5% placed (10,803 um2 of cells and taps, 7,865 um2 of macros), by
-       the floorplan check on the placed partition; target 62% +-3 points.
-       The routed partition's cells and macros take 19,247 um2 (64.5%).
+     - 64.0% placed (12,321 um2 of cells and taps, 7,865 um2 of macros), by
+       the floorplan check on the placed partition; target 62% +-3 points
    * - Die
-     - 978.480 x 163.080 um (6.00:1)
+     - 1,001.160 x 166.860 um (6.00:1)
    * - Channels
-     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.14 um,
-       by the floorplan check on the placed top; limit 12 um
+     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.16 um;
+       limit 12 um
    * - Top's own area
-     - 15,005 um2 of cells and taps, and 16 light-bank macros; 87.1% of the
+     - 14,939 um2 of cells and taps, and 16 light-bank macros; 87.1% of the
        die with the partitions counted as macros

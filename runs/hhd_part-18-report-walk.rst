@@ -10,7 +10,7 @@ Synthesis gave 51,470 cells (45,451 before) and 12,113 registers in the
 placed partition (11,488 chained before). The eight chains hold 1,514 flops
 each, so the plan's partition chain limit is now 1,600. The outline step
 sizes the partition for 62% utilization from its cells and gave 214.704 x
-146.880 um (208.656 x 143.100 um before).
+146.880 um (208.656 x 143.100 um before). The sign-off run::
 
    signoff run signoff/hhd_part.toml --out build/signoff/hhd_part --record
 
