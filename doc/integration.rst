@@ -10,12 +10,14 @@ updates a cycle on its north edge, sends reports from the middle of its south
 edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
-The figures below come from the layouts of ``hhd_part`` run 17 and
-``hhd_top`` run 16, built at the RTL freeze ``a1e7835`` with the layout
-scripts of ``8993815``, unless a row names another run. Slack and clock
-figures at SS include the end-of-life derate and 5% OCV. Figures that depend
-on the SRAM rest on its typical-only view and are estimates. The block is not
-signed off, because its IR drop is over the limit (see Open items).
+The figures below come from the layouts of ``hhd_part`` run 18 and
+``hhd_top`` run 17, which make built at ``4f6d711`` and ``ee3f20a`` from the
+RTL frozen at ``b75a529`` (the report walk), unless a row names another run.
+Slack and clock figures at SS include the end-of-life derate and 5% OCV.
+Figures that depend on the SRAM rest on its typical-only view and are
+estimates. The block is not signed off, because the top misses setup at SS,
+the top's own cells are over their share of the IR drop and both outlines are
+over their area goals (see Open items).
 
 
 Outline and placement
@@ -29,19 +31,19 @@ Outline and placement
      - Value
      - Source
    * - Die of ``hhd_top``
-     - 978.480 x 163.080 um (159,570.5 um2, 6.00:1), core equal to the die
-     - sign-off, ``hhd_top`` run 16
+     - 1,001.160 x 166.860 um (167,053.6 um2, 6.00:1), core equal to the die
+     - routed DEF, ``hhd_top`` run 17
    * - Area goal of the block
-     - at most 159,600 um2
+     - at most 159,600 um2, missed (see Open items)
      - block limits
    * - Partition ``hhd_part``
-     - 208.656 x 143.100 um (29,858.7 um2), goal at most 29,860 um2
-     - sign-off, ``hhd_part`` run 17
+     - 214.704 x 146.880 um (31,535.7 um2), goal at most 29,860 um2, missed
+     - partition LEF, ``hhd_part`` run 18
    * - Partitions in the block, lower left corners (um)
-     - ``u_part0`` (6.480, 11.880) and ``u_part1`` (215.136, 11.880) in R0,
-       ``u_part2`` (559.032, 11.880) and ``u_part3`` (767.688, 11.880)
+     - ``u_part0`` (6.480, 11.880) and ``u_part1`` (221.184, 11.880) in R0,
+       ``u_part2`` (569.592, 11.880) and ``u_part3`` (784.296, 11.880)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 16
+     - routed DEF, ``hhd_top`` run 17
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -51,7 +53,7 @@ Outline and placement
 
 The block is a 6:1 strip meant to lie between the pipe's last match-action
 stage on the north and the telemetry export engine on the south. It was laid
-out and signed off in R0 with its north edge toward the pipe, and no other
+out and analyzed in R0 with its north edge toward the pipe, and no other
 orientation has been checked.
 
 The block uses every metal layer. Its signals are routed on M1 to M7 and its
@@ -73,7 +75,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 16.
+corner, read from the routed DEF of ``hhd_top`` run 17.
 
 North edge, M5:
 
@@ -86,16 +88,16 @@ North edge, M5:
      - x (um)
    * - ``upd0_valid``, ``upd0_key[63:0]``
      - 65
-     - 13.836 to 28.620
+     - 15.276 to 29.484
    * - ``upd1_valid``, ``upd1_key[63:0]``
      - 65
-     - 222.540 to 237.324
+     - 229.932 to 244.140
    * - ``upd2_valid``, ``upd2_key[63:0]``
      - 65
-     - 745.452 to 760.236
+     - 761.292 to 775.500
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 954.156 to 968.940
+     - 975.948 to 990.156
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -118,37 +120,37 @@ South edge, M5:
      - 86.412
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (``u_part0``)
      - 16
-     - 156.684 to 159.564
+     - 163.500 to 167.148
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
-     - 365.388 to 368.268
+     - 378.252 to 381.900
    * - ``scan_in[33:32]``
      - 2
-     - 423.852 to 423.948
+     - 435.948 to 436.044
    * - ``rst_n``
      - 1
-     - 428.460
+     - 441.036
    * - ``test_mode``, ``scan_en``
      - 2
-     - 447.372 and 447.468
-   * - ``scan_out[42:32]``
-     - 11
-     - 464.172 to 470.892
+     - 459.948 and 460.044
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
      - 98
-     - 468.780 to 487.404
+     - 481.740 to 497.484
+   * - ``scan_out[42:32]``
+     - 11
+     - 487.500 to 489.228
    * - ``clk``
      - 1
-     - 490.956
+     - 502.284
    * - ``scan_in[42:34]``
      - 9
-     - 558.156 to 559.020
+     - 568.716 to 569.580
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
-     - 614.508 to 617.388
+     - 623.532 to 627.180
    * - ``scan_in[31:24]``, ``scan_out[31:24]`` (``u_part3``)
      - 16
-     - 823.212 to 826.092
+     - 838.284 to 841.932
 
 West edge, M4:
 
@@ -161,10 +163,10 @@ West edge, M4:
      - y (um)
    * - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite ports in use
      - 112
-     - 0.780 to 11.436 (``axi_clk`` at 7.308)
+     - 0.780 to 11.436 (``axi_clk`` at 7.020)
    * - ``s_axi_wstrb[3:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
      - 8
-     - 158.700 to 162.252
+     - 164.172 to 165.996
 
 The eight inputs at the north end of the west edge are not read (the
 interface guide ignores the write strobes and address bits [1:0]), so you
@@ -192,12 +194,12 @@ uncertainty of every path between the two clocks.
      - Scan shift
      - Uncertainty
    * - ``clk``
-     - south edge, x = 490.956 um
+     - south edge, x = 502.284 um
      - 714 ps (1.40 GHz)
      - 10 ns
      - 20 ps setup, 8 ps hold
    * - ``axi_clk``
-     - west edge, y = 7.308 um
+     - west edge, y = 7.020 um
      - 1,428 ps (700 MHz)
      - 10 ns
      - 20 ps setup, 8 ps hold, and 50 ps setup and 38 ps hold on paths
@@ -206,6 +208,8 @@ uncertainty of every path between the two clocks.
 Inside the block, each clock reaches its registers through the block's own
 tree. The top balances the partitions' registers and the AXI registers
 against its own core registers, so one insertion delay describes each clock.
+Sign-off takes it at the register nearest the mean arrival of each clock,
+which is also the reference register of the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -216,44 +220,42 @@ against its own core registers, so one insertion delay describes each clock.
      - TT
      - FF
      - Source
-   * - ``clk``, port to the mean arrival at the registers
-     - 588.9
-     - 422.9
-     - 339.8
-     - sign-off, ``hhd_top`` run 16
-   * - ``axi_clk``, port to the mean arrival at the registers
-     - 592.8
-     - 424.6
-     - 338.7
-     - sign-off, ``hhd_top`` run 16
-   * - Skew across the block, both clocks (limit 120)
-     - 55.8
-     -
-     - 44.3
-     - ``make levels-skew``, runs 17 and 16
-   * - Skew in each partition (limit 60)
-     - 25.1
-     -
-     - 16.5
-     - ``make levels-skew``, runs 17 and 16
-   * - Port register skew, ``clk`` and ``axi_clk``
-     - 9.6, 20.0
-     - 8.6, 22.5
-     - 8.4, 23.4
-     - sign-off, ``hhd_top`` run 16
+   * - ``clk``, port to the reference register
+     - 602.8
+     - 434.2
+     - 349.9
+     - sign-off, ``hhd_top`` run 17
+   * - ``axi_clk``, port to the reference register
+     - 603.9
+     - 431.7
+     - 343.3
+     - sign-off, ``hhd_top`` run 17
    * - Partition, its ``clk`` pin to the mean arrival at its registers
-     - 339.2
+     - 354.3
      -
      -
-     - partition views, ``hhd_part`` run 17
+     - partition views, ``hhd_part`` run 18
+   * - Partition alone, its ``clk`` port to the mean arrival
+     - 362.1
+     - 266.0
+     - 218.1
+     - sign-off, ``hhd_part`` run 18
 
-The port budgets count from the mean arrival at the block's registers (Port
-budgets), so your registers that exchange data with the block must see each
-clock at that time. Deliver ``clk`` and ``axi_clk`` to the block's ports
-earlier than to those registers by the block's insertion delay, 588.9 ps
-(``clk``) and 592.8 ps (``axi_clk``) at SS. The partition's own insertion
-delay is what the block's top balances its tree against. It matters to you
-only if you place the partition from its own views.
+The port budgets count from the reference register's arrival (Port budgets),
+so your registers that exchange data with the block must see each clock at
+that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
+to those registers by the block's insertion delay, 602.8 ps (``clk``) and
+603.9 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
+block's top balances its tree against. It matters to you only if you place
+the partition from its own views. The partition's sign-off reads 7.8 ps
+more, because it drives ``clk`` from a BUFx4 and extracts with its own via
+resistances.
+
+The skew across the block (limit 120 ps) and in each partition (limit 60 ps)
+was measured by ``make levels-skew`` on the earlier layouts only (55.8 ps and
+25.1 ps at SS on ``hhd_part`` run 17 and ``hhd_top`` run 16). It has not been
+run on runs 18 and 17. The partition's own sign-off reads 26.8 ps of skew in
+run 18.
 
 
 Resets
@@ -332,11 +334,15 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-Every port path met its budget in sign-off (``hhd_top`` run 16) and in flat
-timing across the levels in both modes at SS and FF (``make
-levels-flat-timing`` on runs 17 and 16, worst setup +4.99 ps at SS and worst
-hold +3.45 ps at FF). The outputs kept +102.3 ps of setup at SS
-(``rpt_data[69]``) and +59.6 ps of hold at FF (``s_axi_wready``) in sign-off.
+In sign-off (``hhd_top`` run 17) every port path met its budget except one.
+The path from ``rpt_ready`` to the report merge's spare register misses setup
+by 46.3 ps at SS, one of the 66 endpoints that miss, most of them in the
+report merge (see Open items). The outputs kept +111.7 ps of setup at SS (``rpt_data[9]``) and
++65.2 ps of hold at FF (``s_axi_rdata[10]``), and the worst hold of any port
+path at FF is +32.1 ps (``scan_in[16]``). Flat timing across the levels
+(``make levels-flat-timing``) passed in both modes at SS and FF on
+``hhd_part`` run 17 and ``hhd_top`` run 16 (worst setup +4.99 ps at SS and
+worst hold +3.45 ps at FF). It has not been run on runs 18 and 17.
 
 
 Power
@@ -346,8 +352,8 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
 straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
 43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 7.2 um. The grid step writes the bump positions below, and the top's
-sign-off takes them as its supply points.
+every 6.0 um. The grid step writes the bump positions below, and the top's
+sign-off takes them as its supply points (``hhd_top`` run 17).
 
 .. list-table::
    :header-rows: 1
@@ -358,25 +364,27 @@ sign-off takes them as its supply points.
      - Columns, x of the group's center (um)
      - Rows, y (um)
    * - ``VDD``
-     - 88
-     - 22, from 45.64 to 952.84, every 43.2
-     - 5.94, 49.14, 92.34, 135.54
+     - 92
+     - 23, from 35.38 to 985.78, every 43.2
+     - 7.83, 51.03, 94.23, 137.43
    * - ``VSS``
      - 92
-     - 23, from 24.04 to 974.44, every 43.2
-     - 27.54, 70.74, 113.94, 157.14
+     - 23, from 13.78 to 964.18, every 43.2
+     - 29.43, 72.63, 115.83, 159.03
 
 Sign-off feeds each bump at the points where its group's straps cross the
-same supply's M8 straps under a 16 um pad (616 points on ``VDD`` and 637 on
-``VSS``). The outer rows lie 5.94 um inside the south and north edges, so
-their pads reach 2.06 um past the die. The east ``VSS`` column has three
-straps, because a fourth would lie outside the die, and its pad reaches
-3.96 um past the east edge. Your bump map must allow for this. If your bumps
-stand anywhere else, the IR analysis must be run again with your positions.
+same supply's M8 straps under a 16 um pad (828 points on each supply). The
+outer rows lie 7.83 um inside the south and north edges, so their pads reach
+0.17 um past the die. Every column has its four straps, and the pads of the
+end columns stay inside the west and east edges. Your bump map must allow for
+this. If your bumps stand anywhere else, the IR analysis must be run again
+with your positions.
 
 The current below is the power of the testbench's full-load workload (four
-updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at its
-Liberty power plus the 1.8 mW of the limits, so the figures are estimates.
+updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at the
+power of its Liberty view alone, about 2.7 mW for a way SRAM in this
+workload, which is above the 1.8 mW of the specification's estimate, so the
+figures are estimates on the safe side.
 
 .. list-table::
    :header-rows: 1
@@ -387,28 +395,33 @@ Liberty power plus the 1.8 mW of the limits, so the figures are estimates.
      - Current a rail
      - Source
    * - Each of the four partitions
-     - 178.3 mW
-     - 254.7 mA
-     - ``hhd_part`` run 17
+     - 130.4 mW
+     - 186.3 mA
+     - sign-off, ``hhd_part`` run 18
    * - The top's 16 light-bank SRAMs
-     - 52.7 mW
-     - 75.3 mA
-     - ``hhd_top`` run 16
+     - 23.9 mW
+     - 34.2 mA
+     - sign-off, ``hhd_top`` run 17
    * - The top's own cells
-     - 33.6 mW
-     - 48.0 mA
-     - ``hhd_top`` run 16
+     - 33.8 mW
+     - 48.3 mA
+     - sign-off, ``hhd_top`` run 17
    * - Block
-     - 799.4 mW
-     - 1,142 mA, on average 13.0 mA a ``VDD`` bump and 12.4 mA a ``VSS``
-       bump
-     - ``hhd_top`` run 16
+     - 579.5 mW
+     - 828 mA, on average 9.0 mA a bump on each supply
+     - ``make levels-ir-flat``, runs 18 and 17
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
 because their drops add. Both levels are analyzed with ideal supplies at the
 bumps, so none of the 2.5% is left to you. The drop in your package, bumps
 and any grid ahead of them comes on top of it.
+
+Two analyses give the top's figures. Sign-off analyzes each level on its own
+and draws each partition's current at one terminal (Sign-off faults and their
+stand-in checks). The flat analysis (``make levels-ir-flat``) copies every
+partition cell and the partition's grid into the top at each instance's place
+and gives each cell the power of its level's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -419,21 +432,45 @@ and any grid ahead of them comes on top of it.
      - ``VDD``
      - ``VSS``
      - Source
-   * - Partition
+   * - Partition, its own cells from its pins
      - 1.0%
-     - 0.74% (5.2 mV)
-     - 0.72% (5.0 mV)
-     - sign-off, ``hhd_part`` run 17
-   * - Top, with the partitions' current
+     - 0.69% (4.83 mV)
+     - 0.62% (4.33 mV)
+     - sign-off, ``hhd_part`` run 18
+   * - Top, its own cells
      - 1.5%
-     - 3.93% (27.5 mV)
-     - 3.98% (27.9 mV)
-     - sign-off, ``hhd_top`` run 16
-   * - Both levels
+     - 1.76% (12.3 mV)
+     - 1.59% (11.1 mV)
+     - sign-off, ``hhd_top`` run 17
+   * - Top, its own cells
+     - 1.5%
+     - 1.72% (12.05 mV)
+     - 1.58% (11.08 mV)
+     - flat analysis, runs 18 and 17
+   * - Top, at sign-off's partition terminals
+     - 1.5%
+     - 2.55% (17.9 mV)
+     - 2.51% (17.6 mV)
+     - sign-off, ``hhd_top`` run 17
+   * - Top, at its landings on the partitions
+     - 1.5%
+     - 1.03% (7.24 mV)
+     - 1.21% (8.50 mV)
+     - flat analysis, runs 18 and 17
+   * - Both levels, sum of the sign-off figures
      - 2.5%
-     - 4.68%
-     - 4.70%
-     - ``make levels-ir``, runs 17 and 16
+     - 3.24%
+     - 3.13%
+     - ``make levels-ir``, runs 18 and 17
+   * - Both levels, at the partition cells
+     - 2.5%
+     - 1.49% (10.45 mV)
+     - 1.73% (12.14 mV)
+     - flat analysis, runs 18 and 17
+
+The top's own cells are over their share in both analyses. About two thirds
+of their drop lies in the rails and via stacks below M5, beside the light
+banks, which feed the rails from one side.
 
 
 Scan
@@ -452,20 +489,25 @@ stays within one clock domain.
      - Clock
      - Flops a chain
      - Inversion
-   * - 8p to 8p+7
+   * - 8p to 8p+6
      - ``u_part<p>``, p = 0 to 3
      - ``clk``
-     - 1,436
+     - 1,514
      - none
+   * - 8p+7
+     - ``u_part<p>``, p = 0 to 3
+     - ``clk``
+     - 1,513
+     - inverted
    * - 32 to 41
      - top
      - ``clk``
-     - 1,404
-     - none
+     - 1,405
+     - inverted
    * - 42
      - top
      - ``clk``
-     - 1,395
+     - 1,397
      - inverted
    * - 43
      - top, the AXI bridge
@@ -473,10 +515,13 @@ stays within one clock domain.
      - 97
      - inverted
 
-The lengths are those of the chain lists of ``hhd_part`` run 17 and
-``hhd_top`` run 16, 61,484 flops in all. The scan shift simulation (``make
-scan-shift``) measured every chain as listed, with the inversions above, on
-the layout of ``hhd_top`` run 15, which run 16 rebuilt unchanged.
+The lengths and inversions were traced from the routed databases of
+``hhd_part`` run 18 and ``hhd_top`` run 17 by the chain trace of ``make
+handoff-scan``, 63,988 flops in all. Every scan flop has only an inverting
+output, and the trace counts every inversion from ``scan_in`` to
+``scan_out``. The scan shift simulation (``make scan-shift``) measured the
+chains of ``hhd_top`` run 15 as they were listed then, and it has not been
+run on runs 18 and 17.
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +546,15 @@ the layout of ``hhd_top`` run 15, which run 16 rebuilt unchanged.
 With ``test_mode`` high the synchronized resets are held inactive, and
 ``scan_en`` opens every clock gate through its test enable. Both clocks
 shift at 100 MHz and must still reach the ports within 30 ps of each other. A load
-of the longest chain takes 1,436 cycles, or 14.36 us. Capture cycles were
+of the longest chain takes 1,514 cycles, or 15.14 us. Capture cycles were
 neither timed as a mode of their own nor simulated (scan shift 01).
 
 
 Open items
 ==========
 
-Each open item stands in ``signoff/pending`` with its figure and cause.
+Each open item stands in ``signoff/pending`` or in the run records with its
+figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -517,21 +563,53 @@ Each open item stands in ``signoff/pending`` with its figure and cause.
    * - Item
      - Figure
      - Source
-   * - IR drop at the top, ``VDD``
-     - 3.93% (27.5 mV at ``u_part0``, (110.8, 83.3) um) against 1.5%
-     - sign-off, ``hhd_top`` run 16
-   * - IR drop at the top, ``VSS``
-     - 3.98% (27.9 mV at ``u_part2``, (663.4, 83.3) um) against 1.5%
-     - sign-off, ``hhd_top`` run 16
+   * - Setup of the top at SS
+     - -46.9 ps at the report merge's clock gate enables, the worst of 66
+       endpoints in the merge and its channels, one of them reached from
+       ``rpt_ready``. The merge's queue for partition 2 and its clock gates
+       were placed at the east end of the strip, 450 um from the queue's
+       control at the center.
+     - sign-off, ``hhd_top`` run 17
+   * - IR drop of the top's own cells
+     - 1.76% (``VDD``, 12.3 mV at (514.8, 105.6) um) and 1.59% (``VSS``,
+       11.1 mV at (446.8, 164.7) um) against 1.5%, and 1.72% and 1.58% in
+       the flat analysis
+     - sign-off, ``hhd_top`` run 17, and ``make levels-ir-flat``
+   * - IR drop of the top at the partitions
+     - 2.55% (``VDD``, 17.9 mV at ``u_part0``, (113.8, 85.3) um) and 2.51%
+       (``VSS``, 17.6 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%,
+       and 1.03% and 1.21% in the flat analysis
+     - sign-off, ``hhd_top`` run 17, and ``make levels-ir-flat``
    * - IR drop of both levels
-     - 4.68% (``VDD``) and 4.70% (``VSS``) against 2.5%
-     - ``make levels-ir``, runs 17 and 16
+     - 3.24% (``VDD``) and 3.13% (``VSS``) against 2.5%, as the sum of the
+       sign-off figures, and 1.49% and 1.73% in the flat analysis
+     - ``make levels-ir``, runs 18 and 17
+   * - Die area of the partition
+     - 31,536 um2 against 29,860 um2
+     - sign-off, ``hhd_part`` run 18
+   * - Die area of the block
+     - 167,054 um2 against 159,600 um2
+     - sign-off, ``hhd_top`` run 17
+   * - Mutants of the partition
+     - 22 of 30 caught (73.3%) against 85%, the survivors mostly in the
+       report walk's new logic. A function run on the bench that has since
+       added walk cases caught 26 of 30.
+     - sign-off, ``hhd_part`` run 18
+   * - Gate-level workload run of the partition
+     - failed from its second random start on a check of the bench that the
+       walk made wrong (partitions may now flip a few updates apart). The
+       bench is fixed, and the same gate-level run passes on it.
+     - sign-off, ``hhd_part`` run 18
 
-Sign-off takes each partition's whole current into the top's grid at one
-node at the partition's center, and counts 799.4 mW for the block against
-the 330 mW that the plan estimated. The top's own cells see 1.88% (``VDD``)
-and 1.83% (``VSS``) at worst. Three grids were tried, with 7.7%, 5.7% and
-3.9% at the top (``hhd_top`` runs 08, 09, 11 and 14).
+The area goals were measured at the RTL freeze before the report walk. The
+outline step sizes the partition for the specification's 62% utilization from
+its synthesized cells, the walk added 4.7% to them, and the block's outline
+follows the partitions'. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
+partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
+the locked limits counted each SRAM twice). In run 17, M5 straps every 5.4 um
+cut the top's own drop to 1.34% in an in-memory estimate, but their vias raised global
+routing's overflow from 1,544 to 3,947 and broke setup, so M5 stays at
+10.8 um.
 
 The testbench cannot show the following, and each stands in the open list
 with its reason:
@@ -539,10 +617,11 @@ with its reason:
 - Votes are never driven to their saturation at 16,777,215, so the 24-bit
   saturation and the 27-bit eviction compare at the top of their range are
   not checked by simulation.
-- A report that is deferred and whose entry is not updated again is lost in
-  its interval (wukari-hhd interface guide, Reports). No bench run shows the
-  loss.
-- The order of reports between the ways of one partition is not checked.
+- The order of reports between the ways of one partition is not checked,
+  because the walk makes a deferred report after the reports of younger
+  crossings of its way.
+- ``REPORT_DEFERRED`` is checked within a range, because a report that the
+  walk made looks at the ports like one that the entry's last test made.
 - A light request exactly two cycles behind a sweep write is not shown to
   have occurred.
 - Around an interval start under traffic, ``LREQS`` and ``REPORT_DEFERRED``
@@ -550,16 +629,34 @@ with its reason:
 - Eight kinds of surviving mutant are listed, each with the reason that no
   port shows it.
 
+One limit of the design stays open. A deep half that every update of its way
+uses gives the report walk no slot, for example one flow at line rate whose
+entry is in that way. Its deferred reports then wait, and an interval start
+waits with them, with bits 2 and 3 of the top's ``STATUS`` set (wukari-hhd
+interface guide, Reports and Intervals). No bench run shows it.
+
 Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early
 arrival with reconvergence credit. On ``scan_out[30]`` of ``hhd_top`` run 14
 sign-off read +77.4 ps and flat timing -35.0 ps. Port paths are therefore
-judged by flat timing as well, which passes on runs 17 and 16.
+judged by flat timing as well, which passed on ``hhd_part`` run 17 and
+``hhd_top`` run 16 and has not been run on runs 18 and 17.
 
 
 Sign-off faults and their stand-in checks
 =========================================
 
-No row of ``signoff/pending`` is marked as a fault of the sign-off command at
-``hhd_top`` run 16, so no check of the project stands in for one of its
-checks.
+Sign-off's IR figure for the top at the partitions measures its own model of
+them. Its voltage file holds each partition as one terminal, tied to one node
+of each of the partition's M6 supply pins, the node nearest the partition's
+center, so each partition's 130.4 mW is drawn along its center line. The
+project's flat analysis (``make levels-ir-flat``) stands in for that part of
+the check. In it every partition cell draws its own current through the
+partition's grid, and the figures meet their shares: the top's part at its
+landings on the partitions reads 1.03% (``VDD``) and 1.21% (``VSS``), and the
+sum of both levels at the partition cells 1.49% and 1.73% (``hhd_part`` run
+18 and ``hhd_top`` run 17).
+
+The flat analysis does not stand in for the top's own cells. They miss their
+1.5% in both analyses, with 1.76% and 1.59% in sign-off and 1.72% and 1.58%
+flat, and that miss stays open (Open items).
