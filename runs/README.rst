@@ -151,6 +151,14 @@ hhd_part
      - not recorded
      - 0
      - 11,229 um2, 64.5%
+   * - 18 report walk, whole sign-off
+     - SIGNOFF FAIL, recorded (mutants 22/30, one gate-level run, area goal)
+     - +6.8
+     - 0
+     - +8.5
+     - 3 tracks
+     - 0
+     - 12,188 um2, 64.0% placed
 
 hhd_top
 -------
@@ -278,3 +286,11 @@ hhd_top
      - not recorded
      - 0
      - 15,928 um2
+   * - 17 report walk, M8 grid, longer routed ECO, whole sign-off
+     - SIGNOFF FAIL, recorded (setup, levels; IR and area goal listed)
+     - -46.9
+     - -1,135
+     - +3.2
+     - 3,072 (1,544 in run 16); 3,947 with M5 at 5.4 um
+     - 0
+     - 16,032 um2
