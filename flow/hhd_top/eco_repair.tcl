@@ -31,10 +31,12 @@ write_spef $spef
 read_spef $spef
 puts "eco_repair: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
 
-# Repair the last setup misses, and legalize only what the repair changed
-# Hold is not repaired here: this timer read hold -8.7 ps where sign-off reads
-# +3.2 ps on the same layout, and the hold buffers that it added on rpt_ready
-# cost that port 48 ps of setup at sign-off (hhd_top run 17).
+# Repair the last setup misses and the hold misses between registers, and
+# legalize only what the repair changed
+# Hold on the port budgets is left to sign-off: this timer read hold -8.7 ps
+# where sign-off reads +3.2 ps on the same layout, and the hold buffers that it
+# added on rpt_ready cost that port 48 ps of setup at sign-off (hhd_top run
+# 17). So the ports' hold checks are taken out of this session alone.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -49,6 +51,9 @@ global_route -start_incremental
 # report merge's clock gate enables (hhd_top run 17), so the setup margin is
 # 25 ps.
 repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -skip_remap -skip_cell_moves
+set_false_path -hold -from [all_inputs -no_clocks]
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin 3 -repair_tns 100 -hold_missed_only
 repair_design
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {

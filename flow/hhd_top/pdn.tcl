@@ -49,11 +49,11 @@ puts "pdn: M9 groups every $bump_pitch um from [format %.3f $m9_offset] um"
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 pairs every 10.8 um. Every 5.4 um, as in the partitions, cut the top's
-# own drop in an in-memory estimate (1.76% to 1.34% on VDD), but on the
-# routed top the straps' vias raised global routing's overflow from 1,544 to
-# 3,947 and setup missed at SS (hhd_top run 17).
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+# M5 pairs every 5.4 um, as in the partitions. At 10.8 um the top's own cells
+# beside the light-bank columns dropped 1.76% (VDD), about two thirds of it in
+# the rails and via stacks below M5 (hhd_top run 17). The denser straps cost
+# global routing's overflow 3,072 to 3,947 on the same netlist.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 4.0
 # M8 straps at their widest (2.0 um, with the 1.0 um spacing of wide metal)
