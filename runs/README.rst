@@ -159,6 +159,14 @@ hhd_part
      - 3 tracks
      - 0
      - 12,188 um2, 64.0% placed
+   * - 19 the same layout, final bench, whole sign-off
+     - SIGNOFF OPEN (area goal listed), recorded; mutants 26/30 and 17/20
+     - +6.8
+     - 0
+     - +8.5
+     - 3 tracks
+     - 0
+     - 12,188 um2, 64.0% placed
 
 hhd_top
 -------
