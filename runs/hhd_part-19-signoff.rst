@@ -1,8 +1,8 @@
 hhd_part run 19: whole sign-off on the final bench
 ==================================================
 
-The layout of run 18, unchanged, signed off again at ``655cceb`` and later
-commits that changed only the bench and documents. The bench now replays each
+The layout of run 18, unchanged, signed off again at ``8ce23ae``, whose
+changes since run 18 are in the bench and documents only. The bench now replays each
 lane at its own flip, and the report_walk run holds deferred reports in both
 halves of every way of two partitions, in consecutive buckets so that the
 walk goes back, with entry reads during the walks. The sign-off run::
