@@ -302,3 +302,11 @@ hhd_top
      - 3,072 (1,544 in run 16); 3,947 with M5 at 5.4 um
      - 0
      - 16,032 um2
+   * - 18 M5 every 5.4 um, hold repair between registers, whole sign-off
+     - SIGNOFF OPEN (setup, IR tool rows, levels, area goal listed), recorded
+     - -23.3
+     - -377
+     - +9.1
+     - 3,947
+     - 0
+     - 16,303 um2
