@@ -11,13 +11,16 @@ edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
 The figures below come from the layouts of ``hhd_part`` run 18 and
-``hhd_top`` run 17, which make built at ``4f6d711`` and ``ee3f20a`` from the
+``hhd_top`` run 18, which make built at ``4f6d711`` and ``46e9328`` from the
 RTL frozen at ``b75a529`` (the report walk), unless a row names another run.
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The block is not signed off, because the top misses setup at SS,
-the top's own cells are over their share of the IR drop and both outlines are
-over their area goals (see Open items).
+estimates. The block is not signed off, because the top misses setup at SS
+and both outlines are over their area goals (see Open items), and flat
+timing across the levels misses setup on the update ports (Port budgets).
+Sign-off's IR figure for the top at the partitions is over its share too, but
+it measures sign-off's own model, and the flat analysis that stands in for it
+passes.
 
 
 Outline and placement
@@ -32,7 +35,7 @@ Outline and placement
      - Source
    * - Die of ``hhd_top``
      - 1,001.160 x 166.860 um (167,053.6 um2, 6.00:1), core equal to the die
-     - routed DEF, ``hhd_top`` run 17
+     - routed DEF, ``hhd_top`` run 18
    * - Area goal of the block
      - at most 159,600 um2, missed (see Open items)
      - block limits
@@ -43,7 +46,7 @@ Outline and placement
      - ``u_part0`` (6.480, 11.880) and ``u_part1`` (221.184, 11.880) in R0,
        ``u_part2`` (569.592, 11.880) and ``u_part3`` (784.296, 11.880)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 17
+     - routed DEF, ``hhd_top`` run 18
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -75,7 +78,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 17.
+corner, read from the routed DEF of ``hhd_top`` run 18.
 
 North edge, M5:
 
@@ -97,7 +100,7 @@ North edge, M5:
      - 761.292 to 775.500
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 975.948 to 990.156
+     - 975.948 to 990.348
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -124,15 +127,15 @@ South edge, M5:
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
      - 378.252 to 381.900
-   * - ``scan_in[33:32]``
-     - 2
-     - 435.948 to 436.044
-   * - ``rst_n``
-     - 1
-     - 441.036
+   * - ``scan_in[38:32]``
+     - 7
+     - 435.948 to 436.524
    * - ``test_mode``, ``scan_en``
      - 2
-     - 459.948 and 460.044
+     - 463.020 and 463.116
+   * - ``rst_n``
+     - 1
+     - 463.212
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
      - 98
      - 481.740 to 497.484
@@ -142,9 +145,9 @@ South edge, M5:
    * - ``clk``
      - 1
      - 502.284
-   * - ``scan_in[42:34]``
-     - 9
-     - 568.716 to 569.580
+   * - ``scan_in[42:39]``
+     - 4
+     - 569.292 to 569.580
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
      - 623.532 to 627.180
@@ -221,15 +224,15 @@ which is also the reference register of the port budgets.
      - FF
      - Source
    * - ``clk``, port to the reference register
-     - 602.8
+     - 604.5
      - 434.2
-     - 349.9
-     - sign-off, ``hhd_top`` run 17
+     - 348.9
+     - sign-off, ``hhd_top`` run 18
    * - ``axi_clk``, port to the reference register
-     - 603.9
-     - 431.7
-     - 343.3
-     - sign-off, ``hhd_top`` run 17
+     - 585.4
+     - 422.5
+     - 337.2
+     - sign-off, ``hhd_top`` run 18
    * - Partition, its ``clk`` pin to the mean arrival at its registers
      - 354.3
      -
@@ -244,8 +247,8 @@ which is also the reference register of the port budgets.
 The port budgets count from the reference register's arrival (Port budgets),
 so your registers that exchange data with the block must see each clock at
 that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
-to those registers by the block's insertion delay, 602.8 ps (``clk``) and
-603.9 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
+to those registers by the block's insertion delay, 604.5 ps (``clk``) and
+585.4 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
 block's top balances its tree against. It matters to you only if you place
 the partition from its own views. The partition's sign-off reads 7.8 ps
 more, because it drives ``clk`` from a BUFx4 and extracts with its own via
@@ -254,8 +257,8 @@ resistances.
 The skew across the block (limit 120 ps) and in each partition (limit 60 ps)
 was measured by ``make levels-skew`` on the earlier layouts only (55.8 ps and
 25.1 ps at SS on ``hhd_part`` run 17 and ``hhd_top`` run 16). It has not been
-run on runs 18 and 17. The partition's own sign-off reads 26.8 ps of skew in
-run 18.
+run on the layouts above. The partition's own sign-off reads 26.8 ps of skew
+in run 18.
 
 
 Resets
@@ -334,15 +337,20 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 17) every port path met its budget except one.
-The path from ``rpt_ready`` to the report merge's spare register misses setup
-by 46.3 ps at SS, one of the 66 endpoints that miss, most of them in the
-report merge (see Open items). The outputs kept +111.7 ps of setup at SS (``rpt_data[9]``) and
-+65.2 ps of hold at FF (``s_axi_rdata[10]``), and the worst hold of any port
-path at FF is +32.1 ps (``scan_in[16]``). Flat timing across the levels
-(``make levels-flat-timing``) passed in both modes at SS and FF on
-``hhd_part`` run 17 and ``hhd_top`` run 16 (worst setup +4.99 ps at SS and
-worst hold +3.45 ps at FF). It has not been run on runs 18 and 17.
+In sign-off (``hhd_top`` run 18) the 32 endpoints that miss setup at SS are
+registers and clock gates of the report merge and the channel stages (see
+Open items). The merge's spare register, which ``rpt_ready`` missed by
+46.3 ps in run 17, is not among them. The outputs kept +122.4 ps of setup at
+SS (``scan_out[10]``) and +65.0 ps of hold at FF (``s_axi_rdata[3]``), and no
+path in the block, a port path or not, has less than +9.1 ps of hold at FF.
+
+Flat timing across the levels (``make levels-flat-timing``) on ``hhd_part``
+run 18 and ``hhd_top`` run 18 misses setup at SS in functional mode on the
+update ports. The worst path runs from ``upd0_key[38]`` into ``u_part0`` and
+misses by 26.3 ps, and the lanes of the other partitions miss by 17.0 to
+25.2 ps. It passes at FF (worst hold +8.47 ps) and in scan shift at both
+corners. On ``hhd_part`` run 17 and ``hhd_top`` run 16 it had passed in both
+modes at SS and FF (worst setup +4.99 ps at SS and worst hold +3.45 ps at FF).
 
 
 Power
@@ -352,8 +360,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
 straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
 43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 6.0 um. The grid step writes the bump positions below, and the top's
-sign-off takes them as its supply points (``hhd_top`` run 17).
+every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
+5.4 um, as in the partitions. The grid step writes the bump positions below,
+and the top's sign-off takes them as its supply points (``hhd_top`` run 18).
 
 .. list-table::
    :header-rows: 1
@@ -401,15 +410,15 @@ figures are estimates on the safe side.
    * - The top's 16 light-bank SRAMs
      - 23.9 mW
      - 34.2 mA
-     - sign-off, ``hhd_top`` run 17
+     - sign-off, ``hhd_top`` run 18
    * - The top's own cells
-     - 33.8 mW
-     - 48.3 mA
-     - sign-off, ``hhd_top`` run 17
+     - 35.6 mW
+     - 50.8 mA
+     - sign-off, ``hhd_top`` run 18
    * - Block
-     - 579.5 mW
-     - 828 mA, on average 9.0 mA a bump on each supply
-     - ``make levels-ir-flat``, runs 18 and 17
+     - 581.2 mW
+     - 830 mA, on average 9.0 mA a bump on each supply
+     - ``make levels-ir-flat``, run 18 of both levels
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
@@ -439,38 +448,41 @@ and gives each cell the power of its level's sign-off run.
      - sign-off, ``hhd_part`` run 18
    * - Top, its own cells
      - 1.5%
-     - 1.76% (12.3 mV)
-     - 1.59% (11.1 mV)
-     - sign-off, ``hhd_top`` run 17
+     - 0.98% (6.9 mV)
+     - 1.17% (8.2 mV)
+     - sign-off, ``hhd_top`` run 18
    * - Top, its own cells
      - 1.5%
-     - 1.72% (12.05 mV)
-     - 1.58% (11.08 mV)
-     - flat analysis, runs 18 and 17
+     - 0.91% (6.33 mV)
+     - 1.12% (7.83 mV)
+     - flat analysis, run 18 of both levels
    * - Top, at sign-off's partition terminals
      - 1.5%
      - 2.55% (17.9 mV)
-     - 2.51% (17.6 mV)
-     - sign-off, ``hhd_top`` run 17
+     - 2.51% (17.5 mV)
+     - sign-off, ``hhd_top`` run 18
    * - Top, at its landings on the partitions
      - 1.5%
-     - 1.03% (7.24 mV)
-     - 1.21% (8.50 mV)
-     - flat analysis, runs 18 and 17
+     - 1.03% (7.23 mV)
+     - 1.15% (8.02 mV)
+     - flat analysis, run 18 of both levels
    * - Both levels, sum of the sign-off figures
      - 2.5%
      - 3.24%
      - 3.13%
-     - ``make levels-ir``, runs 18 and 17
+     - ``make levels-ir``, run 18 of both levels
    * - Both levels, at the partition cells
      - 2.5%
-     - 1.49% (10.45 mV)
-     - 1.73% (12.14 mV)
-     - flat analysis, runs 18 and 17
+     - 1.49% (10.44 mV)
+     - 1.69% (11.86 mV)
+     - flat analysis, run 18 of both levels
 
-The top's own cells are over their share in both analyses. About two thirds
-of their drop lies in the rails and via stacks below M5, beside the light
-banks, which feed the rails from one side.
+The top's own cells meet their share in both analyses. In run 17, with M5
+straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two thirds
+of it in the rails and via stacks below M5 beside the light banks, which
+feed the rails from one side. The figures at sign-off's partition terminals
+and their sums are over their shares, but they measure sign-off's model of the
+partitions and not the grid (Sign-off faults and their stand-in checks).
 
 
 Scan
@@ -521,7 +533,7 @@ handoff-scan``, 63,988 flops in all. Every scan flop has only an inverting
 output, and the trace counts every inversion from ``scan_in`` to
 ``scan_out``. The scan shift simulation (``make scan-shift``) measured the
 chains of ``hhd_top`` run 15 as they were listed then, and it has not been
-run on runs 18 and 17.
+run since.
 
 .. list-table::
    :header-rows: 1
@@ -564,52 +576,46 @@ figure and cause.
      - Figure
      - Source
    * - Setup of the top at SS
-     - -46.9 ps at the report merge's clock gate enables, the worst of 66
-       endpoints in the merge and its channels, one of them reached from
-       ``rpt_ready``. The merge's queue for partition 2 and its clock gates
-       were placed at the east end of the strip, 450 um from the queue's
-       control at the center.
-     - sign-off, ``hhd_top`` run 17
-   * - IR drop of the top's own cells
-     - 1.76% (``VDD``, 12.3 mV at (514.8, 105.6) um) and 1.59% (``VSS``,
-       11.1 mV at (446.8, 164.7) um) against 1.5%, and 1.72% and 1.58% in
-       the flat analysis
-     - sign-off, ``hhd_top`` run 17, and ``make levels-ir-flat``
-   * - IR drop of the top at the partitions
+     - -23.3 ps at the report merge's clock gate enables, the worst of 32
+       endpoints in the merge and the channel stages. The merge's queue for
+       partition 2 and its clock gates were placed at the east end of the
+       strip, 450 um from the queue's control at the center.
+     - sign-off, ``hhd_top`` run 18
+   * - IR drop of the top at the partitions, a fault of sign-off's model
      - 2.55% (``VDD``, 17.9 mV at ``u_part0``, (113.8, 85.3) um) and 2.51%
-       (``VSS``, 17.6 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%,
-       and 1.03% and 1.21% in the flat analysis
-     - sign-off, ``hhd_top`` run 17, and ``make levels-ir-flat``
-   * - IR drop of both levels
+       (``VSS``, 17.5 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
+       The flat analysis stands in and passes with 1.03% and 1.15%.
+     - sign-off, ``hhd_top`` run 18, and ``make levels-ir-flat``
+   * - IR drop of both levels, a fault of sign-off's model
      - 3.24% (``VDD``) and 3.13% (``VSS``) against 2.5%, as the sum of the
-       sign-off figures, and 1.49% and 1.73% in the flat analysis
-     - ``make levels-ir``, runs 18 and 17
+       sign-off figures. The flat analysis stands in and passes with 1.49%
+       and 1.69%.
+     - ``make levels-ir``, run 18 of both levels
    * - Die area of the partition
      - 31,536 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 18
+     - sign-off, ``hhd_part`` run 19
    * - Die area of the block
      - 167,054 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 17
-   * - Mutants of the partition
-     - 22 of 30 caught (73.3%) against 85%, the survivors mostly in the
-       report walk's new logic. A function run on the bench that has since
-       added walk cases caught 26 of 30.
-     - sign-off, ``hhd_part`` run 18
-   * - Gate-level workload run of the partition
-     - failed from its second random start on a check of the bench that the
-       walk made wrong (partitions may now flip a few updates apart). The
-       bench is fixed, and the same gate-level run passes on it.
-     - sign-off, ``hhd_part`` run 18
+     - sign-off, ``hhd_top`` run 18
+   * - Flat timing, functional mode at SS
+     - setup -26.3 ps on the update inputs into the partitions' input
+       registers (``upd0_key[38]`` into ``u_part0``); sign-off's slack check
+       at the top meets these port paths
+     - ``make levels-flat-timing`` on ``hhd_part`` run 19 and ``hhd_top``
+       run 18
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
 its synthesized cells, the walk added 4.7% to them, and the block's outline
 follows the partitions'. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
 partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
-the locked limits counted each SRAM twice). In run 17, M5 straps every 5.4 um
-cut the top's own drop to 1.34% in an in-memory estimate, but their vias raised global
-routing's overflow from 1,544 to 3,947 and broke setup, so M5 stays at
-10.8 um.
+the locked limits counted each SRAM twice). Run 17 kept M5 at 10.8 um,
+because M5 straps every 5.4 um had raised global routing's overflow from
+1,544 to 3,947 and broken setup, and that left the top's own cells at 1.76%.
+Run 18 puts M5 back at 5.4 um with the same overflow of 3,947 (3,072 at
+10.8 um on the same netlist), and its routed ECO also repairs hold between
+registers. The top's own cells then meet their share, and the setup miss
+halves to 23.3 ps.
 
 The testbench cannot show the following, and each stands in the open list
 with its reason:
@@ -640,7 +646,8 @@ reference register's late clock arrival, where flat timing takes the early
 arrival with reconvergence credit. On ``scan_out[30]`` of ``hhd_top`` run 14
 sign-off read +77.4 ps and flat timing -35.0 ps. Port paths are therefore
 judged by flat timing as well, which passed on ``hhd_part`` run 17 and
-``hhd_top`` run 16 and has not been run on runs 18 and 17.
+``hhd_top`` run 16 and misses setup on the update ports on run 18 of both
+levels (Port budgets).
 
 
 Sign-off faults and their stand-in checks
@@ -651,12 +658,12 @@ them. Its voltage file holds each partition as one terminal, tied to one node
 of each of the partition's M6 supply pins, the node nearest the partition's
 center, so each partition's 130.4 mW is drawn along its center line. The
 project's flat analysis (``make levels-ir-flat``) stands in for that part of
-the check. In it every partition cell draws its own current through the
+the check, and the open list gives sign-off's figures as tool rows. In the
+flat analysis every partition cell draws its own current through the
 partition's grid, and the figures meet their shares: the top's part at its
-landings on the partitions reads 1.03% (``VDD``) and 1.21% (``VSS``), and the
-sum of both levels at the partition cells 1.49% and 1.73% (``hhd_part`` run
-18 and ``hhd_top`` run 17).
+landings on the partitions reads 1.03% (``VDD``) and 1.15% (``VSS``), and the
+sum of both levels at the partition cells 1.49% and 1.69% (run 18 of both
+levels).
 
-The flat analysis does not stand in for the top's own cells. They miss their
-1.5% in both analyses, with 1.76% and 1.59% in sign-off and 1.72% and 1.58%
-flat, and that miss stays open (Open items).
+The top's own cells need no stand-in. They meet their 1.5% in both analyses,
+with 0.98% and 1.17% in sign-off and 0.91% and 1.12% flat.

@@ -51,3 +51,11 @@ because the partition's run 19 is open on its area goal.
 The setup miss is the report merge's, as in run 17: the clock gate enables
 of the queue for partition 2 cross the strip in one cycle. It is listed in
 ``signoff/pending``.
+
+The project's checks across the levels on partition run 19 and this top:
+block skew passes (57.66 ps at SS, 49.66 ps at FF, 14.79 ps in each
+partition). Flat timing misses setup in functional mode at SS by 26.33 ps on
+the update inputs (``upd0_key[38]`` into ``u_part0``'s input register; the
+other lanes -16.98 to -25.22 ps), and passes at FF (hold +8.47 ps) and in
+shift mode. The IR split adds sign-off's partition terminals and fails
+(3.244% and 3.126%), as the tool rows say; the flat IR analysis passes.
