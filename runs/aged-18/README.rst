@@ -1,5 +1,5 @@
 Aged timing, trunk and spine excerpts (partition run 19, top run 18)
-===================================================================
+====================================================================
 
 Short excerpts of the reports that ``make aged-reports`` and ``make
 spine-report`` wrote on the layouts of ``hhd_part`` run 18 (signed off as run
