@@ -45,8 +45,9 @@ proc anchor {name box patterns} {
     set master_type [[$inst getMaster] getType]
     if {$master_type eq "BLOCK"} continue
     set named 0
+    set plain_name [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $plain_name]} {
         set named 1
         break
       }
@@ -118,4 +119,35 @@ foreach stage {0 1} {
   set x [expr {$west_end + ($middle - $west_end) * ($stage + 1) / 3}]
   anchor link$stage [list [expr {$x - $link_width / 2}] [$die yMin] [expr {$x + $link_width / 2}] $link_top] \
     [list "u_link_stage$stage.*"]
+}
+
+# Hold the inner partitions' channel stages and report queues in the south channel at their pins
+# Left free, the queue of partition 2 spilled from the full center along the
+# channel to the east end, and its clock gate enables crossed 450 um from the
+# queue's control in one cycle (hhd_top run 18). The inner partitions' pins
+# lie within 60 um of the center, so the box runs from the center to the
+# partition's last south pin.
+set pin_margin [expr {int($::env(QUEUE_ANCHOR_MARGIN_UM) * $dbu)}]
+foreach lane {1 2} {
+  set part [$block findInst u_part$lane]
+  set pin_west [[$part getBBox] xMax]
+  set pin_east [[$part getBBox] xMin]
+  foreach iterm [$part getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found && $y <= [[$part getBBox] yMin] + $dbu} {
+      set pin_west [expr {min($pin_west, $x)}]
+      set pin_east [expr {max($pin_east, $x)}]
+    }
+  }
+  if {$lane == 1} {
+    set box [list [expr {$pin_west - $pin_margin}] [$die yMin] $center_west [[$part getBBox] yMin]]
+  } else {
+    set box [list $center_east [$die yMin] [expr {$pin_east + $pin_margin}] [[$part getBBox] yMin]]
+  }
+  anchor queue$lane $box [list "u_channel$lane.*" \
+    "u_report_merge.gen_queue\\\[$lane\\\].*" "u_report_merge.head_data\\\[$lane\\\]*" \
+    "u_report_merge.head_valid\\\[$lane\\\]*" "u_report_merge.stored\\\[$lane\\\]*" \
+    "u_report_merge.write_ptr\\\[$lane\\\]*" "u_report_merge.read_ptr\\\[$lane\\\]*" \
+    "u_report_merge.part_rpt_credit\\\[$lane\\\]*"]
 }
