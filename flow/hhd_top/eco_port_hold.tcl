@@ -9,10 +9,19 @@
 # which costs about twice at SS what it gives at FF, and the paths miss setup
 # at SS when timed with the slow corner alone (hhd_top run 15).
 #
+# The update inputs get the same treatment. The flow pads them for hold to
+# the partitions' pins at both corners at once, and left up to 34 ps of hold
+# slack at FF, while flat timing missed setup at SS on them by 26 ps (hhd_top
+# run 18). Flat timing reads these paths about 25 ps worse than the top alone,
+# because their reference register lies in another partition, on a clock
+# branch of its own, so the inputs have a setup target of their own.
+#
 # The script runs in three sessions (HHD_ECO_STEP):
-#   measure, with HHD_ECO_CORNER slow: setup slack of every output port;
-#   measure, with HHD_ECO_CORNER fast: hold slack of every output port, and the
-#     hold buffers in a chain ahead of it with their fast-corner delays;
+#   measure, with HHD_ECO_CORNER slow: setup slack of every output port and
+#     of each input port named by HHD_ECO_INPUT_PORTS;
+#   measure, with HHD_ECO_CORNER fast: hold slack of those ports, and the
+#     hold buffers in a chain between each port and its register or
+#     partition pin, with their fast-corner delays;
 #   edit: for each port under the setup target, take out the hold buffers
 #     nearest the port as long as the fast corner keeps the hold margin, then
 #     route the changed nets again.
@@ -67,6 +76,31 @@ proc buffer_driving {net} {
   return $inst
 }
 
+# The buffer that a net alone feeds, the net driven by nothing else
+proc buffer_fed_by {net} {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects $net]] > 1} {
+    return ""
+  }
+  set inst [get_cells -of_objects $loads]
+  if {![string match BUFx* [get_property $inst ref_name]]} {
+    return ""
+  }
+  return $inst
+}
+
+# Append a hold buffer's delay to the chain: at SS the smaller of rise and
+# fall (what setup gains at least), at FF the larger (what hold loses at most)
+proc chain_delay {inst corner side} {
+  set out [get_pins -of_objects $inst -filter "direction == output"]
+  set in [get_pins -of_objects $inst -filter "direction == input"]
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property $out arrival_${side}_$edge] - [get_property $in arrival_${side}_$edge]}]
+  }
+  return [format %.2f [expr {$corner eq "slow" ? [tcl::mathfunc::min {*}$delays] : [tcl::mathfunc::max {*}$delays]}]]
+}
+
 if {$step eq "measure"} {
   set corner $::env(HHD_ECO_CORNER)
   load_corner $corner
@@ -92,17 +126,35 @@ if {$step eq "measure"} {
       if {![string match hold* [get_name $inst]]} {
         continue
       }
-      set delays {}
-      foreach edge {rise fall} {
-        lappend delays [expr {[get_property $out arrival_${side}_$edge] - [get_property $in arrival_${side}_$edge]}]
+      lappend chain [get_name $inst] [chain_delay $inst $corner $side]
+    }
+    puts $stream [list $port [format %.2f $slack] $chain]
+  }
+
+  # Walk forward from each named input through its buffers in the same way
+  set inputs [get_ports -quiet -filter "direction == input" $::env(HHD_ECO_INPUT_PORTS)]
+  if {![llength $inputs]} {
+    error "eco_port_hold: no input port matches '$::env(HHD_ECO_INPUT_PORTS)'"
+  }
+  foreach port [lsort [lmap p $inputs { get_name $p }]] {
+    set side [expr {$corner eq "slow" ? "max" : "min"}]
+    set paths [find_timing_paths -path_delay $side -from [get_ports $port]]
+    if {![llength $paths]} {
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set chain {}
+    set net [get_nets -of_objects [get_ports $port]]
+    while {[set inst [buffer_fed_by $net]] ne ""} {
+      set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      if {[string match hold* [get_name $inst]]} {
+        lappend chain [get_name $inst] [chain_delay $inst $corner $side]
       }
-      set delay [expr {$corner eq "slow" ? [tcl::mathfunc::min {*}$delays] : [tcl::mathfunc::max {*}$delays]}]
-      lappend chain [get_name $inst] [format %.2f $delay]
     }
     puts $stream [list $port [format %.2f $slack] $chain]
   }
   close $stream
-  puts "eco_port_hold: $corner slacks of the output ports in $measure_file.$corner"
+  puts "eco_port_hold: $corner slacks of the output ports and [llength $inputs] input ports in $measure_file.$corner"
   exit 0
 }
 
@@ -111,8 +163,10 @@ if {$step ne "edit"} {
 }
 
 # Choose the buffers to take out
-set setup_target $::env(HHD_ECO_SETUP_TARGET_PS)
-set hold_keep $::env(HHD_ECO_HOLD_KEEP_PS)
+set output_target $::env(HHD_ECO_SETUP_TARGET_PS)
+set input_target $::env(HHD_ECO_INPUT_SETUP_TARGET_PS)
+set output_keep $::env(HHD_ECO_HOLD_KEEP_PS)
+set input_keep $::env(HHD_ECO_INPUT_HOLD_KEEP_PS)
 foreach corner {slow fast} {
   if {![file readable $measure_file.$corner]} {
     error "eco_port_hold: no $corner measurement ($measure_file.$corner)"
@@ -133,6 +187,9 @@ dict for {port data} $measured {
   }
   set setup [dict get $data slow]
   set hold [dict get $data fast]
+  set input [string match $::env(HHD_ECO_INPUT_PORTS) $port]
+  set setup_target [expr {$input ? $input_target : $output_target}]
+  set hold_keep [expr {$input ? $input_keep : $output_keep}]
   if {$setup >= $setup_target} {
     continue
   }
@@ -161,7 +218,7 @@ dict for {port data} $measured {
 close $log
 puts [read [open $measure_file.edit]]
 if {![llength $removed]} {
-  puts "eco_port_hold: no output port needs a change"
+  puts "eco_port_hold: no port needs a change"
   exit 0
 }
 
