@@ -49,7 +49,7 @@ early-hhd_top:
 	$(SIGNOFF) run signoff/hhd_top.toml --early $(HHD_TOP_RESULTS)/3_6_place_repair_timing.def --out build/signoff/hhd_top.early
 
 # Whole sign-off of a level, partition first
-signoff-%:
+signoff-%: all
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
 
 # The project's own checks that sign-off does not make, on the same builds
