@@ -50,7 +50,7 @@ early-hhd_top:
 
 # Whole sign-off of a level, partition first
 signoff-%: all
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$* $(SIGNOFF_FLAGS)
 
 # The project's own checks that sign-off does not make, on the same builds
 signoff: signoff-hhd_part signoff-hhd_top

@@ -121,25 +121,3 @@ foreach stage {0 1} {
     [list "u_link_stage$stage.*"]
 }
 
-# Hold partition 2's channel stage and report queue between its pins and the center
-# Left free, the queue spilled from the full center along the south channel to
-# the die's east end, and its clock gate enables crossed 450 um from the
-# queue's control in one cycle (hhd_top run 18). The partition's halo leaves
-# only the lowest rows of the channel under it, so the box reaches into the
-# center's south rows. Partition 1's queue stayed at the center.
-set pin_margin [expr {int($::env(QUEUE_ANCHOR_MARGIN_UM) * $dbu)}]
-set center_reach [expr {int($::env(QUEUE_ANCHOR_CENTER_UM) * $dbu)}]
-set part [$block findInst u_part2]
-set pin_east [[$part getBBox] xMin]
-foreach iterm [$part getITerms] {
-  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-  lassign [$iterm getAvgXY] found x y
-  if {$found && $y <= [[$part getBBox] yMin] + $dbu} {
-    set pin_east [expr {max($pin_east, $x)}]
-  }
-}
-anchor queue2 [list [expr {$center_east - $center_reach}] [$die yMin] [expr {$pin_east + $pin_margin}] [[$part getBBox] yMin]] \
-  [list "u_channel2.*" "u_report_merge.gen_queue\\\[2\\\].*" "u_report_merge.head_data\\\[2\\\]*" \
-    "u_report_merge.head_valid\\\[2\\\]*" "u_report_merge.stored\\\[2\\\]*" \
-    "u_report_merge.write_ptr\\\[2\\\]*" "u_report_merge.read_ptr\\\[2\\\]*" \
-    "u_report_merge.part_rpt_credit\\\[2\\\]*"]

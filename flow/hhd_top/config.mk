@@ -88,8 +88,6 @@ export ANCHOR_WIDTH_UM        = 30
 export ANCHOR_HEIGHT_UM       = 10
 export CHANNEL_ANCHOR_WIDTH_UM = 80
 export LINK_ANCHOR_WIDTH_UM   = 40
-export QUEUE_ANCHOR_MARGIN_UM = 10
-export QUEUE_ANCHOR_CENTER_UM = 50
 
 # Placement: the top's own scan chains, 32 to 42 on clk and 43 on axi_clk,
 # stitched by location after global placement
