@@ -9,12 +9,14 @@
 # which costs about twice at SS what it gives at FF, and the paths miss setup
 # at SS when timed with the slow corner alone (hhd_top run 15).
 #
-# The update inputs get the same treatment. The flow pads them for hold to
-# the partitions' pins at both corners at once, and left up to 34 ps of hold
-# slack at FF, while flat timing missed setup at SS on them by 26 ps (hhd_top
-# run 18). Flat timing reads these paths about 25 ps worse than the top alone,
-# because their reference register lies in another partition, on a clock
-# branch of its own, so the inputs have a setup target of their own.
+# The update and scan inputs into the partitions get the same treatment. The
+# flow pads them for hold to the partitions' pins at both corners at once, and
+# left up to 34 ps of hold slack at FF on the update inputs, while flat timing
+# missed setup at SS on them by 26 ps (hhd_top run 18), and on the scan inputs
+# by 18 ps once the update inputs met. Flat timing reads these paths about
+# 25 ps worse than the top alone, because their reference register lies in
+# another partition, on a clock branch of its own, so the inputs have a setup
+# target of their own.
 #
 # The script runs in three sessions (HHD_ECO_STEP):
 #   measure, with HHD_ECO_CORNER slow: setup slack of every output port and
@@ -187,7 +189,12 @@ dict for {port data} $measured {
   }
   set setup [dict get $data slow]
   set hold [dict get $data fast]
-  set input [string match $::env(HHD_ECO_INPUT_PORTS) $port]
+  set input 0
+  foreach pattern $::env(HHD_ECO_INPUT_PORTS) {
+    if {[string match $pattern $port]} {
+      set input 1
+    }
+  }
   set setup_target [expr {$input ? $input_target : $output_target}]
   set hold_keep [expr {$input ? $input_keep : $output_keep}]
   if {$setup >= $setup_target} {
