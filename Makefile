@@ -54,7 +54,7 @@ signoff-%: all
 
 # The project's own checks that sign-off does not make, on the same builds
 signoff: signoff-hhd_part signoff-hhd_top
-	$(MAKE) levels-flat-timing levels-skew levels-ir levels-ir-flat scan-shift four-state four-state-netlist slvt-hhd_part slvt-hhd_top \
+	$(MAKE) -k levels-flat-timing levels-skew levels-ir levels-ir-flat scan-shift four-state four-state-netlist slvt-hhd_part slvt-hhd_top \
 	  m4-spacing-hhd_part m4-spacing-hhd_top probes probes-way probes-cases
 
 # Every result from a clean checkout
