@@ -159,15 +159,20 @@ aged-reports: $(LEVELS_SEQ_LIBS)
 
 # M5 and M6 along the partition's spine, with the router's own figures
 SPINE_WORK = build/spine
+# The router writes its congestion markers only when congestion is left at
+# the end, so a marker file older than the router's log belongs to an earlier
+# run and is not read.
+SPINE_GRT_LOG    = $(PART_WORK)/logs/asap7/hhd_part/base/5_1_grt.log
+SPINE_CONGESTION = $(PART_WORK)/reports/asap7/hhd_part/base/congestion.rpt
 spine-report:
-	$(call handoff_need,spine-report,$(PART_FINAL)/hhd_part.def $(PART_WORK)/logs/asap7/hhd_part/base/5_1_grt.log \
-	  $(PART_WORK)/reports/asap7/hhd_part/base/congestion.rpt)
+	$(call handoff_need,spine-report,$(PART_FINAL)/hhd_part.def $(SPINE_GRT_LOG))
 	@mkdir -p $(SPINE_WORK)
-	$(call handoff_router_summary,$(PART_WORK)/logs/asap7/hhd_part/base/5_1_grt.log,$(SPINE_WORK)/router_hhd_part.txt)
+	$(call handoff_router_summary,$(SPINE_GRT_LOG),$(SPINE_WORK)/router_hhd_part.txt)
+	@if [ $(SPINE_CONGESTION) -nt $(SPINE_GRT_LOG) ]; then congestion="--congestion $(SPINE_CONGESTION)"; \
+	  else congestion=""; echo "spine-report: the router left no congestion markers in this run"; fi; \
 	python3 scripts/spine_layers.py --def $(PART_FINAL)/hhd_part.def \
 	  --lef $(HANDOFF_KIT_LEF)/asap7_tech_1x_201209.lef --lef $(HANDOFF_KIT_LEF)/fakeregfile_128x64.lef \
-	  --congestion $(PART_WORK)/reports/asap7/hhd_part/base/congestion.rpt \
-	  --router-summary $(SPINE_WORK)/router_hhd_part.txt | tee $(SPINE_WORK)/spine_hhd_part.txt; \
+	  $$congestion --router-summary $(SPINE_WORK)/router_hhd_part.txt | tee $(SPINE_WORK)/spine_hhd_part.txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Show each check failing on a bad input
