@@ -167,6 +167,14 @@ hhd_part
      - 3 tracks
      - 0
      - 12,188 um2, 64.0% placed
+   * - 20 release run, rebuilt from a clean checkout, whole sign-off
+     - SIGNOFF OPEN (area goal listed), recorded; the same layout as run 19
+     - +6.8
+     - 0
+     - +8.5
+     - 3 tracks
+     - 0
+     - 12,188 um2, 64.0% placed
 
 hhd_top
 -------
@@ -310,3 +318,20 @@ hhd_top
      - 3,947
      - 0
      - 16,303 um2
+   * - queue tries (run 19 record)
+     - four layouts against the merge's miss, none kept: GPL-0301, -307.8,
+       GRT-0116, -98.2 ps (the routed ECO's timer)
+     - see record
+     - see record
+     - see record
+     - 1,205 tracks left (north channel 11.88 um)
+     - not routed
+     - not recorded
+   * - 19 update and scan inputs' hold buffers out, release run, whole sign-off
+     - SIGNOFF OPEN (setup, IR tool rows, levels, area goal listed), recorded
+     - -23.2
+     - -289
+     - +9.1
+     - 3,947
+     - 0
+     - 16,253 um2
