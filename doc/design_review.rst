@@ -387,7 +387,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        bench runs with interval starts under traffic (``workload``,
        ``overflow``, ``registers``)
      - Fixed. The four-state simulation passes on the RTL and on the
-       synthesized netlists (``hhd_top`` run 11 record).
+       synthesized netlists (``hhd_top`` run 11 record). On the netlists of
+       the report walk's RTL it fails again, with ``u_part0``'s
+       ``rpt_valid`` unknown from cycle 195 (release run); the cause was
+       not analysed, and ``signoff/pending`` lists it (four-state-netlist).
    * - V3
      - An update that took a bucket in the cycle in which ``THRESHOLD``
        went from 0 to 2 compared its count with 0 at W2 and found the test
@@ -405,7 +408,8 @@ What was run and what was not:
   on a netlist; sign-off's gate-level simulation runs its own workload on the
   routed netlists.
 - The four-state simulation has run on the RTL and the synthesized
-  netlists, not on a layout netlist.
+  netlists, not on a layout netlist. On the report walk's RTL it passes on
+  the RTL and fails on the netlists (release run).
 - The scan shift simulation passes on every chain of both routed levels
   (``hhd_part`` run 16, ``hhd_top`` runs 14 and 15, CI).
 - Sign-off ran whole on both levels: ``hhd_part`` runs 16 and 17 pass,

@@ -13,11 +13,17 @@ registers do is given in the wukari-hhd interface guide.
 The figures below come from the layouts of ``hhd_part`` run 18 and
 ``hhd_top`` run 18, which make built at ``4f6d711`` and ``46e9328`` from the
 RTL frozen at ``b75a529`` (the report walk), unless a row names another run.
+The release run (wukari-hhd release 1.0 notes) rebuilt the partition
+unchanged as run 20, and the top as run 19, which keeps run 18's layout but
+for 629 hold buffers that its routed ECO took out of the update and scan
+inputs. Timing figures name run 19 where it changed them.
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
 estimates. The block is not signed off, because the top misses setup at SS
-and both outlines are over their area goals (see Open items), and flat
-timing across the levels misses setup on the update ports (Port budgets).
+and both outlines are over their area goals (see Open items), flat timing
+across the levels misses setup in the report merge and on one partition
+output (Port budgets), and the four-state simulation of the netlists shows an
+unknown report valid (Open items).
 Sign-off's IR figure for the top at the partitions is over its share too, but
 it measures sign-off's own model, and the flat analysis that stands in for it
 passes.
@@ -254,11 +260,10 @@ the partition from its own views. The partition's sign-off reads 7.8 ps
 more, because it drives ``clk`` from a BUFx4 and extracts with its own via
 resistances.
 
-The skew across the block (limit 120 ps) and in each partition (limit 60 ps)
-was measured by ``make levels-skew`` on the earlier layouts only (55.8 ps and
-25.1 ps at SS on ``hhd_part`` run 17 and ``hhd_top`` run 16). It has not been
-run on the layouts above. The partition's own sign-off reads 26.8 ps of skew
-in run 18.
+The skew across the block (limit 120 ps) and in each partition (limit 60 ps),
+measured flat by ``make levels-skew`` in the release run, is 56.6 ps across
+the block and 26.9 ps in each partition at SS, and 49.7 ps across the block
+at FF.
 
 
 Resets
@@ -337,19 +342,21 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 18) the 32 endpoints that miss setup at SS are
-registers and clock gates of the report merge and the channel stages (see
-Open items). The merge's spare register, which ``rpt_ready`` missed by
+In sign-off (``hhd_top`` run 19) the 22 endpoints that miss setup at SS are
+registers and clock gates of the report merge (see Open items). The merge's spare register, which ``rpt_ready`` missed by
 46.3 ps in run 17, is not among them. The outputs kept +122.4 ps of setup at
 SS (``scan_out[10]``) and +65.0 ps of hold at FF (``s_axi_rdata[3]``), and no
 path in the block, a port path or not, has less than +9.1 ps of hold at FF.
 
-Flat timing across the levels (``make levels-flat-timing``) on ``hhd_part``
-run 18 and ``hhd_top`` run 18 misses setup at SS in functional mode on the
-update ports. The worst path runs from ``upd0_key[38]`` into ``u_part0`` and
-misses by 26.3 ps, and the lanes of the other partitions miss by 17.0 to
-25.2 ps. It passes at FF (worst hold +8.47 ps) and in scan shift at both
-corners. On ``hhd_part`` run 17 and ``hhd_top`` run 16 it had passed in both
+Flat timing across the levels (``make levels-flat-timing``) in the release
+run misses setup at SS in functional mode by 25.1 ps in the report merge
+(Open items) and by 15.1 ps from ``u_part0``'s ``lreq_valid`` register into
+its channel stage, which sign-off meets at the top. The update and scan
+inputs meet, with +21.7 ps at worst through ``u_part3``, and keep at least
++14.9 ps of hold at FF through the partitions' pins. On run 18 the update
+inputs had missed by 26.3 ps, until the routed ECO took out the hold buffers
+that they did not need at FF. Flat timing passes at FF (worst hold
++8.47 ps) and in scan shift at both corners. On ``hhd_part`` run 17 and ``hhd_top`` run 16 it had passed in both
 modes at SS and FF (worst setup +4.99 ps at SS and worst hold +3.45 ps at FF).
 
 
@@ -576,11 +583,12 @@ figure and cause.
      - Figure
      - Source
    * - Setup of the top at SS
-     - -23.3 ps at the report merge's clock gate enables, the worst of 32
-       endpoints in the merge and the channel stages. The merge's queue for
-       partition 2 and its clock gates were placed at the east end of the
-       strip, 450 um from the queue's control at the center.
-     - sign-off, ``hhd_top`` run 18
+     - -23.2 ps at the report merge's clock gate enables, the worst of 22
+       endpoints in the merge. The merge's queue for partition 2 and its
+       clock gates were placed at the east end of the strip, 450 um from the
+       queue's control at the center. Four layouts that held the queue near
+       its pins or gave the center more room failed or did worse.
+     - sign-off, ``hhd_top`` run 19
    * - IR drop of the top at the partitions, a fault of sign-off's model
      - 2.55% (``VDD``, 17.9 mV at ``u_part0``, (113.8, 85.3) um) and 2.51%
        (``VSS``, 17.5 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
@@ -590,19 +598,23 @@ figure and cause.
      - 3.24% (``VDD``) and 3.13% (``VSS``) against 2.5%, as the sum of the
        sign-off figures. The flat analysis stands in and passes with 1.49%
        and 1.69%.
-     - ``make levels-ir``, run 18 of both levels
+     - ``make levels-ir``, release run
    * - Die area of the partition
      - 31,536 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 19
+     - sign-off, release run
    * - Die area of the block
      - 167,054 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 18
+     - sign-off, release run
    * - Flat timing, functional mode at SS
-     - setup -26.3 ps on the update inputs into the partitions' input
-       registers (``upd0_key[38]`` into ``u_part0``); sign-off's slack check
-       at the top meets these port paths
-     - ``make levels-flat-timing`` on ``hhd_part`` run 19 and ``hhd_top``
-       run 18
+     - setup -25.1 ps in the report merge and -15.1 ps from ``u_part0``'s
+       ``lreq_valid`` into its channel stage; sign-off's slack check at the
+       top meets the second path
+     - ``make levels-flat-timing``, release run
+   * - Four-state simulation of the synthesized netlists
+     - ``u_part0``'s ``rpt_valid``, and the block's with it, is unknown from
+       cycle 195 of the four-state bench. The RTL run passes. The cause was
+       not analysed.
+     - ``make four-state-netlist``, release run
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
@@ -646,8 +658,8 @@ reference register's late clock arrival, where flat timing takes the early
 arrival with reconvergence credit. On ``scan_out[30]`` of ``hhd_top`` run 14
 sign-off read +77.4 ps and flat timing -35.0 ps. Port paths are therefore
 judged by flat timing as well, which passed on ``hhd_part`` run 17 and
-``hhd_top`` run 16 and misses setup on the update ports on run 18 of both
-levels (Port budgets).
+``hhd_top`` run 16 and misses setup in the report merge and on one partition
+output in the release run (Port budgets).
 
 
 Sign-off faults and their stand-in checks
