@@ -389,8 +389,11 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Fixed. The four-state simulation passes on the RTL and on the
        synthesized netlists (``hhd_top`` run 11 record). On the netlists of
        the report walk's RTL it fails again, with ``u_part0``'s
-       ``rpt_valid`` unknown from cycle 195 (release run); the cause was
-       not analysed, and ``signoff/pending`` lists it (four-state-netlist).
+       ``rpt_valid`` unknown from cycle 195 (release run). The first
+       unknown comes from a stale bucket's unwritten SRAM words, which the
+       RTL does not use there, so it is the gate models' pessimism; later
+       ones were not traced, and ``signoff/pending`` lists the failure
+       (four-state-netlist).
    * - V3
      - An update that took a bucket in the cycle in which ``THRESHOLD``
        went from 0 to 2 compared its count with 0 at W2 and found the test

@@ -612,8 +612,10 @@ figure and cause.
      - ``make levels-flat-timing``, release run
    * - Four-state simulation of the synthesized netlists
      - ``u_part0``'s ``rpt_valid``, and the block's with it, is unknown from
-       cycle 195 of the four-state bench. The RTL run passes. The cause was
-       not analysed.
+       cycle 195 of the four-state bench. The RTL run passes. The first
+       unknown comes from a stale bucket's unwritten SRAM words, which the
+       RTL does not use there (the gate models' pessimism); later ones were
+       not traced.
      - ``make four-state-netlist``, release run
 
 The area goals were measured at the RTL freeze before the report walk. The

@@ -83,8 +83,9 @@ Known limitations
        ``lreq_valid`` into its channel stage
      - ``make levels-flat-timing``
    * - Four-state simulation of the netlists
-     - ``u_part0``'s ``rpt_valid`` unknown from cycle 195; cause not
-       analysed
+     - ``u_part0``'s ``rpt_valid`` unknown from cycle 195; the first
+       unknown is the gate models' pessimism at a stale bucket, later ones
+       were not traced
      - ``make four-state-netlist``
    * - IR drop at sign-off's partition terminals (tool rows)
      - 2.55% and 2.51% against the top's 1.5%; the flat analysis stands in

@@ -47,5 +47,11 @@ held in a box that starts 2 um east of partition 0's last south pin, about
 ``four_state netlist`` fails: ``u_part0.rpt_valid`` is unknown from cycle 195
 of the four-state bench on the synthesized netlists. It had passed before
 the report walk (hhd_top run 15) and had not run since, because ``make
-signoff`` stopped at the IR split's listed failure, ahead of it. The cause was
-not analysed in this run. Both rows stand in ``signoff/pending``.
+signoff`` stopped at the IR split's listed failure, ahead of it. A dump of
+``u_part0`` and a trace of the first unknown back through the netlist (by
+hand, not a project check) end at way 0's W3 test of a bucket whose SRAM
+words were never written, while the bucket is stale (``w3_bucket_epoch`` 1,
+partition ``epoch`` 0). There the RTL takes the placed count and uses none of
+the bucket's data, and sign-off's equivalence holds the netlist to the RTL
+for known values, so this unknown is the gate models' pessimism. Later
+unknowns were not traced. Both rows stand in ``signoff/pending``.
