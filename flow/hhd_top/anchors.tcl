@@ -72,6 +72,46 @@ set middle [expr {($center_west + $center_east) / 2}]
 anchor reg_hub [list [expr {$middle - $half}] [$die yMin] [expr {$middle + $half}] $height] \
   {u_reg_hub.* u_core_reset_sync.*}
 
+# Hold the hub's response mux with the hub
+# The mux that picks a channel's response for link_rdata has no name of its
+# own, and left free its gates followed the channel stages. In a trial layout
+# one bit ran from channel 3 through the center to a gate 200 um east of the
+# hub and back, 740 um in one cycle. Its gates are found from the registers'
+# data inputs back to the nearest registers.
+set hub_group [$block findGroup reg_hub]
+set frontier {}
+foreach inst [$block getInsts] {
+  if {![string match {u_reg_hub.link_r*} [string map {\\ ""} [$inst getName]]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend frontier $iterm
+    }
+  }
+}
+set cone {}
+while {[llength $frontier]} {
+  set frontier [lassign $frontier iterm]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
+    $hub_group addInst $inst
+    lappend cone $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend frontier $input
+      }
+    }
+  }
+}
+if {![llength $cone]} {
+  error "anchors: no gate found in the hub's response mux"
+}
+puts "anchors: reg_hub holds [llength $cone] gates of the response mux"
+
 # Hold each light row's crossbar input registers at the foot of its logic gap
 # They take requests from all four channel stages, and their queues stand up the gap.
 # The box sits on the highest rows below the banks.
@@ -91,19 +131,37 @@ foreach row {0 1} {
     [list "u_light_row$row.lane_*"]
 }
 
-# Hold the outer partitions' channel stages in the south channel at their pin ends
+# Hold the outer partitions' channel stages in the south channel at their pins
 # Left free, they drifted up to 300 um toward the center with the merge queues,
 # and the wire from the partition's pins to them took more than the top's share
-# of the period (run 07). The partitions' halos leave few rows in the channel,
-# so the box is wider than the others. The inner partitions' pins face the
-# center, where their stages stay anyway.
+# of the period (run 07). The box starts at the partition's outermost south pin
+# and runs toward the center, so that it covers the light request pins, which
+# lie at the outer end of the pin group. A box that started at the partition's
+# edge left the lreq_valid path 15 ps short in flat timing (run 19). The
+# partitions' halos leave few rows in the channel, so the box is wider than
+# the others. The inner partitions' pins face the center, where their stages
+# stay anyway.
 if {[dict size $pin_ends] != 4} {
   error "anchors: expected four partitions, found [dict size $pin_ends]"
 }
 set width [expr {int($::env(CHANNEL_ANCHOR_WIDTH_UM) * $dbu)}]
 foreach lane {0 3} {
   lassign [dict get $pin_ends $lane] edge direction channel_top
-  set x0 [expr {min($edge, $edge + $direction * $width)}]
+  set inst [$block findInst u_part$lane]
+  set outer ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] > $channel_top} continue
+    set x [expr {$direction > 0 ? [$pin xMin] : [$pin xMax]}]
+    if {$outer eq "" || $direction * $x < $direction * $outer} {
+      set outer $x
+    }
+  }
+  if {$outer eq ""} {
+    error "anchors: u_part$lane has no pin on its south edge"
+  }
+  set x0 [expr {min($outer, $outer + $direction * $width)}]
   anchor channel$lane [list $x0 [$die yMin] [expr {$x0 + $width}] $channel_top] \
     [list "u_channel$lane.*"]
 }

@@ -45,12 +45,18 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 
 # Floorplan: halos
-# Keep cells 10 um off the partitions during global placement, so that the
-# channels stay free for wires, and 4.32 um off the banks, so that their pin sides
-# stay free and each logic gap keeps 44 um. The rows stay, for repeaters. The
-# macro placer's own halo is off, because it applies it only on a crowded die.
+# Keep cells 10 um off the partitions' north and south edges and outer ends
+# during global placement, so that the channels stay free for wires, and
+# 4.32 um off the banks, so that their pin sides stay free and each logic gap
+# keeps 44 um. The rows stay, for repeaters. A partition's center-facing end
+# (its right side, which turns with the mirrored pair) keeps only the 2.16 um
+# that the rows keep anyway, because the center's cells need more than its
+# rows, and a 10 um halo there took 20 um of the center's width from them. At
+# the outer ends, cells in the west channel crowded the AXI pins' wires
+# (GRT-0116). The macro placer's own halo is off, because it applies it only
+# on a crowded die.
 export MACRO_PLACE_HALO    = 0 0
-export PARTITION_HALO_UM   = 10 10
+export PARTITION_HALO_UM   = 10 10 2.16 10
 export BANK_HALO_UM        = 4.32 4.32
 
 # Floorplan: rows and taps

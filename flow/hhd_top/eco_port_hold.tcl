@@ -16,7 +16,9 @@
 # by 18 ps once the update inputs met. Flat timing reads these paths about
 # 25 ps worse than the top alone, because their reference register lies in
 # another partition, on a clock branch of its own, so the inputs have a setup
-# target of their own.
+# target of their own. rpt_ready is walked as well: the flow strings hold
+# buffers on it ahead of its first fork, and in a trial layout it missed setup
+# at SS by 67 ps with 26 ps of hold slack left at FF.
 #
 # The script runs in three sessions (HHD_ECO_STEP):
 #   measure, with HHD_ECO_CORNER slow: setup slack of every output port and

@@ -98,14 +98,15 @@ $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 
 # Routed ECO: twice the M7 width for the nets that cross a partition and
 # straight repeater chains into partition inputs, then the hold buffers that
-# output ports short of setup at SS do not need at FF, each corner timed in a
+# ports short of setup at SS do not need at FF (every output, and the update,
+# scan and rpt_ready inputs), each corner timed in a
 # session of its own, then a last repair of setup, hold and slew at SS.
 # The scripts rewrite 5_route.odb in place, and the marker records that they ran.
 HHD_TOP_ECO = $(HHD_TOP_RESULTS)/5_route_eco.done
 HHD_TOP_ECO_REPORTS = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base
 HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(HHD_TOP_ECO_REPORTS) \
   HHD_ECO_VIEWS=$(HHD_TOP_VIEWS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
-  HHD_ECO_INPUT_PORTS='upd* scan_in*'
+  HHD_ECO_INPUT_PORTS='upd* scan_in* rpt_ready'
 $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl \
     $(HHD_TOP_SCRIPTS)/eco_repair.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
