@@ -737,14 +737,39 @@ logic gap, so that an M5 track runs 4 nm outside their pin edge, after the
 router reached those pins only through the macro's obstruction (``hhd_top``
 run 05).
 
-During global placement, soft blockages keep cells 10 um off the partitions
-and 4.32 um off the banks, so the channels stay free for wires and each
-logic gap keeps 44 um. The rows stay, for repeaters. They are cut 2.16 um
-beside each macro and one row above and below it. Two anchors hold named
-registers during global placement only: the register hub and the core reset
-synchronizer in a 30 x 10 um box at the middle of the center's south edge,
-and each light row's crossbar input registers in a box of the same size at
-the foot of its logic gap (``hhd_top`` placement 02 and 03).
+During global placement, soft blockages keep cells 10 um off the partitions'
+north and south edges and outer ends, and 4.32 um off the banks, so the
+channels stay free for wires and each logic gap keeps 44 um. A partition's
+center-facing end keeps only 2.16 um, because the center's own cells need
+more than the rows beside the banks, and a 10 um halo there took 20 um of
+the center's width from them (``hhd_top`` run 20). The rows stay, for
+repeaters. They are cut 2.16 um beside each macro and one row above and
+below it.
+
+Anchors hold groups of cells during global placement only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Box
+   * - Register hub, core reset synchronizer and the gates of the hub's
+       response mux
+     - 30 x 10 um at the middle of the center's south edge
+   * - Each light row's crossbar input registers
+     - 30 x 10 um at the foot of its logic gap
+   * - Channel stages of ``u_part0`` and ``u_part3``
+     - 80 um of the south channel, from the partition's outermost south pin
+       toward the center
+   * - Register link stages
+     - 40 um of the south channel, at a third and two thirds of the way from
+       the west end to the hub
+
+The response mux has no names of its own, so its gates are found back from
+the hub's ``link_rdata`` and ``link_resp`` registers to the nearest
+registers. Left free, one bit of it ran 740 um in a cycle in a trial layout
+(``hhd_top`` run 20).
 
 ``upd<N>_*`` is on the north edge within 2 um of partition N's update pins.
 AXI, ``axi_clk`` and ``axi_rst_n`` (120 pins) are on the west edge. ``clk``
@@ -790,10 +815,10 @@ routed top bears the budget out (``hhd_top`` run 05). Global routing left
 and the crowded edges lie at x = 400 to 420 um and 560 to 580 um, under the
 partitions' center-facing ends. Detailed routing ended with no marker.
 
-The register link is budgeted in the north channel, with its two stages
-there. No placement hook holds the bridge in the west end channel or the
-link stages in the north channel, and no record yet shows where the placer
-put them.
+The register link was budgeted in the north channel. Because the bridge and
+the hub stand at the south edge, its two stages are held in the south
+channel instead (``hhd_top`` run 12), and its 87 nets come on top of the
+south channel's budget above from the west end to the hub.
 
 
 Timing budgets
