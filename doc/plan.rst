@@ -169,8 +169,9 @@ only these two flops, which are not in the loop.
 The walk loads only into an empty buffer and only when the update at W3
 cannot be due. That test (``may_due3``) is a superset of the update's report
 test built without the eviction compare: the candidate is placed at
-``THRESHOLD`` votes or more, or the bucket is unreported and reaches
-``THRESHOLD`` by a hit or as it stands. An update's report and a walk step's
+``THRESHOLD`` votes or more, or the bucket is live, unreported and reaches
+``THRESHOLD`` by a hit or as it stands. A stale bucket's stored flag and
+count are not read there, because its words may never have been written. An update's report and a walk step's
 report therefore never meet in one cycle, and the buffer's data select comes
 from ``may_due3``, early. The update's report test keeps its one late input
 to the buffer's enable. A walk step that finds an update possibly due defers
