@@ -54,7 +54,10 @@ repair_timing -setup -setup_margin 25 -repair_tns 100 -skip_last_gasp -skip_buff
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
 repair_timing -hold -hold_margin 3 -repair_tns 100 -hold_missed_only
-repair_design
+# Sign-off read one pin's slew at 60.47 ps against the 60 ps limit where
+# this timer read it within the limit (hhd_top run 21), so slews are
+# repaired with 5% in hand.
+repair_design -slew_margin 5
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {
     error "eco_repair: the repair took $name out"
