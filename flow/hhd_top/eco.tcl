@@ -30,8 +30,9 @@ proc check_router_result {report} {
 # Find the nets whose pins lie on both sides of a partition
 # Over a partition only M7 is open, and no repeater can stand there, so such a
 # net crosses the 143 um in one M7 wire. At the minimum width two of them broke
-# the 60 ps slew limit at sign-off (hhd_top run 13), so they get twice the
-# width and spacing.
+# the 60 ps slew limit at sign-off (hhd_top run 13). At twice the width, one
+# 151 um crossing from a BUFx16f still read 60.47 ps (hhd_top run 22), so
+# they get three times the width and twice the spacing.
 set span [expr {int($::env(HHD_ECO_SPAN_UM) * $dbu)}]
 set wide_nets {}
 foreach net [$block getNets] {
@@ -192,7 +193,7 @@ foreach inst $locked {
 }
 
 # Widen the nets across a partition, and route every touched net again
-create_ndr -name over_partition -width {M7 *2} -spacing {M7 *2}
+create_ndr -name over_partition -width {M7 *3} -spacing {M7 *2}
 foreach net $wide_nets {
   puts "eco: [$net getName] gets the wide rule"
   assign_ndr -ndr over_partition -net [$net getName]
