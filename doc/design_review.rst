@@ -389,11 +389,18 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Fixed. The four-state simulation passes on the RTL and on the
        synthesized netlists (``hhd_top`` run 11 record). On the netlists of
        the report walk's RTL it fails again, with ``u_part0``'s
-       ``rpt_valid`` unknown from cycle 195 (release run). The first
-       unknown comes from a stale bucket's unwritten SRAM words, which the
-       RTL does not use there, so it is the gate models' pessimism; later
-       ones were not traced, and ``signoff/pending`` lists the failure
-       (four-state-netlist).
+       ``rpt_valid`` unknown from cycle 195 (release run). A trace of every
+       onset found one cause, in the RTL: the walk's early report test
+       (``may_due3``) read a stale bucket's reported bit and count, whose
+       SRAM words had never been written, so the walk's load or deferral
+       and the way's quiet test followed the memories' power-up content.
+       The RTL run hid it, because a branch on an unknown takes its else
+       arm, and every later unknown followed from that point. With every
+       SRAM word preset, the netlist run passed, and its light request
+       count moved with the preset (1,502 or 1,499). The test now reads
+       only a live bucket's flag and count (``7315812``), and the
+       four-state run passes on the RTL and on the synthesized netlists
+       with no unknown sample.
    * - V3
      - An update that took a bucket in the cycle in which ``THRESHOLD``
        went from 0 to 2 compared its count with 0 at W2 and found the test

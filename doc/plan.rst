@@ -1231,9 +1231,15 @@ for other synthesis settings, so both levels pass the size check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b75a529`` (the report walk): no file under
-``rtl/`` has changed since, and the layouts, sign-off runs and figures below
-are built from it. The freeze at ``a1e7835`` was reopened because the
+The RTL is frozen at commit ``7315812``: no file under ``rtl/`` has changed
+since, and the layouts and sign-off runs from ``hhd_part`` run 21 and
+``hhd_top`` run 21 on are built from it. The freeze at ``b75a529`` (the
+report walk) was reopened because the four-state simulation of the
+synthesized netlists showed the walk's early report test reading a stale
+bucket's stored flag and count, whose SRAM words may never have been
+written (design review, V2). The change is one term in ``hhd_way``. The
+outline figures below are those of the freeze at ``b75a529``. The freeze at
+``a1e7835`` was reopened because the
 specification requires every crossing to be reported, and a report deferred at
 a busy way buffer was lost when its entry was not updated again (bench run
 ``deferred_report``). The report walk and the interval start's wait for

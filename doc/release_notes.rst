@@ -83,9 +83,11 @@ Known limitations
        ``lreq_valid`` into its channel stage
      - ``make levels-flat-timing``
    * - Four-state simulation of the netlists
-     - ``u_part0``'s ``rpt_valid`` unknown from cycle 195; the first
-       unknown is the gate models' pessimism at a stale bucket, later ones
-       were not traced
+     - ``u_part0``'s ``rpt_valid`` unknown from cycle 195. These notes
+       first called the first unknown the gate models' pessimism. A later
+       trace found an RTL fault that the RTL run hides: the walk's early
+       report test read a stale bucket's unwritten words (design review,
+       V2). Release 1.0 has that fault
      - ``make four-state-netlist``
    * - IR drop at sign-off's partition terminals (tool rows)
      - 2.55% and 2.51% against the top's 1.5%; the flat analysis stands in

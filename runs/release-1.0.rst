@@ -53,5 +53,9 @@ hand, not a project check) end at way 0's W3 test of a bucket whose SRAM
 words were never written, while the bucket is stale (``w3_bucket_epoch`` 1,
 partition ``epoch`` 0). There the RTL takes the placed count and uses none of
 the bucket's data, and sign-off's equivalence holds the netlist to the RTL
-for known values, so this unknown is the gate models' pessimism. Later
-unknowns were not traced. Both rows stand in ``signoff/pending``.
+for known values, so this unknown was taken for the gate models'
+pessimism. A later trace of every onset showed that it was not: the walk's
+early report test (``may_due3``) reads that stale bucket's stored flag and
+count, so the walk's choice follows the unwritten words, and the RTL run
+hides it only because a branch on an unknown takes its else arm (design
+review, V2, fixed at ``7315812``). Both rows stood in ``signoff/pending``.
