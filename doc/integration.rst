@@ -10,20 +10,20 @@ updates a cycle on its north edge, sends reports from the middle of its south
 edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
-The figures below come from the layouts of ``hhd_part`` run 18 and
-``hhd_top`` run 18, which make built at ``4f6d711`` and ``46e9328`` from the
-RTL frozen at ``b75a529`` (the report walk), unless a row names another run.
-The release run (wukari-hhd release 1.0 notes) rebuilt the partition
-unchanged as run 20, and the top as run 19, which keeps run 18's layout but
-for 629 hold buffers that its routed ECO took out of the update and scan
-inputs. Timing figures name run 19 where it changed them.
+The floorplan and grid figures below come from the layouts of ``hhd_part``
+run 18 and ``hhd_top`` run 18, which make built at ``4f6d711`` and
+``46e9328`` from the RTL frozen at ``b75a529`` (the report walk), unless a
+row names another run. Timing figures come from ``hhd_part`` run 21 and
+``hhd_top`` run 23, built from the RTL frozen at ``7315812``. The die,
+outlines, grid and bumps of those runs are the same as run 18's, and the
+top's placement holds its center with the halos and anchors of the
+wukari-hhd specification (Floorplan).
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The block is not signed off, because the top misses setup at SS
-and both outlines are over their area goals (see Open items), flat timing
-across the levels misses setup in the report merge and on one partition
-output (Port budgets), and the four-state simulation of the netlists shows an
-unknown report valid (Open items).
+estimates. The block is not signed off, because one repeater input of the
+top is 0.56 ps over the 60 ps slew limit, both outlines are over their area
+goals, and flat timing across the levels misses hold on one output by
+2.62 ps (see Open items).
 Sign-off's IR figure for the top at the partitions is over its share too, but
 it measures sign-off's own model, and the flat analysis that stands in for it
 passes.
@@ -342,236 +342,17 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 19) the 22 endpoints that miss setup at SS are
-registers and clock gates of the report merge (see Open items). The merge's spare register, which ``rpt_ready`` missed by
-46.3 ps in run 17, is not among them. The outputs kept +122.4 ps of setup at
-SS (``scan_out[10]``) and +65.0 ps of hold at FF (``s_axi_rdata[3]``), and no
-path in the block, a port path or not, has less than +9.1 ps of hold at FF.
+In sign-off (``hhd_top`` run 23) the top meets setup with +23.2 ps at SS
+and hold with +3.5 ps at SS and +4.5 ps at FF, in functional and shift
+mode.
 
-Flat timing across the levels (``make levels-flat-timing``) in the release
-run misses setup at SS in functional mode by 25.1 ps in the report merge
-(Open items) and by 15.1 ps from ``u_part0``'s ``lreq_valid`` register into
-its channel stage, which sign-off meets at the top. The update and scan
-inputs meet, with +21.7 ps at worst through ``u_part3``, and keep at least
-+14.9 ps of hold at FF through the partitions' pins. On run 18 the update
-inputs had missed by 26.3 ps, until the routed ECO took out the hold buffers
-that they did not need at FF. Flat timing passes at FF (worst hold
-+8.47 ps) and in scan shift at both corners. On ``hhd_part`` run 17 and ``hhd_top`` run 16 it had passed in both
-modes at SS and FF (worst setup +4.99 ps at SS and worst hold +3.45 ps at FF).
-
-
-Power
-=====
-
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
-0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
-straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
-43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
-5.4 um, as in the partitions. The grid step writes the bump positions below,
-and the top's sign-off takes them as its supply points (``hhd_top`` run 18).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 44 32
-
-   * - Supply
-     - Bumps
-     - Columns, x of the group's center (um)
-     - Rows, y (um)
-   * - ``VDD``
-     - 92
-     - 23, from 35.38 to 985.78, every 43.2
-     - 7.83, 51.03, 94.23, 137.43
-   * - ``VSS``
-     - 92
-     - 23, from 13.78 to 964.18, every 43.2
-     - 29.43, 72.63, 115.83, 159.03
-
-Sign-off feeds each bump at the points where its group's straps cross the
-same supply's M8 straps under a 16 um pad (828 points on each supply). The
-outer rows lie 7.83 um inside the south and north edges, so their pads reach
-0.17 um past the die. Every column has its four straps, and the pads of the
-end columns stay inside the west and east edges. Your bump map must allow for
-this. If your bumps stand anywhere else, the IR analysis must be run again
-with your positions.
-
-The current below is the power of the testbench's full-load workload (four
-updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at the
-power of its Liberty view alone, about 2.7 mW for a way SRAM in this
-workload, which is above the 1.8 mW of the specification's estimate, so the
-figures are estimates on the safe side.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Part
-     - Power at TT
-     - Current a rail
-     - Source
-   * - Each of the four partitions
-     - 130.4 mW
-     - 186.3 mA
-     - sign-off, ``hhd_part`` run 18
-   * - The top's 16 light-bank SRAMs
-     - 23.9 mW
-     - 34.2 mA
-     - sign-off, ``hhd_top`` run 18
-   * - The top's own cells
-     - 35.6 mW
-     - 50.8 mA
-     - sign-off, ``hhd_top`` run 18
-   * - Block
-     - 581.2 mW
-     - 830 mA, on average 9.0 mA a bump on each supply
-     - ``make levels-ir-flat``, run 18 of both levels
-
-The specification allows the block 2.5% of static IR drop on each rail and
-shares it between the levels, 1.0% in the partition and 1.5% at the top,
-because their drops add. Both levels are analyzed with ideal supplies at the
-bumps, so none of the 2.5% is left to you. The drop in your package, bumps
-and any grid ahead of them comes on top of it.
-
-Two analyses give the top's figures. Sign-off analyzes each level on its own
-and draws each partition's current at one terminal (Sign-off faults and their
-stand-in checks). The flat analysis (``make levels-ir-flat``) copies every
-partition cell and the partition's grid into the top at each instance's place
-and gives each cell the power of its level's sign-off run.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 12 16 16 20
-
-   * - Level
-     - Share
-     - ``VDD``
-     - ``VSS``
-     - Source
-   * - Partition, its own cells from its pins
-     - 1.0%
-     - 0.69% (4.83 mV)
-     - 0.62% (4.33 mV)
-     - sign-off, ``hhd_part`` run 18
-   * - Top, its own cells
-     - 1.5%
-     - 0.98% (6.9 mV)
-     - 1.17% (8.2 mV)
-     - sign-off, ``hhd_top`` run 18
-   * - Top, its own cells
-     - 1.5%
-     - 0.91% (6.33 mV)
-     - 1.12% (7.83 mV)
-     - flat analysis, run 18 of both levels
-   * - Top, at sign-off's partition terminals
-     - 1.5%
-     - 2.55% (17.9 mV)
-     - 2.51% (17.5 mV)
-     - sign-off, ``hhd_top`` run 18
-   * - Top, at its landings on the partitions
-     - 1.5%
-     - 1.03% (7.23 mV)
-     - 1.15% (8.02 mV)
-     - flat analysis, run 18 of both levels
-   * - Both levels, sum of the sign-off figures
-     - 2.5%
-     - 3.24%
-     - 3.13%
-     - ``make levels-ir``, run 18 of both levels
-   * - Both levels, at the partition cells
-     - 2.5%
-     - 1.49% (10.44 mV)
-     - 1.69% (11.86 mV)
-     - flat analysis, run 18 of both levels
-
-The top's own cells meet their share in both analyses. In run 17, with M5
-straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two thirds
-of it in the rails and via stacks below M5 beside the light banks, which
-feed the rails from one side. The figures at sign-off's partition terminals
-and their sums are over their shares, but they measure sign-off's model of the
-partitions and not the grid (Sign-off faults and their stand-in checks).
-
-
-Scan
-====
-
-Every flop is a scan flop except those of the reset synchronizers. The block
-has 44 chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, and each chain
-stays within one clock domain.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 26 14 18 20
-
-   * - Chains
-     - Level
-     - Clock
-     - Flops a chain
-     - Inversion
-   * - 8p to 8p+6
-     - ``u_part<p>``, p = 0 to 3
-     - ``clk``
-     - 1,514
-     - none
-   * - 8p+7
-     - ``u_part<p>``, p = 0 to 3
-     - ``clk``
-     - 1,513
-     - inverted
-   * - 32 to 41
-     - top
-     - ``clk``
-     - 1,405
-     - inverted
-   * - 42
-     - top
-     - ``clk``
-     - 1,397
-     - inverted
-   * - 43
-     - top, the AXI bridge
-     - ``axi_clk``
-     - 97
-     - inverted
-
-The lengths and inversions were traced from the routed databases of
-``hhd_part`` run 18 and ``hhd_top`` run 17 by the chain trace of ``make
-handoff-scan``, 63,988 flops in all. Every scan flop has only an inverting
-output, and the trace counts every inversion from ``scan_in`` to
-``scan_out``. The scan shift simulation (``make scan-shift``) measured the
-chains of ``hhd_top`` run 15 as they were listed then, and it has not been
-run since.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 14 14 28 30
-
-   * - Mode
-     - ``test_mode``
-     - ``scan_en``
-     - Clocks
-     - Port delays
-   * - Functional
-     - 0
-     - 0
-     - 714 ps and 1,428 ps
-     - as in Port budgets
-   * - Scan shift
-     - 1
-     - 1
-     - both 10 ns (100 MHz)
-     - 4 ns in and out
-
-With ``test_mode`` high the synchronized resets are held inactive, and
-``scan_en`` opens every clock gate through its test enable. Both clocks
-shift at 100 MHz and must still reach the ports within 30 ps of each other. A load
-of the longest chain takes 1,514 cycles, or 15.14 us. Capture cycles were
-neither timed as a mode of their own nor simulated (scan shift 01).
-
-
-Open items
-==========
-
+Flat timing across the levels (``make levels-flat-timing``) on
+``hhd_part`` run 21 and ``hhd_top`` run 23 meets setup in both modes, with
++14.3 ps at SS in functional mode on the update inputs. It misses hold on
+the output ``rpt_data[69]`` by 2.62 ps at SS and 0.13 ps at FF, a path
+that sign-off's slack check at the top meets. The report merge and
+``u_part0``'s ``lreq_valid``, which missed setup by 25.1 ps and 15.1 ps on
+``hhd_top`` run 19, now meet.
 Each open item stands in ``signoff/pending`` or in the run records with its
 figure and cause.
 
@@ -582,13 +363,13 @@ figure and cause.
    * - Item
      - Figure
      - Source
-   * - Setup of the top at SS
-     - -23.2 ps at the report merge's clock gate enables, the worst of 22
-       endpoints in the merge. The merge's queue for partition 2 and its
-       clock gates were placed at the east end of the strip, 450 um from the
-       queue's control at the center. Four layouts that held the queue near
-       its pins or gave the center more room failed or did worse.
-     - sign-off, ``hhd_top`` run 19
+   * - Slew of the top at SS
+     - 60.56 ps against 60 ps at one repeater input, at the end of a 151 um
+       M7 crossing over ``u_part0``. The crossing is half of a placement
+       detour of an inverter in the logic of ``u_channel0``'s
+       ``part_rpt_credit`` register, which stands in the north channel while
+       its source and its load are in the south channel.
+     - sign-off, ``hhd_top`` run 23
    * - IR drop of the top at the partitions, a fault of sign-off's model
      - 2.55% (``VDD``, 17.9 mV at ``u_part0``, (113.8, 85.3) um) and 2.51%
        (``VSS``, 17.5 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
@@ -605,11 +386,10 @@ figure and cause.
    * - Die area of the block
      - 167,054 um2 against 159,600 um2
      - sign-off, release run
-   * - Flat timing, functional mode at SS
-     - setup -25.1 ps in the report merge and -15.1 ps from ``u_part0``'s
-       ``lreq_valid`` into its channel stage; sign-off's slack check at the
-       top meets the second path
-     - ``make levels-flat-timing``, release run
+   * - Flat timing, hold
+     - -2.62 ps at SS and -0.13 ps at FF on the output ``rpt_data[69]``, in
+       both modes; sign-off's slack check at the top meets hold
+     - ``make levels-flat-timing``, ``hhd_part`` run 21 and ``hhd_top`` run 23
    * - Four-state simulation of the synthesized netlists
      - ``u_part0``'s ``rpt_valid``, and the block's with it, is unknown from
        cycle 195 of the four-state bench. The RTL run passes. The first

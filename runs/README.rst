@@ -175,6 +175,16 @@ hhd_part
      - 3 tracks
      - 0
      - 12,188 um2, 64.0% placed
+   * - 21 RTL frozen at ``7315812`` (early report test), clean checkout,
+       whole sign-off (``hhd_top-20-center.rst``)
+     - SIGNOFF OPEN (area goal listed), recorded; rebuilt exactly for top
+       runs 22 and 23
+     - +2.8
+     - 0
+     - +2.4
+     - not recorded
+     - 0
+     - 12,543 um2
 
 hhd_top
 -------
@@ -335,3 +345,47 @@ hhd_top
      - 3,947
      - 0
      - 16,253 um2
+   * - center trials (run 20 record)
+     - eleven layouts: wider south channels, halos, the hub's response mux,
+       a north channel of 11.88 um, a reshaped partition
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - not recorded
+   * - 20 center-side halo 2.16 um, hub response mux anchored, channel
+       boxes at the pins, ``rpt_ready`` walked, whole sign-off
+     - SIGNOFF FAIL on the stale setup rows (slack); IR tool rows, levels,
+       area goal listed; project checks not run
+     - +3.7
+     - 0
+     - +4.7
+     - not recorded
+     - 0
+     - 16,019 um2
+   * - 21 RTL frozen at ``7315812``, clean checkout, whole sign-off
+     - SIGNOFF FAIL on one slew (60.47 ps); stopped, not recorded
+     - met
+     - 0
+     - met
+     - not recorded
+     - 0
+     - not recorded
+   * - 22 slews repaired with 5% in hand in the routed ECO
+     - the same slew (60.47 ps); stopped in sign-off, not recorded
+     - met
+     - 0
+     - met
+     - not recorded
+     - 0
+     - not recorded
+   * - 23 crossings at three times the M7 width, whole sign-off
+     - SIGNOFF FAIL (slew 60.56 ps; levels and power without the
+       partition's report, run again with ``--only``), recorded
+     - +23.2
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 15,929 um2
