@@ -353,6 +353,220 @@ the output ``rpt_data[69]`` by 2.62 ps at SS and 0.13 ps at FF, a path
 that sign-off's slack check at the top meets. The report merge and
 ``u_part0``'s ``lreq_valid``, which missed setup by 25.1 ps and 15.1 ps on
 ``hhd_top`` run 19, now meet.
+
+
+Power
+=====
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
+0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
+straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
+43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
+every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
+5.4 um, as in the partitions. The grid step writes the bump positions below,
+and the top's sign-off takes them as its supply points (``hhd_top`` run 18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 44 32
+
+   * - Supply
+     - Bumps
+     - Columns, x of the group's center (um)
+     - Rows, y (um)
+   * - ``VDD``
+     - 92
+     - 23, from 35.38 to 985.78, every 43.2
+     - 7.83, 51.03, 94.23, 137.43
+   * - ``VSS``
+     - 92
+     - 23, from 13.78 to 964.18, every 43.2
+     - 29.43, 72.63, 115.83, 159.03
+
+Sign-off feeds each bump at the points where its group's straps cross the
+same supply's M8 straps under a 16 um pad (828 points on each supply). The
+outer rows lie 7.83 um inside the south and north edges, so their pads reach
+0.17 um past the die. Every column has its four straps, and the pads of the
+end columns stay inside the west and east edges. Your bump map must allow for
+this. If your bumps stand anywhere else, the IR analysis must be run again
+with your positions.
+
+The current below is the power of the testbench's full-load workload (four
+updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at the
+power of its Liberty view alone, about 2.7 mW for a way SRAM in this
+workload, which is above the 1.8 mW of the specification's estimate, so the
+figures are estimates on the safe side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Power at TT
+     - Current a rail
+     - Source
+   * - Each of the four partitions
+     - 130.4 mW
+     - 186.3 mA
+     - sign-off, ``hhd_part`` run 18
+   * - The top's 16 light-bank SRAMs
+     - 23.9 mW
+     - 34.2 mA
+     - sign-off, ``hhd_top`` run 18
+   * - The top's own cells
+     - 35.6 mW
+     - 50.8 mA
+     - sign-off, ``hhd_top`` run 18
+   * - Block
+     - 581.2 mW
+     - 830 mA, on average 9.0 mA a bump on each supply
+     - ``make levels-ir-flat``, run 18 of both levels
+
+The specification allows the block 2.5% of static IR drop on each rail and
+shares it between the levels, 1.0% in the partition and 1.5% at the top,
+because their drops add. Both levels are analyzed with ideal supplies at the
+bumps, so none of the 2.5% is left to you. The drop in your package, bumps
+and any grid ahead of them comes on top of it.
+
+Two analyses give the top's figures. Sign-off analyzes each level on its own
+and draws each partition's current at one terminal (Sign-off faults and their
+stand-in checks). The flat analysis (``make levels-ir-flat``) copies every
+partition cell and the partition's grid into the top at each instance's place
+and gives each cell the power of its level's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 16 16 20
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - Partition, its own cells from its pins
+     - 1.0%
+     - 0.69% (4.83 mV)
+     - 0.62% (4.33 mV)
+     - sign-off, ``hhd_part`` run 18
+   * - Top, its own cells
+     - 1.5%
+     - 0.98% (6.9 mV)
+     - 1.17% (8.2 mV)
+     - sign-off, ``hhd_top`` run 18
+   * - Top, its own cells
+     - 1.5%
+     - 0.91% (6.33 mV)
+     - 1.12% (7.83 mV)
+     - flat analysis, run 18 of both levels
+   * - Top, at sign-off's partition terminals
+     - 1.5%
+     - 2.55% (17.9 mV)
+     - 2.51% (17.5 mV)
+     - sign-off, ``hhd_top`` run 18
+   * - Top, at its landings on the partitions
+     - 1.5%
+     - 1.03% (7.23 mV)
+     - 1.15% (8.02 mV)
+     - flat analysis, run 18 of both levels
+   * - Both levels, sum of the sign-off figures
+     - 2.5%
+     - 3.24%
+     - 3.13%
+     - ``make levels-ir``, run 18 of both levels
+   * - Both levels, at the partition cells
+     - 2.5%
+     - 1.49% (10.44 mV)
+     - 1.69% (11.86 mV)
+     - flat analysis, run 18 of both levels
+
+The top's own cells meet their share in both analyses. In run 17, with M5
+straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two thirds
+of it in the rails and via stacks below M5 beside the light banks, which
+feed the rails from one side. The figures at sign-off's partition terminals
+and their sums are over their shares, but they measure sign-off's model of the
+partitions and not the grid (Sign-off faults and their stand-in checks).
+
+
+Scan
+====
+
+Every flop is a scan flop except those of the reset synchronizers. The block
+has 44 chains on ``scan_in[43:0]`` and ``scan_out[43:0]``, and each chain
+stays within one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 18 20
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+     - Inversion
+   * - 8p to 8p+6
+     - ``u_part<p>``, p = 0 to 3
+     - ``clk``
+     - 1,514
+     - none
+   * - 8p+7
+     - ``u_part<p>``, p = 0 to 3
+     - ``clk``
+     - 1,513
+     - inverted
+   * - 32 to 41
+     - top
+     - ``clk``
+     - 1,405
+     - inverted
+   * - 42
+     - top
+     - ``clk``
+     - 1,397
+     - inverted
+   * - 43
+     - top, the AXI bridge
+     - ``axi_clk``
+     - 97
+     - inverted
+
+The lengths and inversions were traced from the routed databases of
+``hhd_part`` run 18 and ``hhd_top`` run 17 by the chain trace of ``make
+handoff-scan``, 63,988 flops in all. Every scan flop has only an inverting
+output, and the trace counts every inversion from ``scan_in`` to
+``scan_out``. The scan shift simulation (``make scan-shift``) measured the
+chains of ``hhd_top`` run 15 as they were listed then, and it has not been
+run since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 28 30
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Port delays
+   * - Functional
+     - 0
+     - 0
+     - 714 ps and 1,428 ps
+     - as in Port budgets
+   * - Scan shift
+     - 1
+     - 1
+     - both 10 ns (100 MHz)
+     - 4 ns in and out
+
+With ``test_mode`` high the synchronized resets are held inactive, and
+``scan_en`` opens every clock gate through its test enable. Both clocks
+shift at 100 MHz and must still reach the ports within 30 ps of each other. A load
+of the longest chain takes 1,514 cycles, or 15.14 us. Capture cycles were
+neither timed as a mode of their own nor simulated (scan shift 01).
+
+
+Open items
+==========
+
 Each open item stands in ``signoff/pending`` or in the run records with its
 figure and cause.
 
@@ -390,13 +604,6 @@ figure and cause.
      - -2.62 ps at SS and -0.13 ps at FF on the output ``rpt_data[69]``, in
        both modes; sign-off's slack check at the top meets hold
      - ``make levels-flat-timing``, ``hhd_part`` run 21 and ``hhd_top`` run 23
-   * - Four-state simulation of the synthesized netlists
-     - ``u_part0``'s ``rpt_valid``, and the block's with it, is unknown from
-       cycle 195 of the four-state bench. The RTL run passes. The first
-       unknown comes from a stale bucket's unwritten SRAM words, which the
-       RTL does not use there (the gate models' pessimism); later ones were
-       not traced.
-     - ``make four-state-netlist``, release run
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
