@@ -27,13 +27,196 @@ proc check_router_result {report} {
   }
 }
 
+# Bring back repeater chains that stand across a partition from both ends
+# Timing-driven placement left a chain of two buffers and an inverter of
+# u_channel0's credit logic in the north channel while its source and its load
+# were in the south one, so the signal crossed the partition twice, and one
+# crossing broke the 60 ps slew limit at sign-off (hhd_top run 23). Such a
+# chain, or a single cell, goes back onto the line between its source and its
+# loads.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc pin_point {iterm} {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc signal_terms {inst direction} {
+  set terms {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      lappend terms $iterm
+    }
+  }
+  return $terms
+}
+proc is_repeater {inst} {
+  return [expr {[$inst getPlacementStatus] eq "PLACED" && [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+                && [llength [signal_terms $inst in]] == 1 && [llength [signal_terms $inst out]] == 1}]
+}
+# The pins of a net other than those of one cell, ports included
+proc other_points {net inst} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend points [pin_point $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+# The repeater that alone loads a net, if the net has no port
+proc next_repeater {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# Whether every point lies a span or more above, or every one below, each cell
+proc across {cells points span} {
+  foreach inst $cells {
+    set y [lindex [center_of $inst] 1]
+    set above 0
+    set below 0
+    foreach point $points {
+      set offset [expr {[lindex $point 1] - $y}]
+      if {$offset >= $span} {
+        incr above
+      } elseif {$offset <= -$span} {
+        incr below
+      }
+    }
+    if {$above != [llength $points] && $below != [llength $points]} {
+      return 0
+    }
+  }
+  return [expr {[llength $points] > 0}]
+}
+set span [expr {int($::env(HHD_ECO_SPAN_UM) * $dbu)}]
+set moved {}
+set touched {}
+set in_chain {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+  if {[dict exists $in_chain [$inst getName]]} continue
+  set nets {}
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} continue
+
+  # A chain starts at a repeater whose input is not the only load of another
+  if {[is_repeater $inst]} {
+    set input [[lindex [signal_terms $inst in] 0] getNet]
+    set driver [lmap term [$input getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }]
+    if {[llength $driver] == 1 && [is_repeater [lindex $driver 0]] && [next_repeater $input] ne ""} continue
+    set chain [list $inst]
+    set output [[lindex [signal_terms $inst out] 0] getNet]
+    while {[set next [next_repeater $output]] ne "" && [lsearch -exact $chain $next] < 0} {
+      lappend chain $next
+      set output [[lindex [signal_terms $next out] 0] getNet]
+    }
+    set sources [other_points $input $inst]
+    set loads [other_points $output [lindex $chain end]]
+    set nets [list $input $output]
+    foreach cell $chain {
+      dict set in_chain [$cell getName] 1
+      lappend nets [[lindex [signal_terms $cell out] 0] getNet]
+    }
+  } else {
+    set chain [list $inst]
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend nets $net
+      lappend sources {*}[other_points $net $inst]
+    }
+    set loads $sources
+  }
+
+  # Move each run of the chain that stands across a partition from the cells
+  # or pins on both sides of it, spread on the line between them
+  set count [llength $chain]
+  set first 0
+  while {$first < $count} {
+    set found 0
+    for {set last [expr {$count - 1}]} {$last >= $first} {incr last -1} {
+      set run [lrange $chain $first $last]
+      if {$first == 0} {
+        set before $sources
+      } else {
+        set before [list [center_of [lindex $chain [expr {$first - 1}]]]]
+      }
+      if {$last == $count - 1} {
+        set after $loads
+      } else {
+        set after [list [center_of [lindex $chain [expr {$last + 1}]]]]
+      }
+      if {[across $run [concat $before $after] $span]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      incr first
+      continue
+    }
+    set start [list [median [lmap point $before { lindex $point 0 }]] [median [lmap point $before { lindex $point 1 }]]]
+    set end [list [median [lmap point $after { lindex $point 0 }]] [median [lmap point $after { lindex $point 1 }]]]
+    set length [llength $run]
+    set step 0
+    foreach cell $run {
+      incr step
+      set x [expr {[lindex $start 0] + ([lindex $end 0] - [lindex $start 0]) * $step / ($length + 1)}]
+      set y [expr {[lindex $start 1] + ([lindex $end 1] - [lindex $start 1]) * $step / ($length + 1)}]
+      puts [format "eco: %s (%s) at (%.1f, %.1f) stands across a partition from both its sides, moved to (%.1f, %.1f)" \
+        [$cell getName] [[$cell getMaster] getName] {*}[lmap value [center_of $cell] { expr {$value / double($dbu)} }] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set box [$cell getBBox]
+      $cell setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+      lappend moved [$cell getName]
+    }
+    foreach net $nets {
+      lappend touched [$net getName]
+    }
+    set first [expr {$last + 1}]
+  }
+}
+puts "eco: [llength $moved] cells brought back across a partition"
+
 # Find the nets whose pins lie on both sides of a partition
 # Over a partition only M7 is open, and no repeater can stand there, so such a
 # net crosses the 143 um in one M7 wire. At the minimum width two of them broke
 # the 60 ps slew limit at sign-off (hhd_top run 13). At twice the width, one
 # 151 um crossing from a BUFx16f still read 60.47 ps (hhd_top run 22), so
 # they get three times the width and twice the spacing.
-set span [expr {int($::env(HHD_ECO_SPAN_UM) * $dbu)}]
 set wide_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
@@ -68,21 +251,12 @@ if {$tallest < $span} {
 # register toward the center and back, so a 40 um connection took 480 ps and
 # missed setup by 61 ps (hhd_top run 17). Such a chain loses its buffers and
 # its inverters stand evenly on the line from the register to the pin.
-proc center_of {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
 # A chain counts as a detour when it is more than twice the straight length
 # plus 40 um. It keeps one buffer for each 50 um of the straight length.
 set detour_factor 2
 set detour_slack [expr {40 * $dbu}]
 set buffer_reach [expr {50 * $dbu}]
 set removed {}
-set moved {}
-set touched {}
 set chains 0
 foreach part [$block getInsts] {
   if {![string match u_part* [$part getName]]} continue

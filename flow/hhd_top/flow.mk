@@ -95,6 +95,7 @@ $(HHD_TOP_RESULTS)/5_1_grt.odb: $(HHD_TOP_RESULTS)/4_cts.odb $(HHD_TOP_ROUTE_HOO
 # Detailed routing and fill cells
 $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 	$(HHD_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp -p $@ $(HHD_TOP_RESULTS)/5_route_before_eco.odb
 
 # Routed ECO: twice the M7 width for the nets that cross a partition and
 # straight repeater chains into partition inputs, then the hold buffers that
@@ -102,6 +103,8 @@ $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 # scan and rpt_ready inputs), each corner timed in a
 # session of its own, then a last repair of setup, hold and slew at SS.
 # The scripts rewrite 5_route.odb in place, and the marker records that they ran.
+# Each run starts again from the routed copy kept before the first, so that a
+# changed script never works on the result of an earlier one.
 HHD_TOP_ECO = $(HHD_TOP_RESULTS)/5_route_eco.done
 HHD_TOP_ECO_REPORTS = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base
 HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(HHD_TOP_ECO_REPORTS) \
@@ -109,6 +112,7 @@ HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb
   HHD_ECO_INPUT_PORTS='upd* scan_in* rpt_ready'
 $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl \
     $(HHD_TOP_SCRIPTS)/eco_repair.tcl
+	cp -p $(HHD_TOP_RESULTS)/5_route_before_eco.odb $(HHD_TOP_RESULTS)/5_route.odb
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=slow \
