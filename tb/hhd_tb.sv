@@ -43,6 +43,19 @@ module hhd_tb;
   localparam int WALK_OFFSETS = 20;
   localparam int WALK_CROSSERS = 60;
 
+  // Walks that meet after a core reset: a pair of buckets k and 128 + k, a span of buckets in both
+  // halves close enough that each half defers and goes back, and the scaffold buckets that lead
+  // to ways 1 and 2, which the walk reaches after the others
+  localparam bit [7:0] MEET_PAIR [2] = '{8'd9, 8'd137};
+  localparam bit [7:0] MEET_SPAN [8] = '{8'd16, 8'd19, 8'd22, 8'd23, 8'd24, 8'd147, 8'd150, 8'd152};
+  localparam bit [7:0] MEET_SCAFFOLD = 8'd120;
+
+  // Entry reads beside a walk step: the entry's place in each deep half, and the cycles after the
+  // THRESHOLD write at which the reads start, which straddle the step
+  localparam bit [6:0] BESIDE_PLACE = 7'd24;
+  localparam int BESIDE_FIRST = 24;
+  localparam int BESIDE_OFFSETS = 16;
+
   localparam int BG_IDLE = 0;
   localparam int BG_WORKLOAD = 1;
   localparam int BG_MARKER = 2;
@@ -2567,6 +2580,190 @@ module hhd_tb;
     end
   endtask
 
+  // Walks of both deep halves meeting in ways 1 and 2 of every partition
+  // After a core reset the walk pointers of every way are at bucket 0, and a THRESHOLD write
+  // starts a walk of both halves, which alternate. In the pair way, bucket 137 is tested the cycle
+  // after bucket 9 loads its report, so it finds the buffer busy and the walk of half 1 must go
+  // back to it. In the span way each half defers and goes back several times. Each entry must be
+  // reported once, and the reports of each half must follow its buckets in order from wherever
+  // its walk began.
+  task automatic walks_meet(int pair_way, int span_way);
+    bit [63:0] scaffold [2];
+    bit [63:0] holders [3][8];
+    bit [7:0]  buckets [3][8];
+    int        counts [3];
+    bit [7:0]  route [7];
+    $display("[cycle %0d] report_walk: walks of both halves meet, pair in way %0d, span in way %0d of every partition",
+             cycle, pair_way, span_way);
+    pulse_core_reset(4);
+    counts[0] = 0;
+    counts[pair_way] = 2;
+    counts[span_way] = 8;
+    for (int index = 0; index < 8; index++) begin
+      buckets[pair_way][index] = MEET_PAIR[index % 2];
+      buckets[span_way][index] = MEET_SPAN[index];
+    end
+
+    // Scaffold in ways 0 and 1, then two updates of each holder, on every lane
+    route[0] = MEET_SCAFFOLD;
+    route[1] = MEET_SCAFFOLD;
+    for (int way = 0; way < 2; way++) begin
+      key_with_bucket(way + 1, route, scaffold[way]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        repeat (40) send(lane, scaffold[way]);
+      end
+      wait_lanes_empty();
+    end
+    for (int way = 1; way < 3; way++) begin
+      for (int index = 0; index < counts[way]; index++) begin
+        bit [7:0] path [7];
+        path = route;
+        path[way] = buckets[way][index];
+        key_with_bucket(way + 1, path, holders[way][index]);
+        for (int lane = 0; lane < LANES; lane++) begin
+          repeat (2) send(lane, holders[way][index]);
+        end
+      end
+    end
+    wait_lanes_empty();
+    wait_cycles(20);
+
+    // Start the walks, one partition after the other
+    for (int part = 0; part < LANES; part++) begin
+      set_threshold(part, 2);
+    end
+    wait_cycles(1000);
+    drain_reports();
+
+    // Each holder once, and each half in bucket order from its first report
+    for (int part = 0; part < LANES; part++) begin
+      for (int way = 1; way < 3; way++) begin
+        for (int half = 0; half < 2; half++) begin
+          bit [7:0] order [$];
+          int       turns;
+          foreach (report_seen[report]) begin
+            for (int index = 0; index < counts[way]; index++) begin
+              if (report_seen[report][95:32] == holders[way][index] && report_seen[report][4:3] == 2'(part) &&
+                  report_seen[report][2:0] == 3'(way) && buckets[way][index][7] == half[0]) begin
+                order.push_back(buckets[way][index]);
+              end
+            end
+          end
+          turns = 0;
+          for (int index = 1; index < order.size(); index++) begin
+            if (order[index] <= order[index - 1]) begin
+              turns++;
+            end
+          end
+          if (order.size() > 1 && order[order.size() - 1] >= order[0]) begin
+            turns++;
+          end
+          if (turns > 1) begin
+            fail($sformatf("p%0d way %0d: the walk reported half %0d out of bucket order (%p)", part, way, half, order));
+          end
+        end
+        for (int index = 0; index < counts[way]; index++) begin
+          if (reports_of(holders[way][index], part, way, 2) != 1) begin
+            fail($sformatf("p%0d way %0d bucket %0d: holder %016h reported %0d times by the walk", part, way,
+                           buckets[way][index], holders[way][index], reports_of(holders[way][index], part, way)));
+          end
+        end
+      end
+      check_part_counters(part, 1'b1);
+    end
+    pulse_core_reset(4);
+  endtask
+
+  // Entry reads beside the walk step that reports their entry
+  // After a core reset the THRESHOLD write's walk steps once a cycle through both halves, and the
+  // one entry at or above it is reported when the walk reaches it. An entry read takes a walk
+  // slot, so a read that enters the way before the step puts the report one cycle later than a
+  // run without the read, and shows the flag clear. A read that leaves the report where it was
+  // entered after the step, and must show the flag set. The reads are swept across the step in
+  // each half, so that they land in every cycle just after it.
+  task automatic reads_beside_walk(int part, int way);
+    bit [63:0]  scaffold;
+    bit [63:0]  entry_key;
+    bit [7:0]   route [7];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    longint     start;
+    longint     baseline;
+    longint     delay;
+    int         ahead;
+    int         behind;
+    $display("[cycle %0d] report_walk: entry reads beside the walk step of p%0d way %0d, %0d to %0d cycles after THRESHOLD",
+             cycle, part, way, BESIDE_FIRST, BESIDE_FIRST + BESIDE_OFFSETS - 1);
+    for (int half = 0; half < 2; half++) begin
+      route[0] = MEET_SCAFFOLD;
+      key_with_bucket(1, route, scaffold);
+      for (int upper = 1; upper < way; upper++) begin
+        route[upper] = MEET_SCAFFOLD;
+      end
+      route[way] = {half[0], BESIDE_PLACE};
+      key_with_bucket(way + 1, route, entry_key);
+      ahead = 0;
+      behind = 0;
+      baseline = -1;
+      for (int offset = BESIDE_FIRST - 1; offset < BESIDE_FIRST + BESIDE_OFFSETS; offset++) begin
+        int found;
+        pulse_core_reset(4);
+        send(part, scaffold);
+        repeat (2) send(part, entry_key);
+        wait_lanes_empty();
+        wait_cycles(20);
+        set_threshold(part, 2);
+        start = last_request_cycle;
+        if (offset >= BESIDE_FIRST) begin
+          wait_cycles(offset);
+          read_entry(part, way, route[way], image, response, request_cycle, response_cycle);
+        end
+        wait_cycles(100);
+        found = -1;
+        foreach (report_seen[index]) begin
+          if (report_seen[index][95:32] == entry_key && report_seen[index][4:3] == 2'(part) &&
+              report_seen[index][2:0] == 3'(way)) begin
+            found = found < 0 ? index : -2;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("p%0d way %0d bucket %0d: offset %0d, the walk report came %0s", part, way, route[way], offset,
+                         found == -1 ? "never" : "more than once"));
+          continue;
+        end
+        delay = report_cycle[found] - start;
+        if (offset < BESIDE_FIRST) begin
+          baseline = delay;
+          continue;
+        end
+        $display("[cycle %0d] report_walk: offset %0d, read taken %0d cycles and report sent %0d cycles after THRESHOLD, flag %0d",
+                 cycle, offset, request_cycle - start, delay, image[113]);
+        if (response != OKAY || !image[127] || image[63:0] != entry_key) begin
+          fail($sformatf("p%0d way %0d bucket %0d: offset %0d, read %s (response %0d)", part, way, route[way], offset,
+                         image_text(image), response));
+        end else if (delay == baseline + 1 && image[113]) begin
+          fail($sformatf("p%0d way %0d bucket %0d: offset %0d, the read delayed the walk step and shows the reported flag",
+                         part, way, route[way], offset));
+        end else if (delay == baseline && !image[113]) begin
+          fail($sformatf("p%0d way %0d bucket %0d: offset %0d, the read entered after the walk step and shows the reported flag clear",
+                         part, way, route[way], offset));
+        end else if (delay != baseline && delay != baseline + 1) begin
+          fail($sformatf("p%0d way %0d bucket %0d: offset %0d, the report came %0d cycles after THRESHOLD, %0d without the read",
+                         part, way, route[way], offset, delay, baseline));
+        end
+        ahead += delay == baseline + 1;
+        behind += delay == baseline;
+      end
+      $display("[cycle %0d] report_walk: half %0d, %0d reads entered before the walk step, %0d after", cycle, half, ahead, behind);
+      if (ahead == 0 || behind == 0) begin
+        fail("the entry reads did not straddle the walk step, so the run did not reach its case");
+      end
+    end
+    pulse_core_reset(4);
+  endtask
+
   // Report walk: deferred reports, evicted entries, a held interval start and THRESHOLD writes
   task automatic test_report_walk();
     walk_then_replace();
@@ -2574,6 +2771,9 @@ module hhd_tb;
     deferred_in_every_way(2, 0);
     deferred_in_every_way(3, 1);
     threshold_lowered();
+    walks_meet(2, 1);
+    walks_meet(1, 2);
+    reads_beside_walk(2, 1);
   endtask
 
   // Queue overflow, drops in lane order, stale requests at an interval start
