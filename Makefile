@@ -35,6 +35,10 @@ include scripts/handoff.mk
 
 SIGNOFF ?= signoff
 
+# The layout names each netlist by its full path, synthesis by the relative one
+$(PART_NETLIST): build/hhd_part/synth/hhd_part.v
+$(HHD_TOP_NETLIST): build/hhd_top/synth/hhd_top.v
+
 # Function checks of each level: lock, design and bench (mutants from the first passing bench)
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
