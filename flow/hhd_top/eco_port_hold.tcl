@@ -27,8 +27,9 @@
 #     hold buffers in a chain between each port and its register or
 #     partition pin, with their fast-corner delays;
 #   edit: for each port under the setup target, take out the hold buffers
-#     nearest the port as long as the fast corner keeps the hold margin, then
-#     route the changed nets again.
+#     nearest the port as long as the fast corner keeps the hold margin, put
+#     one hold buffer ahead of each output below the hold floor, then route
+#     the changed nets again.
 # Both corners are timed one to a session, on extracted wires, under the
 # layout constraints, which keep their 40 ps output hold margin.
 
@@ -183,7 +184,17 @@ foreach corner {slow fast} {
   }
   close $stream
 }
+# Outputs below the hold floor at FF get one more hold buffer where setup at
+# SS has room for it. Flat timing counts the port budgets from the mean clock
+# arrival of every register, the partitions' included, which lay 49 ps after
+# the top's own at FF, 9 ps more than the layout's 40 ps output hold margin.
+# So flat timing missed hold by 0.51 ps on scan_out[32] with 8.9 ps here
+# (hhd_top run 24). A 55 ps margin in the layout instead strung more hold
+# buffers beside the report merge and cost it 41 ps of setup (hhd_top run 25).
+set hold_floor $::env(HHD_ECO_HOLD_FLOOR_PS)
+set pad_setup [expr {$output_target + $::env(HHD_ECO_PAD_SETUP_PS)}]
 set removed {}
+set padded {}
 set log [open $measure_file.edit w]
 dict for {port data} $measured {
   if {![dict exists $data slow] || ![dict exists $data fast]} {
@@ -196,6 +207,11 @@ dict for {port data} $measured {
     if {[string match $pattern $port]} {
       set input 1
     }
+  }
+  if {!$input && $hold < $hold_floor && $setup >= $pad_setup} {
+    puts $log [format "%-14s setup %7.2f ps at SS, hold %7.2f ps at FF: one hold buffer in" $port $setup $hold]
+    lappend padded $port
+    continue
   }
   set setup_target [expr {$input ? $input_target : $output_target}]
   set hold_keep [expr {$input ? $input_keep : $output_keep}]
@@ -226,7 +242,7 @@ dict for {port data} $measured {
 }
 close $log
 puts [read [open $measure_file.edit]]
-if {![llength $removed]} {
+if {![llength $removed] && ![llength $padded]} {
   puts "eco_port_hold: no port needs a change"
   exit 0
 }
@@ -260,11 +276,52 @@ foreach name $removed {
     }
   }
 }
+remove_fillers
 global_route -start_incremental
-remove_buffers {*}$removed
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
 set left [lmap name $removed { expr {[$block findInst $name] ne "NULL" ? $name : [continue]} }]
 if {[llength $left]} {
   error "eco_port_hold: [llength $left] of [llength $removed] hold buffers stayed in ([lrange $left 0 4])"
+}
+
+# Put a hold buffer ahead of the buffer that drives each padded output, beside it
+set added {}
+foreach port $padded {
+  set bterm [$block findBTerm $port]
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} {
+    error "eco_port_hold: $port is not driven by a buffer"
+  }
+  set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+  lappend touched [[$input getNet] getName]
+  set box [$driver getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$input getNet] getName] \
+    -load_pins [list [$driver getName]/[[$input getMTerm] getName]] -location $location -buffer_name hold_port -net_name hold_port_net]
+  lappend added [sta::sta_to_db_inst $buffer]
+}
+
+# Legalize the new buffers alone
+if {[llength $added]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
@@ -283,7 +340,7 @@ detailed_route -output_drc $::env(HHD_ECO_DRC) -droute_end_iter 64 -verbose 1
 filler_placement [concat {*}[lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { list ${cell}_ASAP7_75t_L ${cell}_ASAP7_75t_SL }]]
 global_connect
 set violations [llength [regexp -all -inline {violation type} [read [open $::env(HHD_ECO_DRC)]]]]
-puts "eco_port_hold: [llength $removed] hold buffers out, $violations router violations left"
+puts "eco_port_hold: [llength $removed] hold buffers out, [llength $padded] in, $violations router violations left"
 if {$violations > 0} {
   error "eco_port_hold: the router left $violations violations"
 }

@@ -100,7 +100,8 @@ $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 # Routed ECO: twice the M7 width for the nets that cross a partition and
 # straight repeater chains into partition inputs, then the hold buffers that
 # ports short of setup at SS do not need at FF (every output, and the update,
-# scan and rpt_ready inputs), each corner timed in a
+# scan and rpt_ready inputs), and a hold buffer ahead of each output that
+# flat timing would read short of hold, each corner timed in a
 # session of its own, then a last repair of setup, hold and slew at SS.
 # The scripts rewrite 5_route.odb in place, and the marker records that they ran.
 # Each run starts again from the routed copy kept before the first, so that a
@@ -120,7 +121,7 @@ $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=fast \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_port_hold_drc.rpt \
-	HHD_ECO_SETUP_TARGET_PS=20 HHD_ECO_HOLD_KEEP_PS=10 \
+	HHD_ECO_SETUP_TARGET_PS=20 HHD_ECO_HOLD_KEEP_PS=10 HHD_ECO_HOLD_FLOOR_PS=15 HHD_ECO_PAD_SETUP_PS=40 \
 	HHD_ECO_INPUT_SETUP_TARGET_PS=45 HHD_ECO_INPUT_HOLD_KEEP_PS=0 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_repair_drc.rpt \
