@@ -3133,6 +3133,19 @@ module hhd_tb;
     expect_write(18'h31300, DECERR, "unmapped top register");
     expect_write(18'h3FFFC, DECERR, "top of the map");
 
+    // Check that a refused start at a partition's CTRL leaves every partition's STATUS as it was
+    $display("[cycle %0d] registers: partition CTRL starts refused", cycle);
+    for (int part = 0; part < LANES; part++) begin
+      for (int other = 0; other < LANES; other++) begin
+        axi_write(part_register(part, 7), 32'd1, 4'hF, response);
+        if (response != SLVERR) begin
+          fail($sformatf("p%0d CTRL start over AXI answered %0d, expected SLVERR", part, response));
+        end
+        expect_register(part_register(other, 1), {25'd0, 3'(model.heavy_ways), 4'd0},
+                        $sformatf("p%0d STATUS after a refused write to p%0d CTRL", other, part));
+      end
+    end
+
     // Registers that hold values, written with address and data in either order
     $display("[cycle %0d] registers: THRESHOLD, strobes and CTRL", cycle);
     for (int part = 0; part < LANES; part++) begin
