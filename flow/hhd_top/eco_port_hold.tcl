@@ -189,8 +189,11 @@ foreach corner {slow fast} {
 # arrival of every register, the partitions' included, which lay 49 ps after
 # the top's own at FF, 9 ps more than the layout's 40 ps output hold margin.
 # So flat timing missed hold by 0.51 ps on scan_out[32] with 8.9 ps here
-# (hhd_top run 24). A 55 ps margin in the layout instead strung more hold
-# buffers beside the report merge and cost it 41 ps of setup (hhd_top run 25).
+# (hhd_top run 24), and read rpt_data[69] 14.6 ps below its 16.1 ps here,
+# since each port's launch shares a different part of the tree with the
+# reference register (hhd_top run 26). A 55 ps margin in the layout instead
+# strung more hold buffers beside the report merge and cost it 41 ps of setup
+# (hhd_top run 25).
 set hold_floor $::env(HHD_ECO_HOLD_FLOOR_PS)
 set pad_setup [expr {$output_target + $::env(HHD_ECO_PAD_SETUP_PS)}]
 set removed {}
