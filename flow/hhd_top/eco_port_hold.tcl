@@ -185,15 +185,14 @@ foreach corner {slow fast} {
   close $stream
 }
 # Outputs below the hold floor at FF get one more hold buffer where setup at
-# SS has room for it. Flat timing counts the port budgets from the mean clock
-# arrival of every register, the partitions' included, which lay 49 ps after
-# the top's own at FF, 9 ps more than the layout's 40 ps output hold margin.
-# So flat timing missed hold by 0.51 ps on scan_out[32] with 8.9 ps here
-# (hhd_top run 24), and read rpt_data[69] 14.6 ps below its 16.1 ps here,
-# since each port's launch shares a different part of the tree with the
-# reference register (hhd_top run 26). A 55 ps margin in the layout instead
-# strung more hold buffers beside the report merge and cost it 41 ps of setup
-# (hhd_top run 25).
+# SS has room for it. Flat timing counts the port budgets from a register near
+# the mean clock arrival of every register, the partitions' included, which
+# lay 20 ps after the top's own mean at FF and shares less of the tree with
+# the launching registers. It read output hold 9 to 15 ps below what this
+# session reads with the layout's 40 ps margin: -0.51 ps on scan_out[32]
+# with 8.9 ps here (hhd_top run 24), +1.47 ps on rpt_data[69] with 16.1 ps
+# (hhd_top run 26). A 55 ps margin in the layout instead strung more hold
+# buffers beside the report merge and cost it 41 ps of setup (hhd_top run 25).
 set hold_floor $::env(HHD_ECO_HOLD_FLOOR_PS)
 set pad_setup [expr {$output_target + $::env(HHD_ECO_PAD_SETUP_PS)}]
 set removed {}
