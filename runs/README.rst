@@ -185,6 +185,24 @@ hhd_part
      - not recorded
      - 0
      - 12,543 um2
+   * - 22 rebuilt on a new machine from an empty build folder at
+       ``b695e56``, whole sign-off (``hhd_top-24-crossings.rst``)
+     - SIGNOFF OPEN (area goal listed); the same layout and figures as
+       run 21
+     - +2.8
+     - 0
+     - +2.4
+     - not recorded
+     - 0
+     - 12,543 um2
+   * - 23 ``make signoff`` from a clean checkout of ``c5d477f``
+     - SIGNOFF OPEN (area goal listed), recorded; the same layout as run 21
+     - +2.8
+     - 0
+     - +2.4
+     - not recorded
+     - 0
+     - 12,543 um2
 
 hhd_top
 -------
@@ -389,3 +407,48 @@ hhd_top
      - not recorded
      - 0
      - 15,929 um2
+   * - 24 chains across ``u_part0`` moved back in the routed ECO, whole
+       sign-off (``hhd_top-24-crossings.rst``)
+     - SIGNOFF FAIL on the stale slew rows alone (slew met); flat timing
+       -0.51 ps hold at FF on ``scan_out[32]``
+     - +23.4
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 15,929 um2
+   * - 25 output hold margin 55 ps in the layout constraints
+     - routed ECO, -41.5 ps in the report merge in functional mode;
+       reverted, not signed off
+     - -41.5 (layout timer, functional mode)
+     - not recorded
+     - +4.1 (ECO timer)
+     - not recorded
+     - 0
+     - not recorded
+   * - 26 a hold buffer ahead of each output under 15 ps at FF
+     - GDS; flat timing on the routed stage +1.47 ps hold at FF; not
+       signed off
+     - +10.1 (ECO timer)
+     - not recorded
+     - +3.2 (ECO timer)
+     - not recorded
+     - 0
+     - not recorded
+   * - 27 the same under 22 ps (54 outputs)
+     - GDS; flat timing on the routed stage met; not signed off
+     - +10.2 (ECO timer)
+     - not recorded
+     - +3.2 (ECO timer)
+     - not recorded
+     - 0
+     - not recorded
+   * - 28 ``make signoff`` from a clean checkout of ``c5d477f``
+     - SIGNOFF OPEN (IR tool rows, levels, area goal), recorded; flat
+       timing met
+     - +23.4
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 15,933 um2
