@@ -13,17 +13,15 @@ registers do is given in the wukari-hhd interface guide.
 The floorplan and grid figures below come from the layouts of ``hhd_part``
 run 18 and ``hhd_top`` run 18, which make built at ``4f6d711`` and
 ``46e9328`` from the RTL frozen at ``b75a529`` (the report walk), unless a
-row names another run. Timing figures come from ``hhd_part`` run 21 and
-``hhd_top`` run 23, built from the RTL frozen at ``7315812``. The die,
+row names another run. Timing figures come from ``hhd_part`` run 23 and
+``hhd_top`` run 28, built from the RTL frozen at ``7315812``. The die,
 outlines, grid and bumps of those runs are the same as run 18's, and the
 top's placement holds its center with the halos and anchors of the
 wukari-hhd specification (Floorplan).
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The block is not signed off, because one repeater input of the
-top is 0.56 ps over the 60 ps slew limit, both outlines are over their area
-goals, and flat timing across the levels misses hold on one output by
-2.62 ps (see Open items).
+estimates. The block is not signed off, because both outlines are over
+their area goals (see Open items).
 Sign-off's IR figure for the top at the partitions is over its share too, but
 it measures sign-off's own model, and the flat analysis that stands in for it
 passes.
@@ -342,17 +340,18 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 23) the top meets setup with +23.2 ps at SS
+In sign-off (``hhd_top`` run 28) the top meets setup with +23.4 ps at SS
 and hold with +3.5 ps at SS and +4.5 ps at FF, in functional and shift
 mode.
 
 Flat timing across the levels (``make levels-flat-timing``) on
-``hhd_part`` run 21 and ``hhd_top`` run 23 meets setup in both modes, with
-+14.3 ps at SS in functional mode on the update inputs. It misses hold on
-the output ``rpt_data[69]`` by 2.62 ps at SS and 0.13 ps at FF, a path
-that sign-off's slack check at the top meets. The report merge and
-``u_part0``'s ``lreq_valid``, which missed setup by 25.1 ps and 15.1 ps on
-``hhd_top`` run 19, now meet.
+``hhd_part`` run 23 and ``hhd_top`` run 28 meets setup and hold in both
+modes: setup +14.7 ps at SS on the update inputs, hold +2.5 ps at SS inside
+a partition and +4.2 ps at FF on the report outputs. Flat timing reads
+output hold 9 to 15 ps lower than the top's own analysis, because its
+reference register lies in a partition, so the routed ECO puts a hold
+buffer ahead of each output that would fall short
+(``runs/hhd_top-24-crossings.rst``).
 
 
 Power
@@ -577,33 +576,22 @@ figure and cause.
    * - Item
      - Figure
      - Source
-   * - Slew of the top at SS
-     - 60.56 ps against 60 ps at one repeater input, at the end of a 151 um
-       M7 crossing over ``u_part0``. The crossing is half of a placement
-       detour of an inverter in the logic of ``u_channel0``'s
-       ``part_rpt_credit`` register, which stands in the north channel while
-       its source and its load are in the south channel.
-     - sign-off, ``hhd_top`` run 23
    * - IR drop of the top at the partitions, a fault of sign-off's model
-     - 2.55% (``VDD``, 17.9 mV at ``u_part0``, (113.8, 85.3) um) and 2.51%
-       (``VSS``, 17.5 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
-       The flat analysis stands in and passes with 1.03% and 1.15%.
-     - sign-off, ``hhd_top`` run 18, and ``make levels-ir-flat``
+     - 2.62% (``VDD``, 18.4 mV at ``u_part0``, (113.8, 85.3) um) and 2.58%
+       (``VSS``, 18.0 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
+       The flat analysis stands in and passes with 1.04% and 1.17%.
+     - sign-off, ``hhd_top`` run 28, and ``make levels-ir-flat``
    * - IR drop of both levels, a fault of sign-off's model
-     - 3.24% (``VDD``) and 3.13% (``VSS``) against 2.5%, as the sum of the
-       sign-off figures. The flat analysis stands in and passes with 1.49%
-       and 1.69%.
-     - ``make levels-ir``, release run
+     - 3.19% (``VDD``) and 3.30% (``VSS``) against 2.5%, as the sum of the
+       sign-off figures. The flat analysis stands in and passes with 1.50%
+       and 1.67%.
+     - ``make levels-ir``, ``hhd_part`` run 23 and ``hhd_top`` run 28
    * - Die area of the partition
      - 31,536 um2 against 29,860 um2
-     - sign-off, release run
+     - sign-off, ``hhd_part`` run 23
    * - Die area of the block
      - 167,054 um2 against 159,600 um2
-     - sign-off, release run
-   * - Flat timing, hold
-     - -2.62 ps at SS and -0.13 ps at FF on the output ``rpt_data[69]``, in
-       both modes; sign-off's slack check at the top meets hold
-     - ``make levels-flat-timing``, ``hhd_part`` run 21 and ``hhd_top`` run 23
+     - sign-off, ``hhd_top`` run 28
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
@@ -633,8 +621,8 @@ with its reason:
   have occurred.
 - Around an interval start under traffic, ``LREQS`` and ``REPORT_DEFERRED``
   are checked within a range.
-- Eight kinds of surviving mutant are listed, each with the reason that no
-  port shows it.
+- Ten kinds of surviving mutant are listed, each with the reason that no
+  port shows it or that the bench does not reach it.
 
 One limit of the design stays open. A deep half that every update of its way
 uses gives the report walk no slot, for example one flow at line rate whose
@@ -646,9 +634,8 @@ Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early
 arrival with reconvergence credit. On ``scan_out[30]`` of ``hhd_top`` run 14
 sign-off read +77.4 ps and flat timing -35.0 ps. Port paths are therefore
-judged by flat timing as well, which passed on ``hhd_part`` run 17 and
-``hhd_top`` run 16 and misses setup in the report merge and on one partition
-output in the release run (Port budgets).
+judged by flat timing as well, which passes on ``hhd_part`` run 23 and
+``hhd_top`` run 28 (Port budgets).
 
 
 Sign-off faults and their stand-in checks
