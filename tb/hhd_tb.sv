@@ -56,6 +56,13 @@ module hhd_tb;
   localparam int BESIDE_FIRST = 24;
   localparam int BESIDE_OFFSETS = 16;
 
+  // Walk step behind an update of its bucket: the cycles after the THRESHOLD write at which the
+  // holder's last update is sent. They straddle the step when the holder's place in its deep half
+  // is 70 in way 2 and 77 in way 5, whose updates arrive 15 cycles later. A place of 64 or more
+  // also tests bit 6 of the walk pointer in the bucket compares.
+  localparam int BEHIND_FIRST = 134;
+  localparam int BEHIND_OFFSETS = 9;
+
   localparam int BG_IDLE = 0;
   localparam int BG_WORKLOAD = 1;
   localparam int BG_MARKER = 2;
@@ -2764,6 +2771,84 @@ module hhd_tb;
     pulse_core_reset(4);
   endtask
 
+  // Walk step two stages behind an update of its bucket
+  // After a core reset a THRESHOLD write starts the walks of both halves, which alternate. The
+  // holder is due at the write, and its next update U reports it. A new entry V in the other half
+  // of the way follows U by two cycles, so the walk of the holder's half steps in both cycles after
+  // U, and at some offsets the second step reads the holder's bucket with U two stages ahead. That
+  // step must see U's flag through the bypass. The offsets straddle the step, so the holder is
+  // reported once, by U with 5 votes or by the walk with 4. A step that read the bucket as the
+  // macro held it would report the holder a second time, with 4 votes.
+  task automatic walk_behind_update(int part, int way, bit half, bit [6:0] place);
+    bit [63:0] scaffold [7];
+    bit [63:0] holder;
+    bit [63:0] other;
+    bit [7:0]  route [7];
+    int        update_first;
+    int        walk_first;
+    $display("[cycle %0d] report_walk: walk step behind an update of its bucket, p%0d way %0d bucket %0d, offsets %0d to %0d",
+             cycle, part, way, {half, place}, BEHIND_FIRST, BEHIND_FIRST + BEHIND_OFFSETS - 1);
+    ready_mode = READY_ALWAYS;
+
+    // Scaffold entries of 3 votes on the path, below THRESHOLD and far from eviction
+    for (int upper = 0; upper < way; upper++) begin
+      route[upper] = MEET_SCAFFOLD;
+      key_with_bucket(upper + 1, route, scaffold[upper]);
+    end
+    route[way] = {half, place};
+    key_with_bucket(way + 1, route, holder);
+    route[way] = {~half, 7'd3};
+    key_with_bucket(way + 1, route, other);
+
+    update_first = 0;
+    walk_first = 0;
+    for (int offset = BEHIND_FIRST; offset < BEHIND_FIRST + BEHIND_OFFSETS; offset++) begin
+      pulse_core_reset(4);
+      for (int upper = 0; upper < way; upper++) begin
+        repeat (3) send(part, scaffold[upper]);
+      end
+      repeat (4) send(part, holder);
+      wait_lanes_empty();
+      wait_cycles(20);
+
+      // THRESHOLD 4 makes the holder due, then U and V two cycles apart
+      fork
+        write_ok(part_register(part, 0), 32'd4);
+        begin
+          send_idle(part, offset);
+          send(part, holder);
+          send_idle(part, 1);
+          send(part, other);
+        end
+      join
+      wait_lanes_empty();
+      wait_cycles(200);
+
+      // One report of the holder and nothing else
+      if (reports_of(holder, part, way) != 1 || report_seen.size() != 1) begin
+        fail($sformatf("offset %0d: holder %016h of p%0d way %0d bucket %0d reported %0d times, %0d reports in all",
+                       offset, holder, part, way, {half, place}, reports_of(holder, part, way), report_seen.size()));
+      end else if (reports_of(holder, part, way, 5) == 1) begin
+        $display("[cycle %0d] report_walk: offset %0d, holder reported by its update", cycle, offset);
+        update_first++;
+      end else if (reports_of(holder, part, way, 4) == 1) begin
+        $display("[cycle %0d] report_walk: offset %0d, holder reported by the walk", cycle, offset);
+        walk_first++;
+      end else begin
+        fail($sformatf("offset %0d: holder %016h of p%0d way %0d reported with %0d votes, expected 4 or 5", offset, holder,
+                       part, way, report_seen[0][31:8]));
+      end
+      expect_register(part_register(part, 3), 32'(report_seen.size()), $sformatf("offset %0d: p%0d REPORTS", offset, part));
+      expect_register(part_register(part, 4), 32'd0, $sformatf("offset %0d: p%0d REPORT_DEFERRED", offset, part));
+    end
+    $display("[cycle %0d] report_walk: holder reported by its update at %0d offsets, by the walk at %0d", cycle, update_first,
+             walk_first);
+    if (update_first == 0 || walk_first == 0) begin
+      fail("the offsets did not straddle the walk step, so the run did not reach its case");
+    end
+    pulse_core_reset(4);
+  endtask
+
   // Report walk: deferred reports, evicted entries, a held interval start and THRESHOLD writes
   task automatic test_report_walk();
     walk_then_replace();
@@ -2774,6 +2859,8 @@ module hhd_tb;
     walks_meet(2, 1);
     walks_meet(1, 2);
     reads_beside_walk(2, 1);
+    walk_behind_update(1, 5, 1'b1, 7'd77);
+    walk_behind_update(3, 2, 1'b0, 7'd70);
   endtask
 
   // Queue overflow, drops in lane order, stale requests at an interval start
