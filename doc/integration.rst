@@ -621,7 +621,7 @@ with its reason:
   have occurred.
 - Around an interval start under traffic, ``LREQS`` and ``REPORT_DEFERRED``
   are checked within a range.
-- Ten kinds of surviving mutant are listed, each with the reason that no
+- Nine kinds of surviving mutant are listed, each with the reason that no
   port shows it or that the bench does not reach it.
 
 One limit of the design stays open. A deep half that every update of its way

@@ -127,3 +127,11 @@ refused partition CTRL start.
 Not done: the padded outputs' hold was not compared between sign-off and
 flat timing port by port, and the floor of 22 ps rests on the two ports
 above, not on a bound.
+
+After the release build, one more bench task (``walk_behind_update`` in
+``report_walk``, ``2f479bf``) makes a walk step read a bucket while an
+update of it is two stages ahead, in way 5 of ``u_part1`` and way 2 of
+``u_part3``. Sign-off's function checks (lock, design, bench, mutants and
+coverage) at that commit give the partition 28 of 30 and 18 of 20 (26 and
+17 in partition run 23) and leave the top at 28 of 30 and 19 of 20. The
+layouts do not read the bench, and the whole sign-off was not repeated.
