@@ -53,7 +53,8 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        other deep half or the update's read, and returns SLVERR after
        4,096 cycles without one.
      - Bench runs ``workload`` (three intervals at full load with entry
-       reads, every entry checked against the model) and ``deep_half``
+       reads, then one in four of every partition's entries checked against
+       the model; the probe runs check every entry) and ``deep_half``
        (reads that find a slot, and a blocked read that ends with SLVERR
        after its bound)
      - Closed when the runs pass

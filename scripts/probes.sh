@@ -20,6 +20,7 @@ fail() {
 # List the sources: the design as design.json names it, the models, the bench
 mkdir -p "$work" || fail "cannot make $work"
 defines=()
+run_args=()
 case $bench in
   probes)
     top=hhd_tb
@@ -32,6 +33,8 @@ case $bench in
     done
     sources+=("$root/tb/hhd_probes.sv" "$root/tb/hhd_tb.sv")
     defines=(+define+HHD_PROBES)
+    # The probe runs read every entry at the workload's end, outside sign-off's time budget
+    run_args=(+all_entries)
     ;;
   way)
     top=hhd_way_tb
@@ -62,7 +65,7 @@ caught=0
 for test in $tests; do
   log=$work/run.test=$test.log
   echo "probes $bench: running +test=$test"
-  (cd "$root" && timeout "$limit" "$work/obj/bench" +test="$test" +period_ns=0.714) > "$log" 2>&1
+  (cd "$root" && timeout "$limit" "$work/obj/bench" +test="$test" "${run_args[@]}" +period_ns=0.714) > "$log" 2>&1
   code=$?
   grep -E '^PROBE (light_request|way|sweep|clock_gate|boundary)|^\[cycle [0-9]+\] .*: bucket' "$log" | sed "s/^/probes $bench:   /"
   bench_verdict=none

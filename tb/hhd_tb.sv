@@ -20,6 +20,12 @@ module hhd_tb;
   localparam int POWER_ENTRY_SAMPLES = 4;
   localparam int POWER_LIGHT_ONE_IN = 64;
 
+  // The workload's end check reads one in four of every partition's entries (about 450 each),
+  // so that all runs together stay within sign-off's budget of 40 s. Reading all 7,168 took
+  // 616,000 cycles, three quarters of the whole bench time. +all_entries reads every entry, as
+  // the probe runs do.
+  localparam int WORKLOAD_ENTRY_ONE_IN = 4;
+
   // Reports that each partition must still hold for its queue in the top to stay filled
   // through the credit round trip. With fewer, a queue may run dry and lose its turn.
   localparam int ROUND_ROBIN_MARGIN = 12;
@@ -157,6 +163,7 @@ module hhd_tb;
   // Run state
   string  test_name;
   bit     power_run;
+  bit     all_entries;
   longint cycle;
   int     errors;
   longint accept_from;
@@ -898,6 +905,23 @@ module hhd_tb;
     $display("[cycle %0d] checked all %0d entries of partition %0d", cycle, 256 * model.heavy_ways, part);
   endtask
 
+  // A share of a partition's buckets against the model: each bucket of each way with a chance of
+  // one in one_in, drawn from the bench's own random sequence
+  task automatic check_share_entries(int part, bit with_reported, int one_in);
+    int checked;
+    checked = 0;
+    for (int way = 0; way < model.heavy_ways; way++) begin
+      for (int bucket = 0; bucket < 256; bucket++) begin
+        if (one_in == 1 || random_below(one_in) == 0) begin
+          check_entry(part, way, bucket, with_reported);
+          checked++;
+        end
+      end
+    end
+    $display("[cycle %0d] checked %0d of the %0d entries of partition %0d", cycle, checked,
+             256 * model.heavy_ways, part);
+  endtask
+
   task automatic check_sample_entries(int part, int count);
     for (int sample = 0; sample < count; sample++) begin
       check_entry(part, random_below(model.heavy_ways), random_below(256), 1'b1);
@@ -1506,7 +1530,7 @@ module hhd_tb;
     expect_register(18'h3100C, 32'(report_seen.size()), "RPT_SENT");
     check_drops_zero();
     for (int lane = 0; lane < LANES; lane++) begin
-      check_all_entries(lane, 1'b1);
+      check_share_entries(lane, 1'b1, all_entries ? 1 : WORKLOAD_ENTRY_ONE_IN);
     end
     check_touched_light();
   endtask
@@ -3058,6 +3082,8 @@ module hhd_tb;
   task automatic test_way_paths();
     bit [63:0] stream [LANES][2];
     bit [63:0] kept [LANES][7][3];
+    bit [63:0] evicting [LANES][7][3];
+    bit [63:0] incumbent;
     bit [7:0]  route [7];
     int        bucket;
     int        member;
@@ -3126,6 +3152,64 @@ module hhd_tb;
     wait_cycles(300);
     match_reports();
 
+    // Evict in each way and update the evicting key again one, two and three cycles later
+    // A key installed alone in a fresh bucket has one vote, so eight updates of another key with
+    // the same path take the bucket over, and the entry's evicted flag is set. The ninth update
+    // then hits the bucket while the eviction's write is one, two or three stages ahead of it, so
+    // the flag comes through each of the three bypass paths, and the entry is read at the end.
+    // The ways go one after another, since keys that leave a way may take a bucket further on.
+    $display("[cycle %0d] way paths: an eviction in each way, then a hit 1, 2 and 3 cycles behind it", cycle);
+    for (int way = 0; way < model.heavy_ways; way++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int upper = 0; upper < way; upper++) begin
+          member = model.bucket_of(upper, stream[lane][0]) - path_group[lane][upper];
+          member = (member + 1) % (1 << group_bits(upper));
+          route[upper] = path_group[lane][upper] + 8'(member);
+        end
+        for (int distance = 1; distance <= 3; distance++) begin
+          do begin
+            bucket = random_below(256);
+            taken = model.bucket_live[lane][way][bucket] || bucket == scaffold_bucket[lane][way] ||
+                    (bucket >= path_group[lane][way] && bucket < path_group[lane][way] + (1 << group_bits(way))) ||
+                    model.bucket_of(way, stream[lane][0]) == bucket || model.bucket_of(way, stream[lane][1]) == bucket;
+            for (int index = 0; index < 3; index++) begin
+              taken |= model.bucket_of(way, kept[lane][way][index]) == bucket;
+            end
+            for (int other = 1; other < distance; other++) begin
+              taken |= model.bucket_of(way, evicting[lane][way][other - 1]) == bucket;
+            end
+          end while (taken);
+          route[way] = 8'(bucket);
+          key_with_bucket(way + 1, route, incumbent);
+          do begin
+            key_with_bucket(way + 1, route, evicting[lane][way][distance - 1]);
+          end while (evicting[lane][way][distance - 1] == incumbent);
+          send(lane, incumbent);
+          send_idle(lane, 4);
+          for (int vote = 0; vote < 8; vote++) begin
+            send(lane, evicting[lane][way][distance - 1]);
+            send_idle(lane, vote < 7 ? 4 : distance - 1);
+          end
+          send(lane, evicting[lane][way][distance - 1]);
+          send_idle(lane, 8);
+        end
+      end
+      wait_lanes_empty();
+    end
+    wait_cycles(300);
+    match_reports();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < model.heavy_ways; way++) begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          bucket = model.bucket_of(way, evicting[lane][way][distance - 1]);
+          if (model.bucket_key[lane][way][bucket] != evicting[lane][way][distance - 1] ||
+              !model.bucket_flag[lane][way][bucket] || model.bucket_pos[lane][way][bucket] != 2) begin
+            fail($sformatf("p%0d way %0d: the model did not evict at distance %0d as planned", lane, way, distance));
+          end
+        end
+      end
+    end
+
     // Stream each key through its path buckets and read every way's bucket during the stream
     for (int part = 0; part < LANES; part++) begin
       $display("[cycle %0d] way paths: partition %0d, entry reads inside pass-key streams", cycle, part);
@@ -3162,6 +3246,11 @@ module hhd_tb;
         end
       end
       check_path_entries(lane, kept[lane]);
+      for (int way = 0; way < model.heavy_ways; way++) begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          check_entry(lane, way, model.bucket_of(way, evicting[lane][way][distance - 1]), 1'b1);
+        end
+      end
     end
     check_drops_zero();
     check_touched_light();
@@ -3319,6 +3408,7 @@ module hhd_tb;
       test_name = "workload";
     end
     power_run = $test$plusargs("power");
+    all_entries = $test$plusargs("all_entries");
     seed = 64'h9E37_79B9_7F4A_7C15;
     if ($value$plusargs("seed=%d", seed)) begin
       seed = seed ^ 64'h9E37_79B9_7F4A_7C15;
