@@ -203,6 +203,15 @@ hhd_part
      - not recorded
      - 0
      - 12,543 um2
+   * - 24 ``make signoff`` from a clean checkout of ``b168254``
+     - SIGNOFF OPEN (area goal listed), recorded; the same layout and
+       figures as run 23, bench runs 26.2 s
+     - +2.8
+     - 0
+     - +2.4
+     - not recorded
+     - 0
+     - 12,543 um2
 
 hhd_top
 -------
@@ -446,6 +455,15 @@ hhd_top
    * - 28 ``make signoff`` from a clean checkout of ``c5d477f``
      - SIGNOFF OPEN (IR tool rows, levels, area goal), recorded; flat
        timing met
+     - +23.4
+     - 0
+     - +3.5
+     - not recorded
+     - 0
+     - 15,933 um2
+   * - 29 ``make signoff`` from a clean checkout of ``b168254``
+     - SIGNOFF OPEN (IR tool rows, levels, area goal), recorded; the same
+       layout and figures as run 28; flat timing met
      - +23.4
      - 0
      - +3.5
