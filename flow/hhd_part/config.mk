@@ -26,16 +26,12 @@ export LAYER_PARASITICS_FILE = $(HHD_ROOT)/flow/hhd_part/stage_setup.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Floorplan: outline from the netlist's area and the strip
-# The outline step counts the scan netlist's cells with a growth of 1.23 for
-# placement. At the frozen RTL that gives 208.656 x 143.100 um, the outline of
-# the die area goal. Placement with the settings below grows the cells by
-# about 31% (buffers and larger drivers for the 60 ps transition limit), so
-# the placed partition sits near 64%, within the plan's 62% +- 3 points that
-# the floorplan check holds. The strip holds four partitions beside 156 um of
-# the top's own width (center banks and end channels), and 20 um of channels
-# over their height.
+# Cells grow by about a third from the scan netlist to the placed design, most
+# of it buffers and larger drivers for the 60 ps transition limit. The strip
+# holds four partitions beside 156 um of the top's own width (center banks and
+# end channels), and 20 um of channels over their height.
 export HHD_UTILIZATION      = 0.62
-export HHD_CELL_GROWTH      = 1.23
+export HHD_CELL_GROWTH      = 1.35
 export HHD_STRIP_ASPECT     = 6
 export HHD_STRIP_PARTITIONS = 4
 export HHD_STRIP_CHANNELS   = 20
@@ -71,15 +67,9 @@ export HHD_STRAP_PITCH      = 5.4
 export HHD_STRAP_OFFSET     = 2.7
 
 # Placement
-# Timing weights the nets, but the buffers of the timing-driven repair passes
-# are not kept (about 2,400 um2, 28% of the cells): repair_design after
-# placement buffers only the nets that break a limit. A target density of
-# about 0.60 keeps nets shorter than at 0.52, so fewer of them need buffers for
-# the 60 ps transition limit.
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_KEEP_OVERFLOW      = 0
-export PLACE_DENSITY_LB_ADDON = 0.30
+export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(HHD_ROOT)/flow/hhd_part/scan_stitch.tcl
 export HHD_SCAN_CHAINS        = 8
 export HHD_SCAN_CHAIN_MAX     = 1600

@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
 puts [format "outline: cells %.0f um2, scan swap %.0f um2, macros %.0f um2" \
   $cell_area $scan_area $macro_area]
 
-# Size the core at the partition utilization of the placed design, with the
-# scan netlist's cells counted at the growth that the settings give for
-# placement (HHD_CELL_GROWTH, explained there).
+# Size the core at the partition utilization of the placed design.
+# Placement adds a third to the scan netlist's cells, mostly buffers and larger
+# drivers for the 60 ps transition limit, so the cells are counted with that.
 set utilization $::env(HHD_UTILIZATION)
 set placed_area [expr {($cell_area + $scan_area) * $::env(HHD_CELL_GROWTH)}]
 set core_area [expr {($placed_area + $macro_area) / $utilization}]
