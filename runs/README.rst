@@ -212,6 +212,16 @@ hhd_part
      - not recorded
      - 0
      - 12,543 um2
+   * - placement 10 trial d2, the outline of the die area goal
+       (``hhd_part-placement-10.rst``)
+     - GDS in a scratch checkout; sign-off's slack and electrical checks
+       only
+     - +10.2
+     - 0
+     - +7.2
+     - 11
+     - 0
+     - 64.4%
 
 hhd_top
 -------
@@ -470,3 +480,13 @@ hhd_top
      - not recorded
      - 0
      - 15,933 um2
+   * - release build of ``c3f9213`` at the die of 978.480 x 163.080 um
+       (``hhd_part-placement-10.rst``); not numbered, reverted at
+       ``8e7e71c``
+     - detailed routing stopped with unrouted nets
+     - +2.8 (after the clock tree, flow's estimate)
+     - not recorded
+     - -0.2 (flow's estimate)
+     - 4,552
+     - 91
+     - not recorded

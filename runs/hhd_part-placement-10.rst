@@ -74,9 +74,40 @@ slew violations in d2). The target density of 0.60
 (``PLACE_DENSITY_LB_ADDON = 0.30``) keeps nets shorter than at 0.52. The
 routed trial had no router DRC, and the floorplan check passed in full.
 
-Decision
---------
+Decision and the block
+----------------------
 
-The partition flow takes d2's settings and the growth of 1.23
-(``c3f9213``). Each level is laid out and signed off again from a clean
-checkout; the sign-off runs are in the runs table.
+The partition flow took d2's settings and the growth of 1.23 at
+``c3f9213``, and ``make signoff SIGNOFF_FLAGS=--record`` started from a
+clean checkout of it. The partition came out as in d2 (208.656 x 143.100
+um). The top's outline follows the partitions', so its die came out at
+978.480 x 163.080 um (159,571 um2, within its goal of 159,600 um2), with a
+center of 135.22 um and the same channels. The top did not route:
+
+==============================  ====================  ====================
+figure                          ``b168254`` (run 29)  ``c3f9213``
+==============================  ====================  ====================
+die (um)                        1,001.160 x 166.860   978.480 x 163.080
+placed utilization (top)        87.3%                 87.4%
+global route overflow           1,399                 4,552
+overflow, south channel at      1,347                 3,926 (and 545 at
+x 400 to 450 um                                       x 350 to 400 um)
+router violations, last round   0                     91, and unrouted nets
+==============================  ====================  ====================
+
+The global router's congestion report puts almost all of the overflow in
+the south channel where ``u_part1``'s center-facing pins (``lreq_*``,
+``rpt_*``, ``cfg_*`` and ``clk``) meet it, which was already the block's
+worst place at the larger die. Of the 91 violations, 40 lie at x 415 to 425
+um, y 4 to 12 um, on M2, M4 and M6 beside the supply straps and that
+partition's clock; the rest are spread over the center's logic gaps. The
+release build and CI both stopped at the top's detailed routing.
+
+``8e7e71c`` reverts ``c3f9213``, so ``make`` again builds the layouts that
+``hhd_part`` run 24 and ``hhd_top`` run 29 signed off, and the area goals
+stay open in ``signoff/pending``. The partition alone meets its goal with
+these settings; what limits the block is the south channel at the
+center-facing end of ``u_part1`` (and by symmetry ``u_part2``), whose
+tracks the narrower partition and the shorter die leave too few. Spreading
+those pins over a longer stretch of the partition's south edge is the next
+step, judged at global route.
