@@ -596,7 +596,11 @@ figure and cause.
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
 its synthesized cells, the walk added 4.7% to them, and the block's outline
-follows the partitions'. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
+follows the partitions'. In ``hhd_part`` placement 10 the partition fits the
+goal's outline (64.4% placed, slack met), but the top at the die that
+follows (978.480 x 163.080 um) leaves 91 router violations in the south
+channel at ``u_part1``'s center-facing pins and in the center, so that change
+was reverted. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
 partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
 the locked limits counted each SRAM twice). Run 17 kept M5 at 10.8 um,
 because M5 straps every 5.4 um had raised global routing's overflow from
