@@ -108,6 +108,11 @@ release build and CI both stopped at the top's detailed routing.
 stay open in ``signoff/pending``. The partition alone meets its goal with
 these settings; what limits the block is the south channel at the
 center-facing end of ``u_part1`` (and by symmetry ``u_part2``), whose
-tracks the narrower partition and the shorter die leave too few. Spreading
-those pins over a longer stretch of the partition's south edge is the next
+tracks the narrower partition and the shorter die leave too few. One trial on that layout (t1, in a scratch checkout of ``c3f9213``) also
+dropped the buffers that the top's timing-driven placement kept (3,123 um2,
++29.7%). It made things worse: setup -94.1 ps after the clock tree, by the
+flow's estimate, and a global route overflow of 7,477, 5,719 of it in the
+same stretch of the south channel. The top keeps its placement settings.
+Spreading the center-facing pins over a longer stretch of the partition's
+south edge, or giving that stretch of the channel more tracks, is the next
 step, judged at global route.
