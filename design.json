@@ -62,7 +62,8 @@
       "+test=registers",
       "+test=way_paths",
       "+test=deferred_report",
-      "+test=report_walk"
+      "+test=report_walk",
+      "+test=busy_half"
     ],
     "timescale": "1ns/1ps"
   },

@@ -204,10 +204,9 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        the way's buffer busy)
      - Closed by the report walk (W1 to W13). Bench run
        ``deferred_report`` (40 entries deferred and never updated again, all
-       reported within 4,096 cycles) passes. Two limits remain, stated in
+       reported within 4,096 cycles) passes. One limit remains, stated in
        the interface guide: an owed entry that no later way keeps is counted
-       in ``REPORT_LOST`` (W3), and a deep half that every update uses holds
-       its deferred reports (W4).
+       in ``REPORT_LOST`` (W3).
    * - S3
      - The SDC creates ``clk`` and ``axi_clk`` aligned at their ports, so a
        skew between the two ports is in no timing check. A register-link
@@ -263,10 +262,14 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        so the half's walk never gets a slot, its deferred report waits, and
        an interval start waits with it.
      - High
-     - Not fixed, condition stated in the interface guide (Reports,
-       Intervals). Top ``STATUS`` bits 2 and 3 show the held start.
-     - No run shows it.
-     - Not fixed, condition stated, listed (``signoff/pending``)
+     - A walk that has waited 64 cycles for a slot takes the slot of the
+       next update of its half that owes no report, and that update goes to
+       the light rows (interface guide, Reports). A step then waits at most
+       64 cycles under any traffic.
+     - Bench run ``busy_half`` (one flow, five flows and deferred crossings
+       in one half at line rate, each interval start within its bound) and
+       the way bench's ``walk_take``
+     - Fixed
    * - W5
      - A flip decided in the cycle of the last live tests needs the quiet
        flags of seven ways ANDed across the partition in front of about 300

@@ -628,11 +628,13 @@ with its reason:
 - Nine kinds of surviving mutant are listed, each with the reason that no
   port shows it or that the bench does not reach it.
 
-One limit of the design stays open. A deep half that every update of its way
-uses gives the report walk no slot, for example one flow at line rate whose
-entry is in that way. Its deferred reports then wait, and an interval start
-waits with them, with bits 2 and 3 of the top's ``STATUS`` set (wukari-hhd
-interface guide, Reports and Intervals). No bench run shows it.
+A deep half that every update of its way uses, for example one flow at line
+rate whose entry is in that way, slows the report walk but cannot hold it.
+After 64 cycles without a slot the walk takes the slot of the half's next
+update, and that update becomes a light request, at most one update in 65
+(wukari-hhd interface guide, Reports and Intervals). Its deferred reports are
+made and an interval start is carried out within the bound that the guide
+gives.
 
 Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early

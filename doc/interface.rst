@@ -216,7 +216,9 @@ a bucket index selects the deep half (buckets 0 to 127 or 128 to 255).
 An update to a bucket sees the results of all older updates to it, so each
 way gives the result of processing its candidates one at a time in the order
 they arrive. A model that processes the updates of a lane one at a time,
-through all ways, predicts the key and votes of each bucket. The reported
+through all ways, predicts the key and votes of each bucket. The exception
+is an update that gives its slot to a report walk (see Reports), which
+skips the remaining ways and becomes a light request. The reported
 flag and the report path depend on cycle timing and are described below.
 
 
@@ -262,7 +264,13 @@ whichever comes first. While a report of a deep half is deferred, the way
 walks the 128 buckets of that half in order, one bucket in each cycle in
 which the walk can read it. That is a cycle in which the way's report buffer
 is empty, no update of the way uses that deep half, and no entry read of the
-way takes its slot. If both halves can be walked, they alternate. A walk
+way takes its slot. If both halves can be walked, they alternate. When the
+walk of a half has waited 64 cycles without such a cycle, it takes the slot
+of the next candidate of that half, as long as the buffer is empty, no
+entry read waits in the way and the candidate owes no report. That candidate
+is not counted in this way. It skips the remaining ways and becomes a light
+request with its count, as if every way had missed it, so a walk step waits
+at most 64 cycles whatever the traffic. A walk
 step reads the bucket, sees every update that entered the way before it, and
 makes the same test without adding votes. When the report is due and the
 buffer is still empty, the step loads the report with the bucket's positive
@@ -312,11 +320,13 @@ of this holds, at most 12,100 cycles (8.6 us). Each AXI transaction that the
 block serves in that time adds its own service time, up to 4,110 cycles for
 an entry read, which takes the walk's slot first.
 
-The walk of a deep half needs cycles in which the way's update uses the
-other half or there is none. If every update of a way uses one deep half,
-for example one flow at line rate whose entry is in that way, the deferred
-reports of that half wait until the traffic changes, and an interval start
-waits with them (see Intervals).
+Updates slow the walk down but cannot stop it. With the same assumptions
+but any update traffic, every deferred report is loaded within
+65 x (600 + 16 x D + R) cycles, at most 786,500 cycles (562 us), and a walk
+that a ``THRESHOLD`` write starts with nothing deferred ends within 8,340
+cycles of the write reaching the way (128 steps of 65 cycles and the
+pipeline). While one flow at line rate uses one deep half, at most one of
+its updates in 65 goes to the light rows instead of its entry.
 
 An entry that is evicted while its report is deferred passes on with its
 positive votes as its count and marked as owed. The next way that keeps it
@@ -623,10 +633,11 @@ of the ``CTRL`` write and the first cycle in which the conditions hold, at
 most 12,100 cycles (8.6 us), plus the time of each AXI transaction served
 meanwhile. The hub needs every way buffer of every partition empty in one
 read, so a steady stream of crossings can hold the start even when it is
-slower than the stream. While ``rpt_ready`` is held low, while crossings
-keep the way buffers busy, or while all updates of a way use one deep half
-that holds a deferred report, the start waits, top ``STATUS`` bits 2 and 3
-stay set, and no report is dropped.
+slower than the stream. While ``rpt_ready`` is held low or crossings keep
+the way buffers busy, the start waits, top ``STATUS`` bits 2 and 3 stay set,
+and no report is dropped. Other update traffic only slows the walks, so
+under it the start is carried out within 65 x (600 + 16 x D + R) cycles,
+plus the AXI transactions served meanwhile.
 
 
 Where requests meet
@@ -654,7 +665,10 @@ Entry read against updates
 Walk step against updates and entry reads
    A walk step reads in a cycle without an update in its way or on the macro
    port of the deep half that the update does not use, and only when no
-   entry read takes that cycle's slot. It passes the same bucket compares,
+   entry read takes that cycle's slot. A walk that has waited 64 cycles
+   takes the slot of the next update of its half that owes no report, while
+   no entry read waits, and that update goes to the light rows (see
+   Reports). It passes the same bucket compares,
    so it sees every update that entered the way before it. It changes
    nothing but the reported flag, and it sets the flag only when it loads
    the report. An update or an entry read of the same bucket that enters the
@@ -796,7 +810,10 @@ AXI reset alone (``axi_rst_n`` low, ``rst_n`` high)
    and a transaction in progress is abandoned without a response. A
    transaction that the bridge had already passed to the core still
    completes there, so a write whose response you did not receive may or may
-   not have taken effect. Updates, light requests, reports and all registers
+   not have taken effect. The bridge passes a transaction on two
+   ``axi_clk`` cycles after it takes it, and only if its reset was still
+   high at the edge in between, so one taken at the last rising edge before
+   the reset falls is abandoned. Updates, light requests, reports and all registers
    carry on. After the reset ends, the bridge holds ``s_axi_awready`` and
    ``s_axi_arready`` low until the core has finished the abandoned
    transaction, which takes up to about 4,100 core cycles for an entry read.

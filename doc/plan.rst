@@ -122,8 +122,19 @@ pending flag set is free of the cycle's update. The step reads bucket
 ``{half, pointer}``, and the pointer moves on. A turn bit alternates the two
 halves when both can go.
 
+A half that every update uses would never be free, and an interval start
+would wait on its walk for as long as the traffic lasts. Each half therefore
+counts the cycles since its last step while its flag is set. At 64, as in
+the light banks' sweep, the step takes the slot of the cycle's update of
+that half, when the buffer is empty, no entry read is pending and the update
+owes no report. The update then goes through W1 to W3 as a pass, writes
+nothing, and leaves the way with a pass bit, so that every later way lets
+it through untouched and it becomes a light request. The take decision uses
+registers and the hash's bit 7 only.
+
 Stages of a walk step granted in cycle t, next to the update of the same
-cycle, which is always on the other deep half or absent:
+cycle, which is on the other deep half, absent, or the pass whose slot the
+step took:
 
 .. list-table::
    :header-rows: 1
@@ -390,6 +401,13 @@ a one-cycle pulse. The hub keeps an outstanding flag, reset only by
 ``rst_n``, from the time it takes a request until the bridge has dropped the
 request after the acknowledge.
 
+The AXI reset and the master's valids fall at any point of a cycle, so the
+flops that they reach at that edge can split. The bridge registers its
+synchronized reset before any use inside and gates only its AXI outputs with
+it directly. It raises the request two cycles after the handshake, from
+fields held over the edge at which the registered reset is checked, so a
+capture made as the reset falls is reset before it reaches the hub.
+
 The link runs about 700 um from the bridge to the hub: 490 um along the
 north channel and 145 um down the center, besides the way out of the west
 end channel. One cycle covers about 300 um of repeated wire, so the link is
@@ -461,7 +479,10 @@ core reset twice beside themselves, and the bridge's view of it passes
 through the two link stages, so every unit of the top enters and leaves the
 reset at the same edge, two cycles after the synchronizer. Data registers (keys, SRAM data)
 have no reset. Control state (valids, counters, pointers, state machines,
-epoch bits) is reset.
+epoch bits) is reset. A partition's synchronized reset asserts at any point
+of a cycle, while the top's units take it two edges later, so each transfer
+that a partition drives has a reset on its valid alone. At the edge at which
+the reset falls, the top then sees a transfer with its own fields or none.
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,10 @@ Known limitations
      - 31,536 um2 against 29,860 um2, 167,054 um2 against 159,600 um2
      - sign-off goals
    * - Report walk on a busy half
-     - a deep half that every update uses gives the walk no slot, so its
-       deferred reports and an interval start wait
+     - in this release a deep half that every update uses gives the walk no
+       slot, so its deferred reports and an interval start wait. Mended
+       after the release: a walk that has waited 64 cycles takes an update's
+       slot
      - wukari-hhd interface guide, Reports
    * - Testbench reach
      - vote saturation, report order between ways, the sweep's timing and

@@ -38,10 +38,13 @@ module hhd_axi_bridge (
   localparam STATE_IDLE = 3'd0;
   localparam STATE_READ_ADDR = 3'd1;
   localparam STATE_WRITE_ADDR = 3'd2;
-  localparam STATE_REQUEST = 3'd3;
-  localparam STATE_RESPOND = 3'd4;
+  localparam STATE_TAKEN = 3'd3;
+  localparam STATE_HELD = 3'd4;
+  localparam STATE_REQUEST = 3'd5;
+  localparam STATE_RESPOND = 3'd6;
 
   reg  [2:0] state;
+  reg        rst_seen_n;
   reg        core_ready;
   reg        arready_reg;
   reg        awready_reg;
@@ -58,9 +61,18 @@ module hhd_axi_bridge (
   wire       w_done;
   wire       link_idle;
 
+  // Register the AXI reset before any use inside
+  // The reset and the master's valids fall at any point of a cycle, so the
+  // flops that they reach at that edge can split. The logic here sees the
+  // reset only at the next edge, and only the AXI outputs are gated by it at
+  // once.
+  always @(posedge axi_clk) begin
+    rst_seen_n <= rst_n;
+  end
+
   // Sample the core reset view on axi_clk
   always @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!rst_seen_n) begin
       core_ready <= 1'b0;
     end else begin
       core_ready <= core_rst_n;
@@ -74,9 +86,9 @@ module hhd_axi_bridge (
   assign s_axi_bvalid = bvalid_reg & rst_n;
   assign s_axi_rvalid = rvalid_reg & rst_n;
 
-  assign ar_fire = s_axi_arvalid & s_axi_arready;
-  assign aw_fire = s_axi_awvalid & s_axi_awready;
-  assign w_fire = s_axi_wvalid & s_axi_wready;
+  assign ar_fire = s_axi_arvalid & arready_reg & core_ready;
+  assign aw_fire = s_axi_awvalid & awready_reg & core_ready;
+  assign w_fire = s_axi_wvalid & wready_reg & core_ready;
   assign aw_done = aw_taken | aw_fire;
   assign w_done = w_taken | w_fire;
 
@@ -84,7 +96,7 @@ module hhd_axi_bridge (
   assign link_idle = core_ready & ~link_ack & ~outstanding;
 
   always @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!rst_seen_n) begin
       state <= STATE_IDLE;
       arready_reg <= 1'b0;
       awready_reg <= 1'b0;
@@ -111,8 +123,7 @@ module hhd_axi_bridge (
         STATE_READ_ADDR: begin
           if (ar_fire) begin
             arready_reg <= 1'b0;
-            link_req <= 1'b1;
-            state <= STATE_REQUEST;
+            state <= STATE_TAKEN;
           end else if (!core_ready) begin
             arready_reg <= 1'b0;
             state <= STATE_IDLE;
@@ -132,13 +143,25 @@ module hhd_axi_bridge (
           if (aw_done && w_done) begin
             aw_taken <= 1'b0;
             w_taken <= 1'b0;
-            link_req <= 1'b1;
-            state <= STATE_REQUEST;
+            state <= STATE_TAKEN;
           end else if (!core_ready && !aw_done && !w_done) begin
             awready_reg <= 1'b0;
             wready_reg <= 1'b0;
             state <= STATE_IDLE;
           end
+        end
+
+        // Raise the request from a capture held over a clean edge
+        // A capture at the edge at which the reset falls can mix the old and
+        // new fields. The registered reset is low at the next edge, so such a
+        // capture is reset here before it is raised.
+        STATE_TAKEN: begin
+          state <= STATE_HELD;
+        end
+
+        STATE_HELD: begin
+          link_req <= 1'b1;
+          state <= STATE_REQUEST;
         end
 
         // Complete with SLVERR if the core domain enters reset first
@@ -152,7 +175,7 @@ module hhd_axi_bridge (
         end
 
         STATE_RESPOND: begin
-          if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
+          if ((bvalid_reg && s_axi_bready) || (rvalid_reg && s_axi_rready)) begin
             bvalid_reg <= 1'b0;
             rvalid_reg <= 1'b0;
             state <= STATE_IDLE;
@@ -183,7 +206,7 @@ module hhd_axi_bridge (
 
   // Capture the response
   always @(posedge axi_clk) begin
-    if (!rst_n) begin
+    if (!rst_seen_n) begin
       s_axi_bresp <= 2'b00;
       s_axi_rresp <= 2'b00;
     end else if (state == STATE_REQUEST) begin

@@ -125,6 +125,7 @@ module hhd_part #(
   wire [24*HEAVY_WAYS+23:0]  chain_count;
   wire [HEAVY_WAYS:0]        chain_epoch;
   wire [HEAVY_WAYS:0]        chain_owed;
+  wire [HEAVY_WAYS:0]        chain_pass;
   wire [HEAVY_WAYS-1:0]      way_quiet;
 
   wire [HEAVY_WAYS-1:0]      way_report_valid;
@@ -145,6 +146,7 @@ module hhd_part #(
   assign chain_count[23:0] = 24'd1;
   assign chain_epoch[0] = epoch;
   assign chain_owed[0] = 1'b0;
+  assign chain_pass[0] = 1'b0;
 
   genvar way;
   generate
@@ -164,11 +166,13 @@ module hhd_part #(
         .in_count          (chain_count[24*way +: 24]),
         .in_epoch          (chain_epoch[way]),
         .in_owed           (chain_owed[way]),
+        .in_pass           (chain_pass[way]),
         .out_valid         (chain_valid[way+1]),
         .out_key           (chain_key[64*(way+1) +: 64]),
         .out_count         (chain_count[24*(way+1) +: 24]),
         .out_epoch         (chain_epoch[way+1]),
         .out_owed          (chain_owed[way+1]),
+        .out_pass          (chain_pass[way+1]),
         .report_valid      (way_report_valid[way]),
         .report_key        (way_report_key[64*way +: 64]),
         .report_count      (way_report_count[24*way +: 24]),
@@ -205,21 +209,23 @@ module hhd_part #(
     end
   endgenerate
 
+  // Reset only the valid of each output transfer. The reset asserts at any
+  // point of a cycle, so at that edge a field with a reset of its own could
+  // split from a valid that the top still takes.
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       lreq_valid <= 1'b0;
-      lreq_epoch <= 1'b0;
-      lreq_addr0 <= 13'd0;
-      lreq_addr1 <= 13'd0;
-      lreq_inc <= 8'd0;
     end else begin
       lreq_valid <= last_valid;
-      if (last_valid) begin
-        lreq_epoch <= last_epoch;
-        lreq_addr0 <= light_hash0;
-        lreq_addr1 <= light_hash1;
-        lreq_inc <= (|last_count[23:8]) ? 8'hFF : last_count[7:0];
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (last_valid) begin
+      lreq_epoch <= last_epoch;
+      lreq_addr0 <= light_hash0;
+      lreq_addr1 <= light_hash1;
+      lreq_inc <= (|last_count[23:8]) ? 8'hFF : last_count[7:0];
     end
   end
 
@@ -472,23 +478,21 @@ module hhd_part #(
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       cfg_rsp_valid <= 1'b0;
-      cfg_rsp_rdata <= 32'd0;
-      cfg_rsp_err <= 1'b0;
     end else begin
-      cfg_rsp_valid <= 1'b0;
-      if (entry_done) begin
-        cfg_rsp_valid <= 1'b1;
-        cfg_rsp_rdata <= entry_error ? 32'd0 : entry_data[31:0];
-        cfg_rsp_err <= entry_error;
-      end else if (request_valid & register_access) begin
-        cfg_rsp_valid <= 1'b1;
-        cfg_rsp_rdata <= register_data;
-        cfg_rsp_err <= register_error;
-      end else if (entry_access & ~entry_fetch) begin
-        cfg_rsp_valid <= 1'b1;
-        cfg_rsp_rdata <= (request_write | ~way_present) ? 32'd0 : capture_word;
-        cfg_rsp_err <= request_write | ~way_present;
-      end
+      cfg_rsp_valid <= entry_done | (request_valid & register_access) | (entry_access & ~entry_fetch);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (entry_done) begin
+      cfg_rsp_rdata <= entry_error ? 32'd0 : entry_data[31:0];
+      cfg_rsp_err <= entry_error;
+    end else if (request_valid & register_access) begin
+      cfg_rsp_rdata <= register_data;
+      cfg_rsp_err <= register_error;
+    end else if (entry_access & ~entry_fetch) begin
+      cfg_rsp_rdata <= (request_write | ~way_present) ? 32'd0 : capture_word;
+      cfg_rsp_err <= request_write | ~way_present;
     end
   end
 

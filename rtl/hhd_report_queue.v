@@ -66,15 +66,19 @@ module hhd_report_queue (
   end
 
   // Send one report a cycle
+  // Reset only the valid, so that a reset asserted during the edge cannot
+  // split it from its data
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       send_valid <= 1'b0;
-      send_data <= 91'd0;
     end else begin
       send_valid <= send;
-      if (send) begin
-        send_data <= entries[read_pointer];
-      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (send) begin
+      send_data <= entries[read_pointer];
     end
   end
 

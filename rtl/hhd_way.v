@@ -17,12 +17,14 @@ module hhd_way #(
   input  wire [23:0]  in_count,
   input  wire         in_epoch,
   input  wire         in_owed,
+  input  wire         in_pass,
 
   output reg          out_valid,
   output reg  [63:0]  out_key,
   output reg  [23:0]  out_count,
   output reg          out_epoch,
   output reg          out_owed,
+  output reg          out_pass,
 
   output reg          report_valid,
   output reg  [63:0]  report_key,
@@ -49,6 +51,7 @@ module hhd_way #(
                                               16'h0589;
 
   localparam [11:0] READ_WAIT_LAST = 12'd4095;
+  localparam [6:0]  WALK_WAIT_LAST = 7'd64;
 
   // The CRC starts from zero, so each hash bit is the parity of the key
   // under a constant mask. Build the masks at elaboration so that
@@ -83,6 +86,7 @@ module hhd_way #(
   reg  [23:0] w0_count;
   reg         w0_epoch;
   reg         w0_owed;
+  reg         w0_pass;
 
   reg         w1_valid;
   reg  [63:0] w1_key;
@@ -91,6 +95,7 @@ module hhd_way #(
   reg  [7:0]  w1_index;
   reg  [2:0]  w1_bypass;
   reg         w1_owed;
+  reg         w1_pass;
 
   reg         w2_valid;
   reg  [63:0] w2_key;
@@ -100,6 +105,7 @@ module hhd_way #(
   reg  [2:0]  w2_bypass;
   reg         w2_stored_epoch;
   reg         w2_owed;
+  reg         w2_pass;
 
   reg         w3_valid;
   reg  [63:0] w3_key;
@@ -115,6 +121,7 @@ module hhd_way #(
   reg         w3_bucket_reported;
   reg         w3_bucket_epoch;
   reg         w3_owed;
+  reg         w3_pass;
 
   reg         w4_valid;
   reg  [7:0]  w4_index;
@@ -170,6 +177,8 @@ module hhd_way #(
   reg  [6:0]  walk_clean0;
   reg  [6:0]  walk_clean1;
   reg         walk_turn;
+  reg  [6:0]  walk_wait0;
+  reg  [6:0]  walk_wait1;
   reg         deferred_half;
   reg         walk4_set;
   reg         walk4_write0;
@@ -191,13 +200,16 @@ module hhd_way #(
   wire [63:0] half1_high;
 
   // W0: hash and index compares
+  // An update that an earlier way passed on goes through without a bucket.
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w0_valid <= 1'b0;
       w0_owed <= 1'b0;
+      w0_pass <= 1'b0;
     end else begin
-      w0_valid <= in_valid;
+      w0_valid <= in_valid & ~in_pass;
       w0_owed <= in_valid & in_owed;
+      w0_pass <= in_valid & in_pass;
     end
   end
 
@@ -239,8 +251,22 @@ module hhd_way #(
   wire buffer_empty = ~report_valid;
   wire walk_ready0 = walk_pending0 & buffer_empty & ~update_half0;
   wire walk_ready1 = walk_pending1 & buffer_empty & ~update_half1;
-  wire walk_grant = ~entry_grant & (walk_ready0 | walk_ready1);
-  wire walk_half = walk_ready1 & (~walk_ready0 | walk_turn);
+
+  // Take the update's slot for a walk that has waited WALK_WAIT_LAST cycles,
+  // as the light banks' sweep does. Updates that use one half in every cycle
+  // would otherwise hold its walk, and with it the interval start, for as
+  // long as they last. The update that gives up its slot owes no report and
+  // goes on to the light rows.
+  wire walk_starved0 = (walk_wait0 == WALK_WAIT_LAST);
+  wire walk_starved1 = (walk_wait1 == WALK_WAIT_LAST);
+  wire take_ready0 = walk_pending0 & buffer_empty & walk_starved0 & ~entry_pending & ~w0_owed;
+  wire take_ready1 = walk_pending1 & buffer_empty & walk_starved1 & ~entry_pending & ~w0_owed;
+  wire walk_take0 = take_ready0 & update_half0;
+  wire walk_take1 = take_ready1 & update_half1;
+  wire walk_take = walk_take0 | walk_take1;
+
+  wire walk_grant = walk_take | (~entry_grant & (walk_ready0 | walk_ready1));
+  wire walk_half = walk_take1 | (~walk_take0 & walk_ready1 & (~walk_ready0 | walk_turn));
 
   wire entry0_match1 = w1_valid & (w1_index == entry_read_bucket);
   wire entry0_match2 = w2_valid & (w2_index == entry_read_bucket);
@@ -311,15 +337,17 @@ module hhd_way #(
       w1_valid <= 1'b0;
       w1_bypass <= 3'b000;
       w1_owed <= 1'b0;
+      w1_pass <= 1'b0;
       entry1_valid <= 1'b0;
       entry1_walk <= 1'b0;
       entry1_bypass <= 3'b000;
       read_half0 <= 1'b0;
       read_half1 <= 1'b0;
     end else begin
-      w1_valid <= w0_valid;
+      w1_valid <= w0_valid & ~walk_take;
       w1_bypass <= w0_bypass;
       w1_owed <= w0_owed;
+      w1_pass <= w0_pass | walk_take;
       entry1_valid <= entry_grant | walk_grant;
       entry1_walk <= walk_grant;
       entry1_bypass <= entry_grant ? entry0_bypass : (walk_bypass & {3{walk_grant}});
@@ -334,13 +362,14 @@ module hhd_way #(
     w1_epoch <= w0_epoch;
     w1_index <= w0_index;
     entry1_index <= entry_grant ? entry_read_bucket : walk_index;
-    read_address0 <= update_half0 ? w0_index[6:0] : side_address0;
-    read_address1 <= update_half1 ? w0_index[6:0] : side_address1;
+    read_address0 <= (update_half0 & ~walk_take0) ? w0_index[6:0] : side_address0;
+    read_address1 <= (update_half1 & ~walk_take1) ? w0_index[6:0] : side_address1;
   end
 
   // High-word write port: the update's write, or a walk step's flag alone
   // through the bit mask. The two never meet on one half, because a walk
-  // step is granted only beside an update of the other half.
+  // step is granted only beside an update of the other half, or in the slot
+  // of an update that it takes, which then writes nothing.
   wire        write_high0 = w4_write_half0 | walk4_write0;
   wire        write_high1 = w4_write_half1 | walk4_write1;
   wire [6:0]  write_address_high0 = walk4_write0 ? walk4_index[6:0] : w4_index[6:0];
@@ -423,6 +452,7 @@ module hhd_way #(
       w2_valid <= 1'b0;
       w2_bypass <= 3'b000;
       w2_owed <= 1'b0;
+      w2_pass <= 1'b0;
       entry2_valid <= 1'b0;
       entry2_walk <= 1'b0;
       entry2_bypass <= 3'b000;
@@ -430,6 +460,7 @@ module hhd_way #(
       w2_valid <= w1_valid;
       w2_bypass <= w1_bypass;
       w2_owed <= w1_owed;
+      w2_pass <= w1_pass;
       entry2_valid <= entry1_valid & ~entry1_drop;
       entry2_walk <= entry1_walk & ~entry1_drop;
       entry2_bypass <= entry1_bypass;
@@ -535,11 +566,13 @@ module hhd_way #(
     if (!rst_sync_n) begin
       w3_valid <= 1'b0;
       w3_owed <= 1'b0;
+      w3_pass <= 1'b0;
       entry3_valid <= 1'b0;
       entry3_walk <= 1'b0;
     end else begin
       w3_valid <= w2_valid;
       w3_owed <= w2_owed;
+      w3_pass <= w2_pass;
       entry3_valid <= entry2_valid & ~entry2_drop;
       entry3_walk <= entry2_walk & ~entry2_drop;
     end
@@ -636,13 +669,15 @@ module hhd_way #(
       w4_write_half1 <= 1'b0;
       out_valid <= 1'b0;
       out_owed <= 1'b0;
+      out_pass <= 1'b0;
       report_deferred <= 1'b0;
     end else begin
       w4_valid <= w3_valid;
       w4_write_half0 <= w3_valid & ~w3_index[7];
       w4_write_half1 <= w3_valid & w3_index[7];
-      out_valid <= w3_valid & w3_miss;
+      out_valid <= (w3_valid & w3_miss) | w3_pass;
       out_owed <= w3_valid & w3_miss & (w3_evict ? incumbent_owed : w3_owed);
+      out_pass <= w3_pass;
       report_deferred <= report_due & report_valid;
     end
   end
@@ -655,8 +690,8 @@ module hhd_way #(
     w4_evicted <= result_evicted;
     w4_reported <= result_reported;
     w4_epoch <= interval_start ? stale_epoch : result_epoch;
-    out_key <= w3_evict ? w3_bucket_key : w3_key;
-    out_count <= w3_evict ? w3_bucket_positive : w3_count;
+    out_key <= (w3_evict & ~w3_pass) ? w3_bucket_key : w3_key;
+    out_count <= (w3_evict & ~w3_pass) ? w3_bucket_positive : w3_count;
     out_epoch <= w3_epoch;
     deferred_half <= w3_index[7];
   end
@@ -693,6 +728,8 @@ module hhd_way #(
       walk_clean0 <= 7'd0;
       walk_clean1 <= 7'd0;
       walk_turn <= 1'b0;
+      walk_wait0 <= 7'd0;
+      walk_wait1 <= 7'd0;
     end else begin
       if (defer0) begin
         walk_pending0 <= 1'b1;
@@ -730,6 +767,18 @@ module hhd_way #(
         walk_turn <= entry3_index[7];
       end else if (walk_grant) begin
         walk_turn <= ~walk_half;
+      end
+
+      if (!walk_pending0 || (walk_grant && !walk_half)) begin
+        walk_wait0 <= 7'd0;
+      end else if (!walk_starved0) begin
+        walk_wait0 <= walk_wait0 + 7'd1;
+      end
+
+      if (!walk_pending1 || (walk_grant && walk_half)) begin
+        walk_wait1 <= 7'd0;
+      end else if (!walk_starved1) begin
+        walk_wait1 <= walk_wait1 + 7'd1;
       end
     end
   end

@@ -2,13 +2,13 @@
 
 # Runs of the top-level testbench with the probes bound in
 PROBE_TESTS ?= workload core_reset axi_reset light_bypass deep_half reports overflow registers way_paths \
-  deferred_report report_walk
+  deferred_report report_walk busy_half axi_reset_edge
 
 # Run the top-level testbench with the probes
 probes:
 	PROBE_TESTS="$(PROBE_TESTS)" scripts/probes.sh probes
 
-# Run the way bench near vote saturation
+# Run the way bench: votes near saturation, walk steps in update slots
 probes-way:
 	scripts/probes.sh way
 

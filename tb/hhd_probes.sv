@@ -407,6 +407,7 @@ module hhd_way_probe (
   input wire         in_valid,
   input wire         w3_epoch,
   input wire         w3_miss,
+  input wire         w3_pass,
   input wire         w1_valid,
   input wire [7:0]   w1_index,
   input wire         entry1_valid,
@@ -644,11 +645,14 @@ module hhd_way_probe (
     end
 
     // Follow each update's candidate through the ways, and note where it met the flip
-    if (w3_valid) begin
+    // An update that gave its slot to a walk, here or in an earlier way, passes on untouched.
+    if (w3_valid || w3_pass) begin
       int serial;
       serial = serials.size() > 0 ? serials.pop_front() : -1;
       if (serial < 0) begin
         error("boundary", cycle, $sformatf("%s: a candidate reached W3 that never entered the way", path));
+      end else if (w3_pass) begin
+        if (way < 7) passing[part][way + 1].push_back(serial);
       end else begin
         if (w3_epoch != epoch) absorbed_way[part][serial] = way;
         if (w3_miss && way < 7) passing[part][way + 1].push_back(serial);
@@ -792,6 +796,7 @@ bind hhd_way hhd_way_probe u_way_probe (
   .in_valid            (in_valid),
   .w3_epoch            (w3_epoch),
   .w3_miss             (w3_miss),
+  .w3_pass             (w3_pass),
   .w1_valid            (w1_valid),
   .w1_index            (w1_index),
   .entry1_valid        (entry1_valid),

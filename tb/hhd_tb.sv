@@ -43,6 +43,18 @@ module hhd_tb;
   localparam int DEFERRED_THRESHOLD = 2;
   localparam longint DEFERRED_WAIT = 4096;
 
+  // Busy deep half run: the interval start's bound under traffic (interface guide, Intervals),
+  // with no report deferred and at most two reports held (D = 0, R = 2), its service time for the
+  // polling reads, and the longest that the run waits before it calls the start lost
+  localparam longint BUSY_START_BOUND = 65 * (600 + 2);
+  localparam longint BUSY_POLL_GAP = 500;
+  localparam longint BUSY_GIVE_UP = 60000;
+  localparam int BUSY_FLOWS = 5;
+
+  // AXI reset edge run: the wait after its second interval start, longer than a start takes when
+  // the lanes are idle (a sweep of 128 stale words a bank, then the hub's reads)
+  localparam longint EDGE_START_WAIT = 3000;
+
   // Report walk run: offsets of the eviction after the THRESHOLD write that straddle the walk step,
   // and the crossings that fill the report path ahead of the deferred entries
   localparam int WALK_FIRST_OFFSET = 2;
@@ -66,7 +78,7 @@ module hhd_tb;
   // holder's last update is sent. They straddle the step when the holder's place in its deep half
   // is 70 in way 2 and 77 in way 5, whose updates arrive 15 cycles later. A place of 64 or more
   // also tests bit 6 of the walk pointer in the bucket compares.
-  localparam int BEHIND_FIRST = 134;
+  localparam int BEHIND_FIRST = 138;
   localparam int BEHIND_OFFSETS = 9;
 
   localparam int BG_IDLE = 0;
@@ -74,6 +86,7 @@ module hhd_tb;
   localparam int BG_MARKER = 2;
   localparam int BG_HALF0 = 3;
   localparam int BG_RANDOM = 4;
+  localparam int BG_ROTATE = 5;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
@@ -181,6 +194,9 @@ module hhd_tb;
   longint    marker_last [LANES];
   int        exclude_bucket [LANES];
   bit [63:0] half_key [LANES][8];
+  bit [63:0] rotate_key [LANES][BUSY_FLOWS];
+  int        rotate_count [LANES];
+  longint    rotate_last [LANES][BUSY_FLOWS];
 
   // Exact replay at an interval start, from the probes when they are compiled in
 `ifdef HHD_PROBES
@@ -327,6 +343,13 @@ module hhd_tb;
       BG_RANDOM: begin
         valid = 1'b1;
         key = random_key();
+      end
+      BG_ROTATE: begin
+        int turn;
+        turn = int'(index % longint'(rotate_count[lane]));
+        valid = 1'b1;
+        key = rotate_key[lane][turn];
+        rotate_last[lane][turn] = index;
       end
       default: begin
         valid = 1'b0;
@@ -844,7 +867,7 @@ module hhd_tb;
   endtask
 
   // Partition counters against the model
-  task automatic check_part_counters(int part, bit exact_reports);
+  task automatic check_part_counters(int part, bit exact_reports, longint extra_requests = 0);
     bit [31:0] value;
     longint    sure;
     longint    optional;
@@ -874,10 +897,10 @@ module hhd_tb;
       fail($sformatf("p%0d REPORT_LOST %0d outside model %0d to %0d", part, value, sure, sure + optional));
     end
     read_ok(part_register(part, 5), value);
-    if (value > 32'(model.light_requests[part]) ||
+    if (value > 32'(model.light_requests[part] + extra_requests) ||
         value < 32'(model.light_requests[part] - optional_requests[part])) begin
       fail($sformatf("p%0d LREQS %0d outside model %0d to %0d", part, value,
-                     model.light_requests[part] - optional_requests[part], model.light_requests[part]));
+                     model.light_requests[part] - optional_requests[part], model.light_requests[part] + extra_requests));
     end
   endtask
 
@@ -1843,9 +1866,15 @@ module hhd_tb;
     // Saturation of one counter in each row
     // Votes saturate at 2^24 - 1, which one flow would reach only after about 16.8 million
     // updates, so no run drives the votes to saturation; the light counters are driven to 255 here.
+    // Each pair of lanes fills its bank in one row at one request a cycle. Their requests in the
+    // other row are held to the other half of the banks, so that neither saturated bank gets more.
     $display("[cycle %0d] light: saturation at 255 in both rows", cycle);
     for (int lane = 0; lane < LANES; lane++) begin
-      pass_to_word(lane, lane < 2 ? 0 : 1, lane < 2 ? 2 : 6, lane < 2 ? 40 : 90, lane < 2 ? 7 : 1, 140, keys[lane]);
+      if (lane < 2) begin
+        pass_key(lane, {3'd2, 7'd40, 3'd7}, 0, 13, 13'h0000, 12, 1, 140, keys[lane]);
+      end else begin
+        pass_key(lane, 13'h1000, 12, 1, {3'd6, 7'd90, 3'd1}, 0, 13, 140, keys[lane]);
+      end
     end
     for (int step = 0; step < 140; step++) begin
       send(0, keys[0]);
@@ -1978,6 +2007,287 @@ module hhd_tb;
     check_all_entries(0, 1'b1);
   endtask
 
+  // Interval start while every update of one partition uses one deep half of way 0
+  // The walk that a THRESHOLD write or a deferral starts needs read slots in that half. The
+  // update gives one up when the walk has waited 64 cycles and goes on to the light rows, so the
+  // start is carried out within the bound, and each due entry is reported once.
+  task automatic busy_half_case(int part, bit half, int flows, bit with_entry, int deferred_keys, int value);
+    bit [7:0]   route [7];
+    bit         used [128];
+    bit [63:0]  entry_key;
+    bit [63:0]  crossing_keys [$];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    bit [31:0]  status;
+    bit [31:0]  intervals_before;
+    bit [31:0]  intervals;
+    bit [31:0]  value_read;
+    longint     start_cycle;
+    longint     waited;
+    longint     first_after;
+    longint     passes;
+    string      name;
+    name = $sformatf("busy_half p%0d half %0d, %0d flow%s%s%s, THRESHOLD %0d", part, half, flows, flows > 1 ? "s" : "",
+                     with_entry ? ", entry E" : "", deferred_keys > 0 ? $sformatf(", %0d deferred", deferred_keys) : "",
+                     value);
+    $display("[cycle %0d] %s: start", cycle, name);
+    wait_light_settled();
+    wait_ways_quiet();
+
+    // Pick the buckets of half h: one for each flow, one for E, the rest for deferred crossings
+    for (int bucket = 0; bucket < 128; bucket++) begin
+      used[bucket] = 1'b0;
+    end
+    for (int flow = 0; flow < flows; flow++) begin
+      int place;
+      do begin
+        place = random_below(128);
+      end while (used[place]);
+      used[place] = 1'b1;
+      route[0] = {half, 7'(place)};
+      key_with_bucket(1, route, rotate_key[part][flow]);
+    end
+    rotate_count[part] = flows;
+    entry_key = 64'd0;
+    if (with_entry) begin
+      int place;
+      do begin
+        place = random_below(128);
+      end while (used[place]);
+      used[place] = 1'b1;
+      route[0] = {half, 7'(place)};
+      key_with_bucket(1, route, entry_key);
+    end
+
+    for (int flow = 0; flow < flows; flow++) begin
+      $display("[cycle %0d] %s: flow %0d key %016h bucket %0d", cycle, name, flow, rotate_key[part][flow],
+               model.bucket_of(0, rotate_key[part][flow]));
+    end
+    if (with_entry) begin
+      $display("[cycle %0d] %s: E key %016h bucket %0d", cycle, name, entry_key, model.bucket_of(0, entry_key));
+    end
+
+    // Deferred crossings: rpt_ready low while entries of half h cross, so some wait in their buckets
+    if (deferred_keys > 0) begin
+      bit [31:0] deferred;
+      set_threshold(part, value);
+      wait_ways_quiet();
+      ready_mode = READY_LOW;
+      for (int index = 0; index < deferred_keys; index++) begin
+        int place;
+        bit [63:0] key;
+        do begin
+          place = random_below(128);
+        end while (used[place]);
+        used[place] = 1'b1;
+        route[0] = {half, 7'(place)};
+        key_with_bucket(1, route, key);
+        crossing_keys.push_back(key);
+      end
+      for (int round = 0; round < value; round++) begin
+        foreach (crossing_keys[index]) begin
+          send(part, crossing_keys[index]);
+        end
+      end
+      wait_lanes_empty();
+      wait_cycles(100);
+      read_ok(part_register(part, 4), deferred);
+      $display("[cycle %0d] %s: REPORT_DEFERRED %0d with rpt_ready low", cycle, name, deferred);
+      if (deferred == 0) begin
+        fail($sformatf("%s: no report was deferred, so the run did not reach its case", name));
+      end
+    end
+
+    // E three times, then the flows in every cycle
+    if (with_entry) begin
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        send(part, entry_key);
+        send_idle(part, 3);
+      end
+      wait_lanes_empty();
+      wait_cycles(20);
+    end
+    background[part] = BG_ROTATE;
+    wait_cycles(100);
+    if (deferred_keys > 0) begin
+      ready_mode = READY_ALWAYS;
+    end else begin
+      // Pause the flows over the THRESHOLD write, so that no update is tested while the model cannot
+      // tell which value it met. The walk gets free slots only for the few cycles of the response.
+      background[part] = BG_IDLE;
+      wait_cycles(CHAIN_SPAN);
+      set_threshold(part, value);
+      background[part] = BG_ROTATE;
+    end
+    wait_cycles(200);
+
+    // Start the interval and poll top STATUS until it is carried out. The reports made so far are
+    // matched first, so that the model stops opening crossings for entries already reported.
+    match_reports();
+    read_ok(18'h31008, intervals_before);
+    model_hold = 1'b1;
+    write_ok(18'h31000, 32'd1);
+    start_cycle = last_response_cycle;
+    do begin
+      wait_cycles(BUSY_POLL_GAP);
+      read_ok(18'h31004, status);
+    end while (status[2] && cycle - start_cycle < BUSY_GIVE_UP);
+    waited = cycle - start_cycle;
+    read_ok(18'h31008, intervals);
+    read_ok(part_register(part, 1), value_read);
+    $display("[cycle %0d] %s: top STATUS %02h, p%0d STATUS %02h, INTERVALS %0d after %0d cycles (bound %0d)", cycle,
+             name, status, part, value_read, intervals, waited, BUSY_START_BOUND);
+    if (status[2] || intervals != intervals_before + 1) begin
+      fail($sformatf("%s: start not carried out after %0d cycles of traffic (top STATUS %02h, p%0d STATUS %02h, INTERVALS %0d)",
+                     name, waited, status, part, value_read, intervals));
+    end else if (waited > BUSY_START_BOUND + BUSY_POLL_GAP) begin
+      fail($sformatf("%s: start carried out after %0d cycles, over the bound of %0d", name, waited, BUSY_START_BOUND));
+    end
+
+    // Stop the flows and find the flip from the flows' new entries, one update in every cycle
+    wait_cycles(50);
+    background[part] = BG_IDLE;
+    wait_lanes_empty();
+    wait_cycles(CHAIN_SPAN);
+    first_after = NEVER;
+    for (int flow = 0; flow < flows; flow++) begin
+      read_entry(part, 0, model.bucket_of(0, rotate_key[part][flow]), image, response, request_cycle, response_cycle);
+      if (response != OKAY || !image[127] || image[63:0] != rotate_key[part][flow] || image[87:64] == 24'd0) begin
+        fail($sformatf("%s: flow %0d's bucket after the start reads %s", name, flow, image_text(image)));
+      end else begin
+        longint first;
+        first = rotate_last[part][flow] - longint'(flows) * (longint'(image[87:64]) - 1);
+        if (first < first_after) begin
+          first_after = first;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      flip_at[lane] = lane == part ? first_after : cycle;
+    end
+    $display("[cycle %0d] %s: p%0d flipped with its update %0d", cycle, name, part, flip_at[part]);
+    resolve_interval();
+    drain_reports();
+    foreach (report_seen[index]) begin
+      if (report_cycle[index] > start_cycle - 600 && report_seen[index][4:3] == 2'(part)) begin
+        $display("[cycle %0d] %s: report at cycle %0d, key %016h count %0d way %0d", cycle, name, report_cycle[index],
+                 report_seen[index][95:32], report_seen[index][31:8], report_seen[index][2:0]);
+      end
+    end
+
+    // Updates that gave their slot to the walk went to the light rows
+    read_ok(part_register(part, 5), value_read);
+    passes = longint'(value_read) - model.light_requests[part];
+    $display("[cycle %0d] %s: %0d updates gave their slot to the walk", cycle, name, passes);
+    if (passes < -optional_requests[part] || passes > waited / 65 + 8) begin
+      fail($sformatf("%s: %0d light requests beyond the model, against at most one update in 65 cycles", name, passes));
+    end
+    if (passes > 0) begin
+      model.light_requests[part] += passes;
+    end
+    check_part_counters(part, 1'b0);
+
+    // E and every deferred crossing reported exactly once
+    if (with_entry) begin
+      int seen;
+      seen = reports_of(entry_key, part, 0);
+      $display("[cycle %0d] %s: E reported %0d times", cycle, name, seen);
+      if (value <= 3 && value > 0 && seen != 1) begin
+        fail($sformatf("%s: E (key %016h, 3 votes) reported %0d times, expected once", name, entry_key, seen));
+      end else if ((value > 3 || value == 0) && seen != 0) begin
+        fail($sformatf("%s: E reported %0d times with THRESHOLD %0d", name, seen, value));
+      end
+    end
+    foreach (crossing_keys[index]) begin
+      int seen;
+      seen = reports_of(crossing_keys[index], part, 0, value);
+      if (seen != 1) begin
+        fail($sformatf("%s: crossing key %016h reported %0d times, expected once", name, crossing_keys[index], seen));
+      end
+    end
+    set_threshold(part, 0);
+  endtask
+
+  task automatic test_busy_half();
+    int first;
+    first = random_below(LANES);
+    busy_half_case(first, 1'(random_below(2)), 1, 1'b1, 0, 3);
+    busy_half_case((first + 1) % LANES, 1'(random_below(2)), 1, 1'b0, 0, 0);
+    busy_half_case((first + 2) % LANES, 1'(random_below(2)), 1, 1'b0, 0, 1000000);
+    busy_half_case((first + 3) % LANES, 1'(random_below(2)), BUSY_FLOWS, 1'b1, 0, 3);
+    busy_half_case(first, 1'(random_below(2)), 1, 1'b0, DEFERRED_KEYS, DEFERRED_THRESHOLD);
+  endtask
+
+`ifdef HHD_PROBES
+  // AXI reset at the edge that completes a read's address handshake
+  // A zero-delay run gives every flop one view of that edge. Here the reset falls just after
+  // it, so the control flops take the read, and the request fields are put back to those of the
+  // previous transaction, as flops that the reset and the falling valid reached first would
+  // hold them. The core must not carry out a request built from that capture.
+  task automatic test_axi_reset_edge();
+    bit [31:0] data;
+    bit        held_write;
+    bit [17:2] held_address;
+    bit [31:0] held_data;
+    longint    tries;
+    $display("[cycle %0d] AXI reset edge: interval start, then wait for INTERVALS = 1", cycle);
+    write_ok(18'h31000, 32'd1);
+    tries = 0;
+    do begin
+      wait_cycles(200);
+      read_ok(18'h31008, data);
+      tries++;
+    end while (data != 32'd1 && tries < 100);
+    if (data != 32'd1) begin
+      fail($sformatf("INTERVALS reads %0d after the first start", data));
+    end
+
+    // A second start is the last transaction before the read, so its fields are the ones put back
+    $display("[cycle %0d] AXI reset edge: second interval start, carried out in the wait that follows", cycle);
+    write_ok(18'h31000, 32'd1);
+    wait_cycles(EDGE_START_WAIT);
+
+    // Offer the read of INTERVALS and split the capture at its handshake edge
+    $display("[cycle %0d] AXI reset edge: read of INTERVALS, axi_rst_n falls at its handshake edge", cycle);
+    @(negedge clk);
+    s_axi_araddr <= 18'h31008;
+    s_axi_arvalid <= 1'b1;
+    s_axi_rready <= 1'b1;
+    forever begin
+      @(negedge clk);
+      if (axi_clk === 1'b0 && s_axi_arready === 1'b1) begin
+        break;
+      end
+    end
+    held_write = dut.u_axi_bridge.link_write;
+    held_address = dut.u_axi_bridge.link_addr;
+    held_data = dut.u_axi_bridge.link_wdata;
+    @(posedge axi_clk);
+    #0.001;
+    axi_rst_n = 1'b0;
+    s_axi_arvalid = 1'b0;
+    dut.u_axi_bridge.link_write = held_write;
+    dut.u_axi_bridge.link_addr = held_address;
+    dut.u_axi_bridge.link_wdata = held_data;
+    $display("[cycle %0d] AXI reset edge: fields put back to write %0d address %05h data %08h", cycle, held_write,
+             {held_address, 2'b00}, held_data);
+    repeat (16) @(negedge clk);
+    s_axi_rready = 1'b0;
+    axi_rst_n = 1'b1;
+    wait_cycles(400);
+
+    // Only the transaction that the bridge had passed on may have reached the core
+    read_ok(18'h31008, data);
+    $display("[cycle %0d] AXI reset edge: INTERVALS %0d after the reset", cycle, data);
+    if (data != 32'd2) begin
+      fail($sformatf("INTERVALS reads %0d after an AXI reset at a read's handshake, expected 2 (%s)", data,
+                     data > 32'd2 ? "a start that nobody sent" : "the second start not carried out"));
+    end
+  endtask
+`endif
+
   // Report stream
   task automatic test_reports();
     bit [63:0] storm [LANES][64];
@@ -1988,6 +2298,9 @@ module hhd_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       set_threshold(lane, 6);
     end
+    // Let the walks that the writes start end first, or the runs of updates in one deep half
+    // below would take slots from them
+    wait_ways_quiet();
 
     // Many entries crossing at once, then one more update each
     $display("[cycle %0d] reports: 64 entries per partition cross the threshold in 64 cycles", cycle);
@@ -2287,6 +2600,8 @@ module hhd_tb;
     int        ways;
     ways = model.heavy_ways;
     set_threshold(0, 2);
+    // Let the walk that the write starts end before the scaffold's run in one deep half
+    wait_ways_quiet();
     $display("[cycle %0d] report_walk: scaffold over %0d ways in p0", cycle, ways);
     for (int bucket = 0; bucket < 256; bucket++) begin
       used[bucket] = 1'b0;
@@ -2419,6 +2734,7 @@ module hhd_tb;
     int        votes [32];
     $display("[cycle %0d] report_walk: p1 THRESHOLD 60 lowered to 10 over 32 entries of 4 to 19 votes", cycle);
     set_threshold(1, 60);
+    wait_ways_quiet();
     for (int index = 0; index < 32; index++) begin
       keys[index] = random_key();
       votes[index] = 4 + index % 16;
@@ -2509,8 +2825,10 @@ module hhd_tb;
       end
     end
 
-    // Scaffold and holders with THRESHOLD 0, so that nothing reports yet
+    // Scaffold and holders with THRESHOLD 0, so that nothing reports yet. The walk that the
+    // write starts ends before the scaffold's run in one deep half.
     set_threshold(part, 0);
+    wait_ways_quiet();
     for (int way = 0; way < ways - 1; way++) begin
       do begin
         route[way] = 8'(random_below(256));
@@ -3428,6 +3746,10 @@ module hhd_tb;
       "registers":       test_registers();
       "way_paths":       test_way_paths();
       "report_walk":     test_report_walk();
+      "busy_half":       test_busy_half();
+`ifdef HHD_PROBES
+      "axi_reset_edge":  test_axi_reset_edge();
+`endif
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     $display("[cycle %0d] test %s finished with %0d errors", cycle, test_name, errors);
