@@ -176,10 +176,11 @@ the candidate's bucket B is processed as follows, in this order of cases:
 #. B holds the candidate's key (a hit). The positive votes become
    sat24(positive + count). Nothing passes on.
 #. B holds another key (a miss). Let n = sat24(negative + count). If
-   n >= 8 x positive, compared on 27 bits, the candidate takes B with the
-   eviction flag set, and the old incumbent passes on with its positive votes
-   as its count and the candidate's epoch. Otherwise the negative votes become
-   n and the candidate passes on unchanged.
+   n >= 8 x positive, compared on 27 bits, the candidate takes B as in
+   case 1, but with the eviction flag set, and the old incumbent passes on
+   with its positive votes as its count and the candidate's epoch.
+   Otherwise the negative votes become n and the candidate passes on
+   unchanged.
 
 sat24 saturates at 16,777,215. A written bucket takes the candidate's epoch as
 its epoch bit. What passes on from the last way becomes a light request.
@@ -317,7 +318,7 @@ in a queue. Assume that ``rpt_ready`` stays high, no update arrives, and
 ``THRESHOLD`` is not written. Every deferred report is then loaded into its
 way's buffer within 600 + 16 x D + R cycles of the first cycle in which all
 of this holds, at most 12,100 cycles (8.6 us). Each AXI transaction that the
-block serves in that time adds its own service time, up to 4,110 cycles for
+block serves in that time adds its own service time, up to 4,116 cycles for
 an entry read, which takes the walk's slot first.
 
 Updates slow the walk down but cannot stop it. With the same assumptions
@@ -527,7 +528,7 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - 6
      - ``READ_TIMEOUTS``
      - RO
-     - Entry reads answered with SLVERR after 4,096 cycles
+     - Entry reads answered with SLVERR after 4,096 cycles at the way
    * - 0x20
      - 8
      - ``REPORT_LOST``
@@ -539,8 +540,8 @@ Index 7 is the partition's ``CTRL``, which only the top's ``CTRL`` reaches.
 Over AXI, an access to offset 0x1C and to indexes 9 to 63, and a write to
 index 8, return SLVERR.
 
-A new ``THRESHOLD`` applies to the report tests made after the write
-response. Tests made while the write is in progress use either the old or
+A new ``THRESHOLD`` applies to the report tests made after
+``s_axi_bvalid`` rises for the write. Tests made while the write is in progress use either the old or
 the new value, each test one of them.
 
 
@@ -549,11 +550,13 @@ AXI4-Lite behaviour
 
 The bridge takes one transaction at a time and answers it before it takes
 the next. A write needs its address and its data, which can arrive in either
-order or together. When the bridge is idle and ``s_axi_arvalid`` and
-``s_axi_awvalid`` are both high, the read goes first. A read that arrives
-after part of a write has been taken waits until that write has been
-answered. The response latency is not fixed. An entry read can take up to
-4,096 core cycles before it is answered.
+order or together. The bridge chooses at the first rising edge of
+``axi_clk`` at which it is idle and sees a valid: the read if
+``s_axi_arvalid`` is high at that edge, otherwise the write. A read that
+arrives after that choice waits until the write has been answered. The response latency is not fixed. An entry read is answered
+within 4,116 core cycles of its address handshake, the 4,096 cycles that it
+can wait at its way and the path, and later only while the hub holds an
+interval start (see Intervals).
 
 .. list-table::
    :header-rows: 1
@@ -569,9 +572,11 @@ answered. The response latency is not fixed. An entry read can take up to
    * - Write to a read-only register, any access to partition offset 0x1C
        or to partition index 8 to 63
      - SLVERR
-   * - Entry read with no free read slot within 4,096 cycles (read data 0)
+   * - Entry read with no free read slot within 4,096 cycles at its way (read
+       data 0)
      - SLVERR
-   * - Transaction in progress while the core is in reset
+   * - Transaction that the core had not answered when its reset reached
+       the bridge
      - SLVERR
    * - Read or write of a heavy entry at way slot ``HEAVY_WAYS`` or above
      - DECERR (2'b11)
@@ -597,9 +602,10 @@ sweep), and ``INTERVALS`` counts the start. At least one cycle later the
 start reaches all four partitions in the same cycle.
 
 A partition carries out the start when all its ways are quiet. A way is quiet
-when no report of either deep half is deferred, its report buffer is empty,
-no walk step is in flight, no owed entry is in its stages or on its way to
-the next way, no ``THRESHOLD`` write is being taken, and the update at its
+when no walk of either deep half is running (a deferral or a ``THRESHOLD``
+write starts one), its report buffer is empty, no walk step is in flight, no
+owed entry is in its stages or on its way to the next way, no ``THRESHOLD``
+write is being taken, and the update at its
 report test cannot be due (it is not placed at ``THRESHOLD`` votes or more,
 and it does not bring an unreported entry to ``THRESHOLD``). The partition
 decides in the first such cycle, from the one after the start reaches it,
@@ -656,8 +662,10 @@ Entry read against updates
    when both name the same bucket. In the last case the read returns the
    bucket as that update found it. It passes the same bucket compares as an
    update, so it sees all updates that entered the way before it and none
-   after it. If none of these slots comes within 4,096 cycles of the request,
-   the read returns SLVERR with data 0 and counts in ``READ_TIMEOUTS``. That
+   after it. If none of these slots comes within 4,096 cycles of the read's
+   arrival at its way, two cycles after ``cfg_req_valid``, the read is
+   answered 4,100 cycles after ``cfg_req_valid``, with SLVERR and data 0,
+   and counts in ``READ_TIMEOUTS``. That
    happens only when, for 4,096 cycles, each update uses the read's deep half
    in that way and a different bucket. A walk step never delays an entry
    read, because the read takes its slot first.
@@ -795,11 +803,14 @@ Core reset alone (``rst_n`` low, ``axi_rst_n`` high)
    empty, all light words read as zero, ``THRESHOLD`` is 0, the counters
    and the entry capture are 0, both epochs are 0, each partition holds 8
    credits, and the light rows sweep. While the core is in reset the bridge
-   takes no transaction, and one that it has already taken is answered with
-   SLVERR. The bridge learns of the reset through the register link, so it
-   can still take a transaction at the first or second rising edge of
-   ``axi_clk`` after ``rst_n`` falls, and that transaction is answered with
-   SLVERR. The bridge's state is unchanged. The first update taken is
+   takes no transaction. One that it has already taken is answered with
+   SLVERR if the core had not answered it when the reset reached the bridge,
+   and with OKAY if it had. The bridge learns of the reset through the
+   register link, so it can still take a transaction at the first or second
+   rising edge of ``axi_clk`` after ``rst_n`` falls, and that transaction is
+   answered with SLVERR. A write of which only the address or only the data
+   was taken at those edges is completed with its other half after the
+   reset, takes effect and is answered with OKAY. The bridge's state is unchanged. The first update taken is
    the one sampled at the third rising edge of ``clk`` after ``rst_n``
    rises, and it finds all buckets empty. The bridge takes transactions
    again a few ``axi_clk`` cycles after the core reset ends, so a master
@@ -816,7 +827,7 @@ AXI reset alone (``axi_rst_n`` low, ``rst_n`` high)
    the reset falls is abandoned. Updates, light requests, reports and all registers
    carry on. After the reset ends, the bridge holds ``s_axi_awready`` and
    ``s_axi_arready`` low until the core has finished the abandoned
-   transaction, which takes up to about 4,100 core cycles for an entry read.
+   transaction, which takes up to 4,116 core cycles for an entry read.
    An answer meant for the abandoned transaction is not given to a new
    one.
 
@@ -887,7 +898,7 @@ flop stage after the pin, and its outputs come straight from flops.
      - in
      - 14
      - [13] = 0: entry, with way [12:10], bucket [9:2], word [1:0].
-       [13] = 1: register, with index [5:0].
+       [13] = 1: register, with index [5:0]. Bits [12:6] are ignored.
    * - ``cfg_req_wdata``
      - in
      - 32
@@ -916,7 +927,8 @@ flop stage after the pin, and its outputs come straight from flops.
 
 At most one register request is outstanding, and exactly one
 ``cfg_rsp_valid`` pulse answers it. A write is answered within a few cycles,
-and an entry read within 4,096 cycles plus the pipeline. A write with index 7
+and an entry read within 4,100 cycles, when one that found no slot times out.
+A write with index 7
 and bit 0 set is answered at once and arms an interval start. The partition
 flips its epoch two cycles after the first cycle, from the one after the
 write, in which its ways are quiet as described in Intervals, and ``STATUS``
