@@ -133,6 +133,8 @@ module hhd_way #(
   reg         w4_epoch;
   reg         w4_write_half0;
   reg         w4_write_half1;
+  reg         write_high0;
+  reg         write_high1;
 
   reg  [63:0] hold_key;
   reg  [23:0] hold_positive;
@@ -369,9 +371,9 @@ module hhd_way #(
   // High-word write port: the update's write, or a walk step's flag alone
   // through the bit mask. The two never meet on one half, because a walk
   // step is granted only beside an update of the other half, or in the slot
-  // of an update that it takes, which then writes nothing.
-  wire        write_high0 = w4_write_half0 | walk4_write0;
-  wire        write_high1 = w4_write_half1 | walk4_write1;
+  // of an update that it takes, which then writes nothing. The enable has a
+  // register of its own, because the walk's flag register also drives 49
+  // mask bits, and their buffer chain made the clock gate's enable late.
   wire [6:0]  write_address_high0 = walk4_write0 ? walk4_index[6:0] : w4_index[6:0];
   wire [6:0]  write_address_high1 = walk4_write1 ? walk4_index[6:0] : w4_index[6:0];
   wire [63:0] write_mask_high0 = {15'h7FFF, {49{~walk4_write0}}};
@@ -793,10 +795,14 @@ module hhd_way #(
       walk4_write1 <= 1'b0;
       walk5_set <= 1'b0;
       walk6_set <= 1'b0;
+      write_high0 <= 1'b0;
+      write_high1 <= 1'b0;
     end else begin
       walk4_set <= walk_load;
       walk4_write0 <= walk_load & ~entry3_index[7];
       walk4_write1 <= walk_load & entry3_index[7];
+      write_high0 <= (w3_valid & ~w3_index[7]) | (walk_load & ~entry3_index[7]);
+      write_high1 <= (w3_valid & w3_index[7]) | (walk_load & entry3_index[7]);
       walk5_set <= walk4_set & ~(w3_valid & result_replace & w3_at_walk4);
       walk6_set <= walk5_set & ~(w3_valid & result_replace & w3_at_walk5);
     end
