@@ -25,7 +25,7 @@ PART_FINAL      := $(PART_WORK)/final
 PART_VIEWS      := $(PART_WORK)/views
 
 .PHONY: part-import part-floorplan part-place part-place-image part-floorplan-again part-place-again \
-        part-cts part-route part-final part-views part-latency part-image part-trunks
+        part-cts part-route part-eco part-final part-views part-latency part-image part-trunks
 
 # Import the netlist and the constraints.
 # The flow's make takes both files as old (-o), so that it never runs synthesis;
@@ -77,14 +77,35 @@ part-cts: $(PART_RESULTS)/3_6_place_repair_timing.odb
 	cp $(PART_RESULTS)/3_6_place_repair_timing.odb $(PART_RESULTS)/3_place.odb
 	$(PART_FLOW) do-cts
 
-# Global and detailed routing, fill cells
+# Global and detailed routing, fill cells, and a copy of the routed database
+# that the ECO starts from each time
 part-route:
 	$(PART_FLOW) do-route
+	cp -p $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_before_eco.odb
+
+# Routed ECO: the hold buffers that update inputs short of setup at SS do not
+# need at FF. The flow repairs hold with both corners in one session and pads
+# these inputs beyond what the fast corner alone needs. Each corner is timed in
+# a session of its own. The top's script serves, with no partition views and
+# with outputs left as they are (targets far below any slack).
+PART_ECO_REPORTS = $(PART_WORK)/reports/asap7/hhd_part/base
+PART_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(PART_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(PART_ECO_REPORTS) \
+  HHD_ECO_VIEWS= HHD_ECO_SDC=$(PART_SDC) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M5 \
+  HHD_ECO_INPUT_PORTS='upd_valid upd_key*'
+PART_ECO_SCRIPT = $(HHD_ROOT)/flow/hhd_top/eco_port_hold.tcl
+part-eco:
+	cp -p $(PART_RESULTS)/5_route_before_eco.odb $(PART_RESULTS)/5_route.odb
+	$(PART_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=slow $(PNR_EXE) -threads $(PART_CORES) -exit $(PART_ECO_SCRIPT)
+	$(PART_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=fast $(PNR_EXE) -threads $(PART_CORES) -exit $(PART_ECO_SCRIPT)
+	$(PART_ECO_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(PART_ECO_REPORTS)/5_eco_port_hold_drc.rpt \
+	HHD_ECO_SETUP_TARGET_PS=-1000 HHD_ECO_HOLD_KEEP_PS=0 HHD_ECO_HOLD_FLOOR_PS=-1000 HHD_ECO_PAD_SETUP_PS=0 \
+	HHD_ECO_INPUT_SETUP_TARGET_PS=10 HHD_ECO_INPUT_HOLD_KEEP_PS=5 \
+	$(PNR_EXE) -threads $(PART_CORES) -exit $(PART_ECO_SCRIPT)
 
 # Supply vias off the SRAM pin wires' line ends, then density fill, final
 # report, DEF and the GDS merged by KLayout. The via script edits the routed
 # database in place and finds nothing left to do when run again.
-part-final:
+part-final: part-eco
 	HHD_VIA_DB=$(PART_RESULTS)/5_route.odb HHD_VIA_MIN_SPACE_UM=0.040 \
 	$(PNR_EXE) -exit $(HHD_ROOT)/flow/hhd_part/supply_via_spacing.tcl
 	$(PART_FLOW) do-finish do-gds

@@ -1,4 +1,4 @@
-# Routed ECO on the top: hold buffers that output ports do not need
+# Routed ECO: hold buffers that ports do not need
 #
 # The flow repairs hold with the slow and the fast corner loaded in one
 # session. There the port budgets count from a register chosen for both
@@ -31,7 +31,10 @@
 #     one hold buffer ahead of each output below the hold floor, then route
 #     the changed nets again.
 # Both corners are timed one to a session, on extracted wires, under the
-# layout constraints, which keep their 40 ps output hold margin.
+# layout constraints (HHD_ECO_SDC), which keep their 40 ps output hold margin.
+# The partition runs it too, with no views (HHD_ECO_VIEWS empty), on its
+# update inputs only: there the flow left 30 ps of hold slack at FF on
+# upd_key while they missed setup at SS by up to 12.8 ps (hhd_part run 25).
 
 set step $::env(HHD_ECO_STEP)
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -46,12 +49,14 @@ proc load_corner {corner} {
       read_liberty $library
     }
   }
-  read_liberty $::env(HHD_ECO_VIEWS)/hhd_part_$corner.lib
+  if {$::env(HHD_ECO_VIEWS) ne ""} {
+    read_liberty $::env(HHD_ECO_VIEWS)/hhd_part_$corner.lib
+  }
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_db $::env(HHD_ECO_DB)
   set ::clock_tree_built 1
   set ::env(SIGNOFF_ROLE) $corner
-  source $::env(HHD_ROOT)/constraints/hhd_top.flow.sdc
+  source $::env(HHD_ECO_SDC)
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
@@ -257,7 +262,10 @@ set kit_libraries {}
 foreach flavour {LVT SLVT} {
   lappend kit_libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_SS_nldm_2*.lib*]]
 }
-foreach library [concat $kit_libraries [list $::env(HHD_ECO_VIEWS)/hhd_part_slow.lib $platform/lib/NLDM/fakeregfile_128x64.lib]] {
+if {$::env(HHD_ECO_VIEWS) ne ""} {
+  lappend kit_libraries $::env(HHD_ECO_VIEWS)/hhd_part_slow.lib
+}
+foreach library [concat $kit_libraries [list $platform/lib/NLDM/fakeregfile_128x64.lib]] {
   read_liberty $library
 }
 read_db $::env(HHD_ECO_DB)
