@@ -643,7 +643,9 @@ slower than the stream. While ``rpt_ready`` is held low or crossings keep
 the way buffers busy, the start waits, top ``STATUS`` bits 2 and 3 stay set,
 and no report is dropped. Other update traffic only slows the walks, so
 under it the start is carried out within 65 x (600 + 16 x D + R) cycles,
-plus the AXI transactions served meanwhile.
+plus the AXI transactions served meanwhile. With no report deferred, the
+start waits only for the walks that a ``THRESHOLD`` write started, and is
+carried out within 8,940 cycles of that write whatever the traffic.
 
 
 Where requests meet

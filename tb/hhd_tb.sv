@@ -47,9 +47,17 @@ module hhd_tb;
   // with no report deferred and at most two reports held (D = 0, R = 2), its service time for the
   // polling reads, and the longest that the run waits before it calls the start lost
   localparam longint BUSY_START_BOUND = 65 * (600 + 2);
-  localparam longint BUSY_POLL_GAP = 500;
+  localparam longint BUSY_POLL_GAP = 200;
+
+  // With nothing deferred the start waits only for the walks that the THRESHOLD write started:
+  // 8,340 cycles for the walks under traffic and 600 for the start, counted from the write
+  localparam longint BUSY_LAP_BOUND = 8340 + 600;
   localparam longint BUSY_GIVE_UP = 60000;
   localparam int BUSY_FLOWS = 5;
+
+  // Votes of each way-0 entry in front of a flow held in way 1: eight times as many misses outlast
+  // the flow at every other cycle through the whole run (about 9,300 cycles)
+  localparam int BUSY_SCAFFOLD_VOTES = 1000;
 
   // AXI reset edge run: the wait after its second interval start, longer than a start takes when
   // the lanes are idle (a sweep of 128 stale words a bank, then the hub's reads)
@@ -1785,7 +1793,11 @@ module hhd_tb;
     if (response != OKAY || data != 32'h000ABCDE) begin
       fail($sformatf("first read after the AXI reset: response %0d data %08h, expected OKAY 000abcde", response, data));
     end
+    // The first write after the reset offers its data ahead of its address, so a bridge that
+    // left the reset holding the address of an earlier transaction would use it
+    write_gap = -2;
     write_ok(part_register(2, 0), 32'h0000_0777);
+    write_gap = 0;
     model.threshold[2] = 32'h777;
     expect_register(part_register(2, 0), 32'h777, "p2 THRESHOLD after the AXI reset");
     quiesce(200);
@@ -2028,6 +2040,7 @@ module hhd_tb;
     longint     waited;
     longint     first_after;
     longint     passes;
+    longint     threshold_cycle;
     string      name;
     name = $sformatf("busy_half p%0d half %0d, %0d flow%s%s%s, THRESHOLD %0d", part, half, flows, flows > 1 ? "s" : "",
                      with_entry ? ", entry E" : "", deferred_keys > 0 ? $sformatf(", %0d deferred", deferred_keys) : "",
@@ -2119,6 +2132,7 @@ module hhd_tb;
       background[part] = BG_IDLE;
       wait_cycles(CHAIN_SPAN);
       set_threshold(part, value);
+      threshold_cycle = last_response_cycle;
       background[part] = BG_ROTATE;
     end
     wait_cycles(200);
@@ -2144,6 +2158,9 @@ module hhd_tb;
                      name, waited, status, part, value_read, intervals));
     end else if (waited > BUSY_START_BOUND + BUSY_POLL_GAP) begin
       fail($sformatf("%s: start carried out after %0d cycles, over the bound of %0d", name, waited, BUSY_START_BOUND));
+    end else if (deferred_keys == 0 && cycle - threshold_cycle > BUSY_LAP_BOUND + BUSY_POLL_GAP + 50) begin
+      fail($sformatf("%s: start carried out %0d cycles after the THRESHOLD write, over the bound of %0d", name,
+                     cycle - threshold_cycle, BUSY_LAP_BOUND));
     end
 
     // Stop the flows and find the flip from the flows' new entries, one update in every cycle
@@ -2210,6 +2227,135 @@ module hhd_tb;
     set_threshold(part, 0);
   endtask
 
+  // Interval start while each partition has two flows at line rate held in way 1
+  // The flows alternate cycle by cycle. Their way-0 buckets lie in different deep halves and hold
+  // scaffold entries that take their misses, so the walks of way 0 find a free slot every other
+  // cycle, while both flows live in one deep half of way 1 and keep it busy in every cycle. Only
+  // the slots that the walk of way 1 takes let it end. The halves alternate by partition.
+  // THRESHOLD is written 0, so the writes start the walks with the flows running and nothing is
+  // reported.
+  task automatic busy_later_way_case();
+    bit [7:0]   route [7];
+    bit [63:0]  scaffold [LANES][2];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    bit [31:0]  status;
+    bit [31:0]  intervals_before;
+    bit [31:0]  intervals;
+    bit [31:0]  value_read;
+    longint     start_cycle;
+    longint     waited;
+    longint     passes;
+    longint     threshold_cycle;
+    string      name;
+    name = "busy_half every partition, two flows held in one half of way 1";
+    $display("[cycle %0d] %s: start", cycle, name);
+    wait_light_settled();
+    wait_ways_quiet();
+
+    // Flow and scaffold keys that share their way-0 buckets
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [6:0] places [2];
+      places[0] = 7'(random_below(128));
+      do begin
+        places[1] = 7'(random_below(128));
+      end while (places[1] == places[0]);
+      for (int flow = 0; flow < 2; flow++) begin
+        route[0] = {1'(flow), 7'(random_below(128))};
+        route[1] = {1'(lane % 2), places[flow]};
+        key_with_bucket(2, route, rotate_key[lane][flow]);
+        do begin
+          key_with_bucket(1, route, scaffold[lane][flow]);
+        end while (scaffold[lane][flow] == rotate_key[lane][flow]);
+        $display("[cycle %0d] %s: p%0d flow %0d key %016h, way-0 bucket %0d, way-1 bucket %0d", cycle, name, lane, flow,
+                 rotate_key[lane][flow], route[0], route[1]);
+        repeat (BUSY_SCAFFOLD_VOTES) send(lane, scaffold[lane][flow]);
+      end
+      rotate_count[lane] = 2;
+    end
+    wait_lanes_empty();
+    wait_cycles(CHAIN_SPAN);
+
+    // The flows at line rate, and a THRESHOLD write of 0 to each partition under them
+    for (int lane = 0; lane < LANES; lane++) begin
+      background[lane] = BG_ROTATE;
+    end
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_threshold(lane, 0);
+      if (lane == 0) begin
+        threshold_cycle = last_response_cycle;
+      end
+    end
+    wait_cycles(200);
+
+    // Start the interval and poll top STATUS until it is carried out
+    read_ok(18'h31008, intervals_before);
+    model_hold = 1'b1;
+    write_ok(18'h31000, 32'd1);
+    start_cycle = last_response_cycle;
+    do begin
+      wait_cycles(BUSY_POLL_GAP);
+      read_ok(18'h31004, status);
+    end while (status[2] && cycle - start_cycle < BUSY_GIVE_UP);
+    waited = cycle - start_cycle;
+    read_ok(18'h31008, intervals);
+    $display("[cycle %0d] %s: top STATUS %02h, INTERVALS %0d after %0d cycles (bound %0d)", cycle, name, status,
+             intervals, waited, BUSY_START_BOUND);
+    if (status[2] || intervals != intervals_before + 1) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_ok(part_register(lane, 1), value_read);
+        $display("[cycle %0d] %s: p%0d STATUS %02h", cycle, name, lane, value_read);
+      end
+      fail($sformatf("%s: start not carried out after %0d cycles of traffic (top STATUS %02h, INTERVALS %0d)", name,
+                     waited, status, intervals));
+    end else if (cycle - threshold_cycle > BUSY_LAP_BOUND + BUSY_POLL_GAP + 50) begin
+      fail($sformatf("%s: start carried out %0d cycles after the first THRESHOLD write, over the bound of %0d", name,
+                     cycle - threshold_cycle, BUSY_LAP_BOUND));
+    end
+
+    // Stop the flows and find each partition's flip. After it the flows' way-0 buckets are stale,
+    // so each flow's entry there holds exactly its updates after the flip.
+    wait_cycles(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      background[lane] = BG_IDLE;
+    end
+    wait_lanes_empty();
+    wait_cycles(CHAIN_SPAN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      flip_at[lane] = NEVER;
+      for (int flow = 0; flow < 2; flow++) begin
+        read_entry(lane, 0, model.bucket_of(0, rotate_key[lane][flow]), image, response, request_cycle, response_cycle);
+        if (response != OKAY || !image[127] || image[63:0] != rotate_key[lane][flow] || image[87:64] == 24'd0) begin
+          fail($sformatf("%s: p%0d flow %0d's way-0 bucket after the start reads %s", name, lane, flow,
+                         image_text(image)));
+        end else if (rotate_last[lane][flow] - 2 * (longint'(image[87:64]) - 1) < flip_at[lane]) begin
+          flip_at[lane] = rotate_last[lane][flow] - 2 * (longint'(image[87:64]) - 1);
+        end
+      end
+      $display("[cycle %0d] %s: p%0d flipped with its update %0d", cycle, name, lane, flip_at[lane]);
+    end
+    resolve_interval();
+    drain_reports();
+
+    // Updates that gave their slot to a walk went to the light rows
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_ok(part_register(lane, 5), value_read);
+      passes = longint'(value_read) - model.light_requests[lane];
+      $display("[cycle %0d] %s: p%0d, %0d updates gave their slot to a walk", cycle, name, lane, passes);
+      if (passes < -optional_requests[lane] || passes > 2 * (waited / 65) + 16) begin
+        fail($sformatf("%s: p%0d %0d light requests beyond the model, against at most one update in 65 cycles a way",
+                       name, lane, passes));
+      end
+      if (passes > 0) begin
+        model.light_requests[lane] += passes;
+      end
+      check_part_counters(lane, 1'b0);
+    end
+  endtask
+
   task automatic test_busy_half();
     int first;
     first = random_below(LANES);
@@ -2218,6 +2364,7 @@ module hhd_tb;
     busy_half_case((first + 2) % LANES, 1'(random_below(2)), 1, 1'b0, 0, 1000000);
     busy_half_case((first + 3) % LANES, 1'(random_below(2)), BUSY_FLOWS, 1'b1, 0, 3);
     busy_half_case(first, 1'(random_below(2)), 1, 1'b0, DEFERRED_KEYS, DEFERRED_THRESHOLD);
+    busy_later_way_case();
   endtask
 
 `ifdef HHD_PROBES
