@@ -30,8 +30,12 @@ export SKIP_REPORT_METRICS   = 1
 # of it buffers and larger drivers for the 60 ps transition limit. The strip
 # holds four partitions beside 156 um of the top's own width (center banks and
 # end channels), and 20 um of channels over their height.
+# A growth of 1.344 rather than 1.35 keeps the outline at 214.704 x 146.880 um,
+# for which the top's channels, halos and anchors are laid out. With the cells
+# of the walk's slot take (0.3% more), 1.35 rounded the height up one row pair
+# to 147.420 um, and the top then missed setup in its report merge.
 export HHD_UTILIZATION      = 0.62
-export HHD_CELL_GROWTH      = 1.35
+export HHD_CELL_GROWTH      = 1.344
 export HHD_STRIP_ASPECT     = 6
 export HHD_STRIP_PARTITIONS = 4
 export HHD_STRIP_CHANNELS   = 20
