@@ -1793,10 +1793,10 @@ module hhd_tb;
     if (response != OKAY || data != 32'h000ABCDE) begin
       fail($sformatf("first read after the AXI reset: response %0d data %08h, expected OKAY 000abcde", response, data));
     end
-    // The first write after the reset offers its data four AXI cycles ahead of its address, so a
+    // The first write after the reset offers its data 20 AXI cycles ahead of its address, so a
     // bridge that left the reset with the address marked taken would pass the data on with the
-    // fields of the read before it
-    write_gap = -8;
+    // fields of the read before it, and have it answered, before the address came
+    write_gap = -40;
     write_ok(part_register(2, 0), 32'h0000_0777);
     write_gap = 0;
     model.threshold[2] = 32'h777;
