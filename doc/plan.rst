@@ -1252,9 +1252,17 @@ for other synthesis settings, so both levels pass the size check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``7315812``: no file under ``rtl/`` has changed
-since, and the layouts and sign-off runs from ``hhd_part`` run 21 and
-``hhd_top`` run 21 on are built from it. The freeze at ``b75a529`` (the
+The RTL is frozen at commit ``2c5e5bb``: no file under ``rtl/`` has changed
+since, and the layouts and sign-off runs from ``hhd_part`` run 26 and
+``hhd_top`` run 31 on are built from it. The freeze at ``7315812`` was
+reopened for two faults. A deep half that every update of its way used gave
+the report walk no slot, so an interval start waited for as long as such
+traffic lasted (design review, W4), and an AXI reset asserted at the edge of
+a handshake could hand the core a request that mixed two transactions. The
+walk now takes an update's slot after 64 cycles, the bridge raises a request
+only from a capture held over a clean edge, the partitions reset only the
+valids of their outputs, and the high-word write enable has a register of
+its own (``hhd_part`` run 25). The freeze at ``b75a529`` (the
 report walk) was reopened because the four-state simulation of the
 synthesized netlists showed the walk's early report test reading a stale
 bucket's stored flag and count, whose SRAM words may never have been

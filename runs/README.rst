@@ -222,6 +222,35 @@ hhd_part
      - 11
      - 0
      - 64.4%
+   * - 25 ``make all`` from a clean checkout of ``2659959``, the walk's
+       slot take and the bridge's held request (``hhd_top-32-walk-slot.rst``)
+     - SIGNOFF FAIL on slack (the high-word write gate's enable and the
+       update inputs); stopped in sign-off
+     - -13.3
+     - -256.5
+     - +9.0
+     - not recorded
+     - 0
+     - not recorded
+   * - 26 layout of ``3529b48`` (own write enable register, port hold ECO),
+       sign-off at ``68b0aa6``
+     - SIGNOFF OPEN (area goal), recorded and withdrawn; outline 211.680 x
+       147.420 um
+     - +8.0
+     - 0
+     - +9.5
+     - not recorded
+     - 0
+     - 12,341 um2
+   * - 27 layout of ``8fd8c07`` (outline of runs 18 to 24), sign-off at
+       ``30e4161``
+     - SIGNOFF OPEN (area goal), recorded
+     - +8.3
+     - 0
+     - +8.7
+     - not recorded
+     - 0
+     - 12,263 um2
 
 hhd_top
 -------
@@ -489,4 +518,42 @@ hhd_top
      - -0.2 (flow's estimate)
      - 4,552
      - 91
+     - not recorded
+   * - 30 top on the views of partition run 25 (``2659959``)
+     - routed; stopped before sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 31 top on partition run 26's views (``3529b48``), sign-off at
+       ``42d2dbc``
+     - SIGNOFF FAIL on slack (report merge) and port buffers
+       (``rpt_ready``); stopped in sign-off
+     - -30.7
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - 32 layout of ``8fd8c07`` on partition run 27's views, sign-off at
+       ``30e4161``
+     - SIGNOFF FAIL on slack and slew (both listed since), and levels (the
+       partition's sign-off still ran; ``--only levels`` afterwards reads
+       OPEN); IR passes; recorded
+     - -28.5
+     - -124.7
+     - +4.9
+     - not recorded
+     - 0
+     - 16,235 um2
+   * - trial: the report merge held between the hub and the banks, on run
+       32's floorplan
+     - stopped after placement: light row 1's bank 6 sweep path -389 ps
+     - -389 (flow's estimate)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
      - not recorded
