@@ -279,7 +279,7 @@ The first update taken is the one sampled at the third rising edge of ``clk``
 after ``rst_n`` rises. ``axi_rst_n`` alone resets only the bridge. The core
 keeps counting, and after the reset the bridge holds ``s_axi_awready`` and
 ``s_axi_arready`` low until the core has finished the abandoned transaction, which takes up to
-4,116 ``clk`` cycles for an entry read. The full behaviour, including
+4,118 ``clk`` cycles for an entry read. The full behaviour, including
 which transactions take effect, is in the wukari-hhd interface guide
 (Resets).
 

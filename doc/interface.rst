@@ -318,7 +318,7 @@ in a queue. Assume that ``rpt_ready`` stays high, no update arrives, and
 ``THRESHOLD`` is not written. Every deferred report is then loaded into its
 way's buffer within 600 + 16 x D + R cycles of the first cycle in which all
 of this holds, at most 12,100 cycles (8.6 us). Each AXI transaction that the
-block serves in that time adds its own service time, up to 4,116 cycles for
+block serves in that time adds its own service time, up to 4,118 cycles for
 an entry read, which takes the walk's slot first.
 
 Updates slow the walk down but cannot stop it. With the same assumptions
@@ -554,7 +554,7 @@ order or together. The bridge chooses at the first rising edge of
 ``axi_clk`` at which it is idle and sees a valid: the read if
 ``s_axi_arvalid`` is high at that edge, otherwise the write. A read that
 arrives after that choice waits until the write has been answered. The response latency is not fixed. An entry read is answered
-within 4,116 core cycles of its address handshake, the 4,096 cycles that it
+within 4,118 core cycles of its address handshake, the 4,096 cycles that it
 can wait at its way and the path, and later only while the hub holds an
 interval start (see Intervals).
 
@@ -829,7 +829,7 @@ AXI reset alone (``axi_rst_n`` low, ``rst_n`` high)
    the reset falls is abandoned. Updates, light requests, reports and all registers
    carry on. After the reset ends, the bridge holds ``s_axi_awready`` and
    ``s_axi_arready`` low until the core has finished the abandoned
-   transaction, which takes up to 4,116 core cycles for an entry read.
+   transaction, which takes up to 4,118 core cycles for an entry read.
    An answer meant for the abandoned transaction is not given to a new
    one.
 
@@ -929,7 +929,7 @@ flop stage after the pin, and its outputs come straight from flops.
 
 At most one register request is outstanding, and exactly one
 ``cfg_rsp_valid`` pulse answers it. A write is answered within a few cycles,
-and an entry read within 4,100 cycles, when one that found no slot times out.
+and an entry read within 4,102 cycles, 4,100 when it times out.
 A write with index 7
 and bit 0 set is answered at once and arms an interval start. The partition
 flips its epoch two cycles after the first cycle, from the one after the
