@@ -262,13 +262,17 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        so the half's walk never gets a slot, its deferred report waits, and
        an interval start waits with it.
      - High
-     - A walk that has waited 64 cycles for a slot takes the slot of the
-       next update of its half that owes no report, and that update goes to
-       the light rows (interface guide, Reports). A step then waits at most
-       64 cycles under any traffic.
-     - Bench run ``busy_half`` (one flow, five flows and deferred crossings
-       in one half at line rate, each interval start within its bound) and
-       the way bench's ``walk_take``
+     - A walk step also reads beside an update that takes its bucket from
+       the bypass, so one flow at line rate, or two or three in turn, leave
+       the walk its reads. While every update of a half needs its read, the
+       walk waits, and a partition stops waiting for its walks after 4,096
+       settled cycles and carries the entries of that half over the start,
+       whose reports the walk still makes (interface guide, Reports and
+       Intervals). Every update is counted in every way that it reaches.
+     - Bench run ``busy_half`` (a flow beside a walk, one flow, five flows
+       and deferred crossings in one half at line rate, two flows held in
+       way 1, each interval start within its bound and each due entry
+       reported once) and the way bench
      - Fixed
    * - W5
      - A flip decided in the cycle of the last live tests needs the quiet

@@ -628,13 +628,15 @@ with its reason:
 - Nine kinds of surviving mutant are listed, each with the reason that no
   port shows it or that the bench does not reach it.
 
-A deep half that every update of its way uses, for example one flow at line
-rate whose entry is in that way, slows the report walk but cannot hold it.
-After 64 cycles without a slot the walk takes the slot of the half's next
-update, and that update becomes a light request, at most one update in 65
-(wukari-hhd interface guide, Reports and Intervals). Its deferred reports are
-made and an interval start is carried out within the bound that the guide
-gives.
+A report walk reads a deep half only in cycles in which the update there
+leaves the read free. One flow at line rate, or two or three in turn, leave
+it free in every cycle, because each of their updates takes its bucket from
+the bypass. Four or more flows in turn in their own buckets of one half hold
+that half's walk, and a deferred report of an idle entry there waits for as
+long as that traffic lasts. An interval start waits for running walks for at
+most 4,096 settled cycles and then carries the entries of such a half over
+the start, and their reports are made afterwards (wukari-hhd interface guide,
+Reports and Intervals). Every update is counted in the ways that it reaches.
 
 Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early

@@ -218,9 +218,9 @@ An update to a bucket sees the results of all older updates to it, so each
 way gives the result of processing its candidates one at a time in the order
 they arrive. A model that processes the updates of a lane one at a time,
 through all ways, predicts the key and votes of each bucket. The exception
-is an update that gives its slot to a report walk (see Reports), which
-skips the remaining ways and becomes a light request. The reported
-flag and the report path depend on cycle timing and are described below.
+is a candidate that reaches a carried entry whose report is due while the
+way's report buffer is busy (see Intervals). The reported flag and the
+report path depend on cycle timing and are described below.
 
 
 Light rows
@@ -264,23 +264,28 @@ A deferred report is made by the entry's next update or by the way's walk,
 whichever comes first. While a report of a deep half is deferred, the way
 walks the 128 buckets of that half in order, one bucket in each cycle in
 which the walk can read it. That is a cycle in which the way's report buffer
-is empty, no update of the way uses that deep half, and no entry read of the
-way takes its slot. If both halves can be walked, they alternate. When the
-walk of a half has waited 64 cycles without such a cycle, it takes the slot
-of the next candidate of that half, as long as the buffer is empty, no
-entry read waits in the way and the candidate owes no report. That candidate
-is not counted in this way. It skips the remaining ways and becomes a light
-request with its count, as if every way had missed it, so a walk step waits
-at most 64 cycles whatever the traffic. A walk
-step reads the bucket, sees every update that entered the way before it, and
-makes the same test without adding votes. When the report is due and the
-buffer is still empty, the step loads the report with the bucket's positive
-votes and sets the flag. An update's report in the same cycle goes into the
-buffer ahead of it. When a walk step finds the buffer not empty, the report
-stays deferred, and the walk of that half goes back to that bucket and tests
-it again first once the buffer is empty. The walk of a half stops once it has
-tested 128 buckets in a row, a whole lap, with no report of that half
-deferred.
+is empty, no entry read of the way takes the cycle's slot or waits in that
+half, and the cycle's update leaves the half's read free. An update leaves
+it free when it is of the other half, or when one of the three updates
+ahead of it in the way has its bucket, because it then takes the bucket
+from the bypass. If both halves can be walked, they alternate. A walk step
+reads the bucket, sees every update that entered the way before it, and
+makes the same test without adding votes. A step at the bucket of the
+update beside it counts as tested, because that update makes the test as
+it leaves the bucket. When the report is due, the buffer is still empty and
+no flag of an earlier step waits to be written, the step loads the report
+with the bucket's positive votes and sets the flag. An update's report in
+the same cycle goes into the buffer ahead of it. When a walk step finds the
+buffer not empty or an earlier flag waiting, the report stays deferred, and
+the walk of that half goes back to that bucket and tests it again first.
+The walk of a half stops once it has tested 128 buckets in a row, a whole
+lap, with no report of that half deferred.
+
+The flag is written in the first cycle in which the high-word port of its
+half is free. That is a cycle in which the update leaving the way is of the
+other half, or is followed within three cycles by an update of its own
+bucket, which then writes the bucket with its result. Until the flag is
+written, every update, walk step and entry read of that bucket sees it.
 
 A write to ``THRESHOLD`` takes effect for all report tests from one cycle
 on, and starts a walk of every half of every way, so entries that are
@@ -291,7 +296,7 @@ reports and clears nothing.
 
 An update that entered way 0 before its partition flipped to a new interval
 carries the old epoch through every way. The bucket that it writes stays
-stale, and it makes no report.
+stale, and it makes no report of its own.
 
 The way buffers of a partition drain round robin, one a cycle, into a
 partition queue of 16 entries. A buffer moves only when the queue has room.
@@ -321,13 +326,15 @@ of this holds, at most 12,100 cycles (8.6 us). Each AXI transaction that the
 block serves in that time adds its own service time, up to 4,118 cycles for
 an entry read, which takes the walk's slot first.
 
-Updates slow the walk down but cannot stop it. With the same assumptions
-but any update traffic, every deferred report is loaded within
-65 x (600 + 16 x D + R) cycles, at most 786,500 cycles (562 us), and a walk
-that a ``THRESHOLD`` write starts with nothing deferred ends within 8,340
-cycles of the write reaching the way (128 steps of 65 cycles and the
-pipeline). While one flow at line rate uses one deep half, at most one of
-its updates in 65 goes to the light rows instead of its entry.
+Updates slow the walk of a half down, and can hold it. One flow at line
+rate in a deep half, or two or three flows in turn there, leave the half's
+read and its flag port free in every cycle, so they do not hold the walk.
+While every update of a half needs that half's read,
+because none of the three updates ahead of it has its bucket, the walk of
+that half makes no step, and a deferred report of an idle entry there waits
+for as long as that traffic lasts. Four or more flows in turn in their own
+buckets of one half do that. An interval start does not wait for such a
+walk (see Intervals).
 
 An entry that is evicted while its report is deferred passes on with its
 positive votes as its count and marked as owed. The next way that keeps it
@@ -342,9 +349,10 @@ in these cases:
   before the report is made.
 - A core reset clears every bucket.
 
-An interval start never loses a deferred report, because each partition
-flips only when it has none (see Intervals). An entry read shows a deferred
-entry with its reported flag clear and has no effect on it.
+An interval start loses no due report. An entry that is due when its
+partition flips is carried over the start, and its report is made after the
+flip (see Intervals). An entry read shows a deferred entry with its reported
+flag clear and has no effect on it.
 
 
 Address map
@@ -498,10 +506,9 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - ``STATUS``
      - RO
      - [0] partition epoch, [1] interval start received and not yet
-       carried out, [2] reports wait in the ways (a report is deferred, a
-       walk is running, a way buffer holds a report, or an owed entry is
-       on its way between ways), one cycle late, [6:4] ``HEAVY_WAYS``,
-       other bits zero
+       carried out, [2] reports wait in the ways (a way is not settled, or
+       a walk is running and has not yet been waited for 4,096 cycles, see
+       Intervals), one cycle late, [6:4] ``HEAVY_WAYS``, other bits zero
    * - 0x08
      - 2
      - ``UPDATES``
@@ -516,9 +523,9 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - 4
      - ``REPORT_DEFERRED``
      - RO
-     - Report tests of updates that found the way's buffer busy, one
-       count for each such test. Walk steps that defer are
-       not counted.
+     - Report tests of updates that found the way's buffer busy or taken
+       by a carried entry's report, and carried entries held against an
+       update, one count for each. Walk steps that defer are not counted.
    * - 0x14
      - 5
      - ``LREQS``
@@ -601,21 +608,25 @@ all 16 light banks switch in one cycle (epoch flip, all words stale, a new
 sweep), and ``INTERVALS`` counts the start. At least one cycle later the
 start reaches all four partitions in the same cycle.
 
-A partition carries out the start when all its ways are quiet. A way is quiet
-when no walk of either deep half is running (a deferral or a ``THRESHOLD``
-write starts one), its report buffer is empty, no walk step is in flight, no
-owed entry is in its stages or on its way to the next way, no ``THRESHOLD``
-write is being taken, and the update at its
-report test cannot be due (it is not placed at ``THRESHOLD`` votes or more,
-and it does not bring an unreported entry to ``THRESHOLD``). The partition
-decides in the first such cycle, from the one after the start reaches it,
-and flips its epoch two cycles after that cycle. All buckets of all its ways
-become empty at the flip. The report test of the deciding cycle makes no
-report, and the one of the next cycle finds its buffer empty, so none of the
-tests before the flip is deferred. While crossings are being made in every
-cycle, the start waits with them. Normally the first cycle is quiet, so the four partitions flip
-together. A report deferred between the hub's read and the start's arrival
-holds its partition back until the walk has made the report, and the other
+A way is settled when its report buffer is empty, no walk step is at its
+test, no owed entry is in its stages or on its way to the next way, no
+``THRESHOLD`` write is being taken, and the update at its report test cannot
+load the buffer (it is not placed at ``THRESHOLD`` votes or more, it does not
+bring an unreported entry to ``THRESHOLD``, and it does not reach a carried
+entry that is due). A way is quiet when it is settled and no walk of either
+deep half is running or in flight (a deferral or a ``THRESHOLD`` write starts
+one). Each partition counts the cycles in which all its ways are settled and
+a walk runs in one of them, and clears the count once no walk runs. It
+carries out the start in the first cycle, from the one after the start
+reaches it, in which all its ways are quiet, or in which they are settled
+and the count has reached 4,096. It flips its epoch two cycles after that
+cycle. The report test of the deciding cycle makes no report, and the one
+of the next cycle finds its buffer empty, so none of the tests before the
+flip is deferred outside a running walk. While crossings are being made in
+every cycle, the start waits with them. Normally the first cycle is quiet,
+so the four partitions flip together. A report deferred between the hub's
+read and the start's arrival holds its partition back until the walk has
+made the report or has run for 4,096 settled cycles, and the other
 partitions flip without it. The late partition's light requests carry the
 old epoch until it flips, so they are counted in ``LSTALE`` and not in the
 new interval's counters. ``STATUS`` bit 2 clears once all partitions have
@@ -624,6 +635,22 @@ Meanwhile top ``STATUS`` bit 3 is set while a partition that has not flipped
 yet has reports waiting. An entry read that reaches its way after the flip
 finds the bucket empty. An access that the bridge takes after a read of
 ``STATUS`` with bit 2 clear sees the new interval everywhere.
+
+All buckets of all its ways become empty at the flip. Each entry that is
+live in a deep half whose walk is still running at the flip is carried over
+the start, and so is an entry carried from an earlier start whose walk has
+not ended. A carried entry reads as empty and takes a new candidate as an
+empty bucket does, but the walk of its half goes on testing it with the
+entry's own key, votes and flag, and makes its report when it is due. A
+candidate that reaches a carried entry whose report is due makes that report
+first, with the entry's key and positive votes, when the way's buffer is
+empty, and then takes the bucket. The candidate's own report, if due, is
+then deferred. When the buffer is busy, the carried entry keeps its bucket
+and its votes, the candidate passes on unchanged as after a miss, without a
+vote, and the carried report is deferred, so the walk of that half runs
+again. An entry is no longer carried once the walk of its half ends or a
+candidate takes its bucket. Reports of carried entries can therefore come
+after reports of the new interval.
 
 The hub serves one waiting AXI transaction between two reads of the
 partitions, so the block stays readable while a start waits. A ``CTRL``
@@ -641,11 +668,13 @@ meanwhile. The hub needs every way buffer of every partition empty in one
 read, so a steady stream of crossings can hold the start even when it is
 slower than the stream. While ``rpt_ready`` is held low or crossings keep
 the way buffers busy, the start waits, top ``STATUS`` bits 2 and 3 stay set,
-and no report is dropped. Other update traffic only slows the walks, so
-under it the start is carried out within 65 x (600 + 16 x D + R) cycles,
-plus the AXI transactions served meanwhile. With no report deferred, the
-start waits only for the walks that a ``THRESHOLD`` write started, and is
-carried out within 8,940 cycles of that write whatever the traffic.
+and no report is dropped. Under any other update traffic, with ``rpt_ready``
+high and no crossing made, the start is carried out within 4,096 + 600 + R
+cycles of the later of the ``CTRL`` write and the start of the walks that it
+waits for, plus the AXI transactions served meanwhile. With no report
+deferred, the start waits only for the walks that a ``THRESHOLD`` write
+started, and is carried out within 4,696 cycles of that write whatever the
+traffic.
 
 
 Where requests meet
@@ -673,19 +702,27 @@ Entry read against updates
    read, because the read takes its slot first.
 
 Walk step against updates and entry reads
-   A walk step reads in a cycle without an update in its way or on the macro
-   port of the deep half that the update does not use, and only when no
-   entry read takes that cycle's slot. A walk that has waited 64 cycles
-   takes the slot of the next update of its half that owes no report, while
-   no entry read waits, and that update goes to the light rows (see
-   Reports). It passes the same bucket compares,
-   so it sees every update that entered the way before it. It changes
-   nothing but the reported flag, and it sets the flag only when it loads
-   the report. An update or an entry read of the same bucket that enters the
-   way after the step sees the flag, whatever the distance between them, so
-   the entry is reported once. An update that replaces the entry after the
-   step gives the new entry a clear flag, and the updates and entry reads
-   behind it see that entry's flag, not the step's.
+   A walk step reads in a cycle without an update in its way, on the macro
+   port of the deep half that the update does not use, or on the update's
+   own half when the update takes its bucket from the bypass, and only when
+   no entry read takes that cycle's slot or waits in that half. A step at
+   the bucket of the update beside it counts as tested, and that update
+   makes the test. A step takes no slot from an update. It passes the same
+   bucket compares, so it sees every update that entered the way before it.
+   It changes nothing but the reported flag, and it sets the flag only when
+   it loads the report. An update or an entry read of the same bucket that
+   enters the way after the step sees the flag, whatever the distance
+   between them and whether or not the flag has been written yet, so the
+   entry is reported once. An update that replaces the entry after the step
+   gives the new entry a clear flag, and the updates and entry reads behind
+   it see that entry's flag, not the step's.
+
+Update against a carried entry
+   A candidate that reaches a carried entry whose report is due, with the
+   way's buffer empty, loads that report ahead of its own test and then
+   takes the bucket. With the buffer busy it passes on unchanged, and the
+   entry stays. A walk step of the same bucket after it sees the outcome.
+   Which of the two makes a carried report first is free.
 
 Light requests to one bank
    Up to four requests, one from each lane, can reach one bank's queue in a

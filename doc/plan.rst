@@ -118,23 +118,24 @@ Deferrals come from an update's report test (taken from the registered
 deferral a cycle late) or from a walk step, and a ``THRESHOLD`` write sets
 the flag on every half. In W0 the side lane takes a walk step when no entry
 read is granted, the way's report buffer is empty, and some half with its
-pending flag set is free of the cycle's update. The step reads bucket
-``{half, pointer}``, and the pointer moves on. A turn bit alternates the two
-halves when both can go.
+pending flag set has its read free. The read is free when the cycle's update
+is of the other half, or when its bypass select is not zero, because such an
+update takes its bucket from a write in flight and needs no macro data, and
+no entry read waits in that half. The step reads bucket ``{half, pointer}``,
+and the pointer moves on. A turn bit alternates the two halves when both can
+go. A step at the bucket of the cycle's update is marked to count as clean,
+because that update tests the bucket at W3 after the step's read.
 
-A half that every update uses would never be free, and an interval start
-would wait on its walk for as long as the traffic lasts. Each half therefore
-counts the cycles since its last step while its flag is set. At 64, as in
-the light banks' sweep, the step takes the slot of the cycle's update of
-that half, when the buffer is empty, no entry read is pending and the update
-owes no report. The update then goes through W1 to W3 as a pass, writes
-nothing, and leaves the way with a pass bit, so that every later way lets
-it through untouched and it becomes a light request. The take decision uses
-registers and the hash's bit 7 only.
+One flow at line rate in a half, or two or three in turn, have a write of
+their bucket in flight at every update, so they leave the read free in every
+cycle. While every update of a half needs its read, the half gets no step,
+and the walk waits for as long as that traffic lasts. The interval start
+does not wait for it beyond 4,096 settled cycles (see Interval start in the
+partition).
 
 Stages of a walk step granted in cycle t, next to the update of the same
-cycle, which is on the other deep half, absent, or the pass whose slot the
-step took:
+cycle, which is on the other deep half, absent, or on the same half with its
+bucket taken from the bypass:
 
 .. list-table::
    :header-rows: 1
@@ -145,40 +146,52 @@ step took:
    * - K0 (t)
      - Grant. Compare both walk pointers with W1 to W3 from registers, and
        pick the result by the grant. The read address of each half is the
-       update's index, else the entry read's bucket when a read of that half
-       is pending, else the walk pointer. Only the first choice depends on
-       the hash.
+       walk pointer when the step is granted on that half, else the update's
+       index, else the entry read's bucket when a read of that half is
+       pending, else the walk pointer. The grant depends on the hash through
+       the update's bypass compares.
    * - K1, K2
      - As an entry read: macro read, bypass mux, epoch bit, bucket image
        into the K3 registers
    * - K3 (t+3)
      - Report test from registers only, without votes. Load the buffer if
-       it is empty and the update at W3 cannot be due, otherwise defer.
-   * - K4 (t+4)
-     - Write the reported flag alone into the high-word macro of the half,
-       through the macro's bit mask (bit 49), sampled at the end of K4
+       it is empty, the update at W3 cannot load it, and the flag register
+       is free or writing in this cycle, otherwise defer.
+   * - K4 (t+4 on)
+     - Flag register: hold the step's bucket until the high-word port of its
+       half is free, then write the reported flag alone into the high-word
+       macro, through the macro's bit mask (bit 49)
    * - K5, K6
-     - Keep the step's index and whether it set the flag
+     - Keep the index of the flag just written and whether it still stands
 
-The flag lands at edge t+5. That is after the writes of every older update on
-that half (edge t+4 at the latest) and before those of every younger one (edge
-t+6 or later), as for an update of slot t that adds no votes. The mask keeps
-the votes as the updates wrote them. An update that follows the step by 1, 2
-or 3 slots misses the flag in the macro and in its bypass. It is the only bit
-that differs, so W3 ORs it in from K4, K5 or K6 when the index matches. An
-update 4 slots behind reads it from the macro. The OR enters ahead of the
-eviction result, so the W3-to-W2 loop gains no gate. The side lane ORs the
-same stages into an entry read's flag and a walk step's test.
+The high-word port of a half is free for the flag in a cycle in which the
+update at W4 is of the other half, or has a younger update of its bucket at
+W1 to W3. That younger update took its bucket from the bypass, so it holds
+the older result and writes the bucket itself later, and the older update's
+high-word write is left out. The test is made a cycle ahead at W3, from the
+bypass selects of W2 and W1 and the compare of W0 with W3, and sets the
+write-enable register. Under one flow at line rate the port is free in every
+cycle. The mask keeps the votes as the updates wrote them. An update that
+reads the bucket before the flag lands, or within 3 slots after, misses the
+flag in the macro and in its bypass. It is the only bit that differs, so W3
+ORs it in from the flag register, K5 or K6 when the index matches. An update
+that writes the bucket in that time therefore writes the flag itself, and
+the masked write after it changes nothing. An update 4 slots behind the
+write reads it from the macro. The OR enters ahead of the eviction result,
+so the W3-to-W2 loop gains no gate. The side lane ORs the same stages into an
+entry read's flag and a walk step's test.
 
 The flag belongs to the entry that was reported. A younger update that
 replaces that entry (a stale bucket or an eviction) writes the new entry with
 a clear flag, and the updates behind it must not take the step's flag for
 it. So each stage's set bit is cleared at its next edge when an update of the
-same index that replaces is at W3 in that cycle. The replace signal reaches
-only these two flops, which are not in the loop.
+same index that replaces is at W3 in that cycle, and so is the flag register,
+whose write is then dropped. The replace signal reaches only these flops,
+which are not in the loop.
 
-The walk loads only into an empty buffer and only when the update at W3
-cannot be due. That test (``may_due3``) is a superset of the update's report
+The walk loads only into an empty buffer, only when the flag register is free
+or writing, and only when the update at W3 cannot be due and meets no
+carried entry that is due. The first test (``may_due3``) is a superset of the update's report
 test built without the eviction compare: the candidate is placed at
 ``THRESHOLD`` votes or more, or the bucket is live, unreported and reaches
 ``THRESHOLD`` by a hit or as it stands. A stale bucket's stored flag and
@@ -200,15 +213,19 @@ An update that evicts an entry whose report is due and not made passes the
 entry on marked as owed, one bit beside the candidate. The mark is cleared
 when a later way keeps or hits the candidate, because that way tests it as
 its own entry. An owed candidate that leaves the last way is counted in
-``REPORT_LOST``. A way is quiet when both pending flags are clear, its buffer
-is empty, no walk step is in K1 to K3, no owed candidate is in W0 to W3 or in
-its output register, no ``THRESHOLD`` write is in its first cycle, and the
-update at W3 cannot be due (``may_due3`` is low). All of these come from
-registers. The partition loads its interval start register with the armed
-flag and the AND of all quiet signals, and flips at the next edge. So the
-test of the deciding cycle makes no report, the test of the next cycle finds
-an empty buffer, and no test between the decision and the flip defers. A
-registered decision without ``may_due3`` would leave those two tests live
+``REPORT_LOST``. A way is settled when its buffer is empty, no walk step is
+at K3, no owed candidate is in W0 to W3 or in its output register, no
+``THRESHOLD`` write is in its first cycle, and the update at W3 cannot load
+the buffer (``may_due3`` and the carried test are low). It is quiet when it
+is settled, both pending flags are clear and no walk step is in K1 or K2.
+All of these come from registers. The partition counts the cycles in which
+every way is settled and one is not quiet, in 12 bits, and clears the count
+when all are quiet. It loads its interval start register with the armed flag
+and either the AND of all quiet signals or the AND of all settled signals
+with the count at 4,095, and flips at the next edge. So the test of the
+deciding cycle makes no report, the test of the next cycle finds an empty
+buffer, and no test between the decision and the flip defers outside a
+running walk, whose entries are carried. A registered decision without ``may_due3`` would leave those two tests live
 against one entry, and the second could defer into a bucket that goes stale
 (the review's fault 5). A second buffer entry also closes that window, but
 it cost 89 flops a way, which took the partition's chains over 1,500 flops
@@ -250,11 +267,13 @@ Cost, estimated from the register list and not yet placed:
    * - Item
      - Estimate
    * - Flops a way
-     - About 100: pointers 14, pending 2, counts 14, turn 1, kind bits 3,
-       wider side-lane index 15, K4 to K6 27, owed bits 5, deferral half 1
+     - About 370: pointers 14, pending 2, counts 14, turn 1, kind and skip
+       bits 6, wider side-lane index 15, K4 to K6 27, owed bits 5, deferral
+       half 1, carried vector 256, carried copies 6
    * - Logic a way
-     - About 500 cells: twelve 8-bit compares, one 24-bit compare, the
-       88-bit data select of the buffer, address and mask muxes, counters
+     - About 1,100 cells: fourteen 8-bit compares, two 24-bit compares, the
+       88-bit data select of the buffer, address and mask muxes, counters,
+       the carried vector's write and flip logic and its two read muxes
    * - Register hub
      - About 20 flops and 100 cells
 
@@ -268,8 +287,11 @@ Timing paths that the walk adds. None of them passes the W2 bypass select or
 the key compare.
 
 - W0 hash to the walk grant, and on to the pointers, the turn bit, the K1
-  registers and the read enable. This has the same shape as the entry read's
-  grant, which had 39.5 ps of slack in ``hhd_part`` placement 09.
+  registers, the read address and the read enable. The grant takes the
+  bypass compares of W0 with W1 to W3, as the entry read's grant takes its
+  bucket compare, which had 39.5 ps of slack in ``hhd_part`` placement 09.
+- W0's compare with W3 and the K3 load into the flag register's write
+  enable and the high-word write-enable register.
 - W3 ``report_due`` to the buffer's enable and the deferral flop, as
   before, and ``may_due3`` to the buffer's data select, the walk's load and
   the quiet signal.
@@ -286,21 +308,45 @@ Interval start in the partition
 -------------------------------
 
 The partition's ``CTRL`` write arms the start and is answered at once. In
-each cycle in which the start is armed, every way is quiet and no
-``THRESHOLD`` write is taken, the partition loads ``interval_start`` and
-clears the armed flag. ``interval_start`` then flips the epoch and loads
-every bucket's epoch bit with the stale value at the next edge, as before.
-The report tests of the decision cycle and the next one are still live. Each
-finds at least one free entry, because the buffers were empty at the
-decision and take at most one update report a cycle, and no walk step can
-reach K3 in them. So none of them defers, and none of the evictions in them
-can owe a report, because a quiet way holds no due entry without its flag.
-Walk steps at K1 or K2 at the flip take the stale epoch like an entry read
-and do nothing. The decision is a register, so the fanout of the flip
-(about 300 loads a way) starts at a flop as it did before the walk. A
-decision taken in the cycle of the tests would have needed an AND across
-the partition in front of that fanout, estimated at 600 to 640 ps against
-575 ps.
+each cycle in which the start is armed, every way is quiet (or settled, with
+the walk count at 4,095) and no ``THRESHOLD`` write is taken, the partition
+loads ``interval_start`` and clears the armed flag. ``interval_start`` then
+flips the epoch and loads every bucket's epoch bit with the stale value at
+the next edge, as before. The report tests of the decision cycle and the
+next one are still live. Each finds a free buffer, because the buffers were
+empty at the decision, nothing loaded them in it, and no walk step was at
+K3. So no update test defers, and none of the evictions in them can owe a
+report, because a settled way holds no owed candidate.
+
+A walk that a busy half starves would hold the start for as long as the
+traffic lasts, so the partition waits for running walks only 4,096 settled
+cycles. Each way then carries over the start the entries of each half whose
+walk goes on, in a 256-bit carried vector beside the epoch bits. At the flip
+a bucket's carried bit takes its live or carried state AND its half's walk
+continuing past that edge (pending and not ending, or deferring in that
+cycle). The W4 write of that cycle enters through its own result. Every
+sampled or held copy of a bucket's epoch bit (W2, W3, W4, the hold register,
+and the side lane's K2 and K3) gets a carried copy, which is carried at the
+flip in the same way as the epoch takes the stale value. A write of a
+bucket stores the result's carried bit, which is clear except for a hold,
+and a half's carried bits clear together when its walk ends. A carried
+bucket stays stale, so updates and entry reads find it empty. A walk step
+tests a bucket that is live or carried. At W3 an update that meets a carried
+bucket with positive votes at ``THRESHOLD`` or more and a clear flag loads
+that entry's report when the buffer is empty, ahead of its own test, which
+then defers if due. With the buffer busy the update is held: its result is
+the bucket as it stands, still carried, it passes on as a miss, and the hold
+counts as a deferral on that half, which sets the walk going again. The
+hold term enters ``result_replace`` as ``(~live & ~hold) | evict``, so the
+late eviction term keeps its single gate to the loop.
+
+Walk steps at K1 or K2 at the flip take the stale epoch like an entry read,
+and their carried copies keep the bucket to the walk when its half goes on.
+The decision is a register, so the fanout of the flip (about 600 loads a way
+with the carried bits) starts at a flop as it did before the walk. A decision
+taken in the cycle of the tests would have needed an AND across the
+partition in front of that fanout, estimated at 600 to 640 ps against 575
+ps.
 
 Top
 ===
@@ -1163,11 +1209,11 @@ layout flow swaps each flop for its scan twin after the floorplan, joins
 every clock gate's test enable to ``scan_en``, and stitches the chains by
 location after global placement. ``test_mode`` holds the synchronized resets
 inactive. Chains stay within one clock domain. A top chain holds at most 1,500
-flops and a partition chain at most 1,600. The report walk added about 90
-flops a way, 12,155 registers a partition at synthesis, which in the
-partition's 8 chains makes about 1,520 flops a chain, and the partition's
-scan ports stay as they are. A chain of 1,600 flops shifts in 16 us at
-100 MHz.
+flops and a partition chain at most 1,800. The report walk added about 90
+flops a way and its carried vector 256 more, 13,992 scan flops a partition
+as placed, which in the partition's 8 chains makes 1,749 flops a chain, and
+the partition's scan ports stay as they are. A chain of 1,800 flops shifts in
+18 us at 100 MHz.
 The RTL ties ``scan_out`` low.
 
 .. list-table::

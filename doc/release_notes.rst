@@ -100,8 +100,10 @@ Known limitations
    * - Report walk on a busy half
      - in this release a deep half that every update uses gives the walk no
        slot, so its deferred reports and an interval start wait. Mended
-       after the release: a walk that has waited 64 cycles takes an update's
-       slot
+       after the release: the walk reads beside updates that take their
+       bucket from the bypass, and an interval start waits for walks at most
+       4,096 settled cycles and carries the entries of a half whose walk goes
+       on
      - wukari-hhd interface guide, Reports
    * - Testbench reach
      - vote saturation, report order between ways, the sweep's timing and

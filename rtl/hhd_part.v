@@ -45,6 +45,8 @@ module hhd_part #(
   localparam [5:0] INDEX_CTRL = 6'd7;
   localparam [5:0] INDEX_REPORT_LOST = 6'd8;
 
+  localparam [11:0] WALK_WAIT_LAST = 12'd4095;
+
   // The CRC starts from zero, so each hash bit is the parity of the key
   // under a constant mask. Build the masks at elaboration so that
   // synthesis sees flat XOR trees rather than a 64-step shift chain.
@@ -117,6 +119,7 @@ module hhd_part #(
   reg        start_armed;
   reg        reports_waiting;
   reg        walk_all;
+  reg [11:0] walk_wait;
   reg [23:0] threshold;
 
   // Way chain
@@ -125,7 +128,7 @@ module hhd_part #(
   wire [24*HEAVY_WAYS+23:0]  chain_count;
   wire [HEAVY_WAYS:0]        chain_epoch;
   wire [HEAVY_WAYS:0]        chain_owed;
-  wire [HEAVY_WAYS:0]        chain_pass;
+  wire [HEAVY_WAYS-1:0]      way_settled;
   wire [HEAVY_WAYS-1:0]      way_quiet;
 
   wire [HEAVY_WAYS-1:0]      way_report_valid;
@@ -146,7 +149,6 @@ module hhd_part #(
   assign chain_count[23:0] = 24'd1;
   assign chain_epoch[0] = epoch;
   assign chain_owed[0] = 1'b0;
-  assign chain_pass[0] = 1'b0;
 
   genvar way;
   generate
@@ -166,19 +168,18 @@ module hhd_part #(
         .in_count          (chain_count[24*way +: 24]),
         .in_epoch          (chain_epoch[way]),
         .in_owed           (chain_owed[way]),
-        .in_pass           (chain_pass[way]),
         .out_valid         (chain_valid[way+1]),
         .out_key           (chain_key[64*(way+1) +: 64]),
         .out_count         (chain_count[24*(way+1) +: 24]),
         .out_epoch         (chain_epoch[way+1]),
         .out_owed          (chain_owed[way+1]),
-        .out_pass          (chain_pass[way+1]),
         .report_valid      (way_report_valid[way]),
         .report_key        (way_report_key[64*way +: 64]),
         .report_count      (way_report_count[24*way +: 24]),
         .report_way        (way_report_way[3*way +: 3]),
         .report_take       (way_report_take[way]),
         .report_deferred   (way_report_deferred[way]),
+        .way_settled       (way_settled[way]),
         .way_quiet         (way_quiet[way]),
         .entry_read_start  (entry_start[way]),
         .entry_read_bucket (entry_bucket),
@@ -403,14 +404,19 @@ module hhd_part #(
   end
 
   // Thresholds and interval start
-  // The flip is decided a cycle ahead from the ways' quiet test, which also
-  // requires that no update at W3 can be due. The test of the next cycle
-  // then finds its buffer empty, so no report is deferred into a bucket that
-  // goes stale.
+  // The flip is decided a cycle ahead from the ways' settled test, which
+  // also requires that no update at W3 can be due. The test of the next
+  // cycle then finds its buffer empty, so no report is deferred into a
+  // bucket that goes stale outside a running walk. The partition waits for
+  // its walks too, but only for WALK_WAIT_LAST settled cycles, because a
+  // walk gets no read in a half that every update reads.
   wire threshold_write = request_valid & register_access & request_write & (register_index == INDEX_THRESHOLD);
   wire start_write = request_valid & register_access & request_write & (register_index == INDEX_CTRL) & request_data[0];
   wire ways_quiet = &way_quiet;
-  wire start_now = start_armed & ways_quiet & ~threshold_write;
+  wire ways_settled = &way_settled;
+  wire walks_overdue = (walk_wait == WALK_WAIT_LAST);
+  wire ways_ready = ways_quiet | (ways_settled & walks_overdue);
+  wire start_now = start_armed & ways_ready & ~threshold_write;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -419,10 +425,16 @@ module hhd_part #(
       start_armed <= 1'b0;
       reports_waiting <= 1'b0;
       walk_all <= 1'b0;
+      walk_wait <= 12'd0;
       epoch <= 1'b0;
     end else begin
       interval_start <= start_now;
-      reports_waiting <= ~ways_quiet;
+      reports_waiting <= ~ways_ready;
+      if (ways_quiet) begin
+        walk_wait <= 12'd0;
+      end else if (ways_settled && !walks_overdue) begin
+        walk_wait <= walk_wait + 12'd1;
+      end
       walk_all <= threshold_write;
       if (start_armed) begin
         start_armed <= ~start_now;

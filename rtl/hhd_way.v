@@ -17,14 +17,12 @@ module hhd_way #(
   input  wire [23:0]  in_count,
   input  wire         in_epoch,
   input  wire         in_owed,
-  input  wire         in_pass,
 
   output reg          out_valid,
   output reg  [63:0]  out_key,
   output reg  [23:0]  out_count,
   output reg          out_epoch,
   output reg          out_owed,
-  output reg          out_pass,
 
   output reg          report_valid,
   output reg  [63:0]  report_key,
@@ -32,6 +30,7 @@ module hhd_way #(
   output wire [2:0]   report_way,
   input  wire         report_take,
   output reg          report_deferred,
+  output wire         way_settled,
   output wire         way_quiet,
 
   input  wire         entry_read_start,
@@ -51,7 +50,6 @@ module hhd_way #(
                                               16'h0589;
 
   localparam [11:0] READ_WAIT_LAST = 12'd4095;
-  localparam [6:0]  WALK_WAIT_LAST = 7'd64;
 
   // The CRC starts from zero, so each hash bit is the parity of the key
   // under a constant mask. Build the masks at elaboration so that
@@ -86,7 +84,6 @@ module hhd_way #(
   reg  [23:0] w0_count;
   reg         w0_epoch;
   reg         w0_owed;
-  reg         w0_pass;
 
   reg         w1_valid;
   reg  [63:0] w1_key;
@@ -95,7 +92,6 @@ module hhd_way #(
   reg  [7:0]  w1_index;
   reg  [2:0]  w1_bypass;
   reg         w1_owed;
-  reg         w1_pass;
 
   reg         w2_valid;
   reg  [63:0] w2_key;
@@ -104,8 +100,8 @@ module hhd_way #(
   reg  [7:0]  w2_index;
   reg  [2:0]  w2_bypass;
   reg         w2_stored_epoch;
+  reg         w2_stored_carried;
   reg         w2_owed;
-  reg         w2_pass;
 
   reg         w3_valid;
   reg  [63:0] w3_key;
@@ -120,8 +116,8 @@ module hhd_way #(
   reg         w3_bucket_evicted;
   reg         w3_bucket_reported;
   reg         w3_bucket_epoch;
+  reg         w3_bucket_carried;
   reg         w3_owed;
-  reg         w3_pass;
 
   reg         w4_valid;
   reg  [7:0]  w4_index;
@@ -131,6 +127,7 @@ module hhd_way #(
   reg         w4_evicted;
   reg         w4_reported;
   reg         w4_epoch;
+  reg         w4_carried;
   reg         w4_write_half0;
   reg         w4_write_half1;
   reg         write_high0;
@@ -142,6 +139,7 @@ module hhd_way #(
   reg         hold_evicted;
   reg         hold_reported;
   reg         hold_epoch;
+  reg         hold_carried;
 
   reg         read_half0;
   reg  [6:0]  read_address0;
@@ -149,21 +147,26 @@ module hhd_way #(
   reg  [6:0]  read_address1;
 
   reg  [255:0] bucket_epoch;
+  reg  [255:0] bucket_carried;
 
   reg         entry_pending;
   reg  [11:0] entry_wait;
   reg         entry_timeout;
   reg         entry1_valid;
   reg         entry1_walk;
+  reg         entry1_skip;
   reg  [7:0]  entry1_index;
   reg  [2:0]  entry1_bypass;
   reg         entry2_valid;
   reg         entry2_walk;
+  reg         entry2_skip;
   reg  [7:0]  entry2_index;
   reg  [2:0]  entry2_bypass;
   reg         entry2_stored_epoch;
+  reg         entry2_stored_carried;
   reg         entry3_valid;
   reg         entry3_walk;
+  reg         entry3_skip;
   reg  [7:0]  entry3_index;
   reg  [63:0] entry3_key;
   reg  [23:0] entry3_positive;
@@ -171,6 +174,7 @@ module hhd_way #(
   reg         entry3_evicted;
   reg         entry3_reported;
   reg         entry3_epoch;
+  reg         entry3_carried;
 
   reg  [6:0]  walk_pointer0;
   reg  [6:0]  walk_pointer1;
@@ -179,8 +183,6 @@ module hhd_way #(
   reg  [6:0]  walk_clean0;
   reg  [6:0]  walk_clean1;
   reg         walk_turn;
-  reg  [6:0]  walk_wait0;
-  reg  [6:0]  walk_wait1;
   reg         deferred_half;
   reg         walk4_set;
   reg         walk4_write0;
@@ -193,6 +195,8 @@ module hhd_way #(
 
   wire        rewind0;
   wire        rewind1;
+  wire        walk_next0;
+  wire        walk_next1;
   wire        entry1_drop;
   wire        entry2_drop;
 
@@ -202,16 +206,13 @@ module hhd_way #(
   wire [63:0] half1_high;
 
   // W0: hash and index compares
-  // An update that an earlier way passed on goes through without a bucket.
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w0_valid <= 1'b0;
       w0_owed <= 1'b0;
-      w0_pass <= 1'b0;
     end else begin
-      w0_valid <= in_valid & ~in_pass;
+      w0_valid <= in_valid;
       w0_owed <= in_valid & in_owed;
-      w0_pass <= in_valid & in_pass;
     end
   end
 
@@ -246,29 +247,27 @@ module hhd_way #(
   // Entry read slot: idle cycle, other deep half or the same bucket
   wire entry_grant = entry_pending & (~w0_valid | (w0_index[7] != entry_read_bucket[7]) | (w0_index == entry_read_bucket));
 
-  // Walk slot: a pending half that the update leaves free, with the
-  // report buffer empty and no entry read granted
+  // Walk slot: the read of a pending half that the update leaves free, with
+  // the report buffer empty and no entry read granted or waiting there. An
+  // update whose bucket has a write in flight takes its bucket from the
+  // bypass, so it leaves the read of its half free.
   wire update_half0 = w0_valid & ~w0_index[7];
   wire update_half1 = w0_valid & w0_index[7];
+  wire update_read0 = update_half0 & ~(|w0_bypass);
+  wire update_read1 = update_half1 & ~(|w0_bypass);
   wire buffer_empty = ~report_valid;
-  wire walk_ready0 = walk_pending0 & buffer_empty & ~update_half0;
-  wire walk_ready1 = walk_pending1 & buffer_empty & ~update_half1;
+  wire entry_half0 = entry_pending & ~entry_read_bucket[7];
+  wire entry_half1 = entry_pending & entry_read_bucket[7];
+  wire walk_ready0 = walk_pending0 & buffer_empty & ~update_read0 & ~entry_half0;
+  wire walk_ready1 = walk_pending1 & buffer_empty & ~update_read1 & ~entry_half1;
+  wire walk_grant = ~entry_grant & (walk_ready0 | walk_ready1);
+  wire walk_half = walk_ready1 & (~walk_ready0 | walk_turn);
 
-  // Take the update's slot for a walk that has waited WALK_WAIT_LAST cycles,
-  // as the light banks' sweep does. Updates that use one half in every cycle
-  // would otherwise hold its walk, and with it the interval start, for as
-  // long as they last. The update that gives up its slot owes no report and
-  // goes on to the light rows.
-  wire walk_starved0 = (walk_wait0 == WALK_WAIT_LAST);
-  wire walk_starved1 = (walk_wait1 == WALK_WAIT_LAST);
-  wire take_ready0 = walk_pending0 & buffer_empty & walk_starved0 & ~entry_pending & ~w0_owed;
-  wire take_ready1 = walk_pending1 & buffer_empty & walk_starved1 & ~entry_pending & ~w0_owed;
-  wire walk_take0 = take_ready0 & update_half0;
-  wire walk_take1 = take_ready1 & update_half1;
-  wire walk_take = walk_take0 | walk_take1;
-
-  wire walk_grant = walk_take | (~entry_grant & (walk_ready0 | walk_ready1));
-  wire walk_half = walk_take1 | (~walk_take0 & walk_ready1 & (~walk_ready0 | walk_turn));
+  // A step at the bucket of the update beside it counts as clean, because
+  // that update tests the bucket as it leaves it, after the step's read.
+  wire walk_meets0 = update_half0 & (w0_index[6:0] == walk_pointer0);
+  wire walk_meets1 = update_half1 & (w0_index[6:0] == walk_pointer1);
+  wire walk_skip = walk_half ? walk_meets1 : walk_meets0;
 
   wire entry0_match1 = w1_valid & (w1_index == entry_read_bucket);
   wire entry0_match2 = w2_valid & (w2_index == entry_read_bucket);
@@ -304,8 +303,6 @@ module hhd_way #(
   wire [7:0] walk_index = walk_half ? walk_index1 : walk_index0;
 
   // Side-lane read address of each half, chosen from registers
-  wire       entry_half0 = entry_pending & ~entry_read_bucket[7];
-  wire       entry_half1 = entry_pending & entry_read_bucket[7];
   wire [6:0] side_address0 = entry_half0 ? entry_read_bucket[6:0] : walk_pointer0;
   wire [6:0] side_address1 = entry_half1 ? entry_read_bucket[6:0] : walk_pointer1;
 
@@ -339,19 +336,19 @@ module hhd_way #(
       w1_valid <= 1'b0;
       w1_bypass <= 3'b000;
       w1_owed <= 1'b0;
-      w1_pass <= 1'b0;
       entry1_valid <= 1'b0;
       entry1_walk <= 1'b0;
+      entry1_skip <= 1'b0;
       entry1_bypass <= 3'b000;
       read_half0 <= 1'b0;
       read_half1 <= 1'b0;
     end else begin
-      w1_valid <= w0_valid & ~walk_take;
+      w1_valid <= w0_valid;
       w1_bypass <= w0_bypass;
       w1_owed <= w0_owed;
-      w1_pass <= w0_pass | walk_take;
       entry1_valid <= entry_grant | walk_grant;
       entry1_walk <= walk_grant;
+      entry1_skip <= walk_grant & walk_skip;
       entry1_bypass <= entry_grant ? entry0_bypass : (walk_bypass & {3{walk_grant}});
       read_half0 <= update_half0 | (entry_grant & ~entry_read_bucket[7]) | (walk_grant & ~walk_half);
       read_half1 <= update_half1 | (entry_grant & entry_read_bucket[7]) | (walk_grant & walk_half);
@@ -364,14 +361,15 @@ module hhd_way #(
     w1_epoch <= w0_epoch;
     w1_index <= w0_index;
     entry1_index <= entry_grant ? entry_read_bucket : walk_index;
-    read_address0 <= (update_half0 & ~walk_take0) ? w0_index[6:0] : side_address0;
-    read_address1 <= (update_half1 & ~walk_take1) ? w0_index[6:0] : side_address1;
+    read_address0 <= (update_half0 & ~(walk_grant & ~walk_half)) ? w0_index[6:0] : side_address0;
+    read_address1 <= (update_half1 & ~(walk_grant & walk_half)) ? w0_index[6:0] : side_address1;
   end
 
   // High-word write port: the update's write, or a walk step's flag alone
-  // through the bit mask. The two never meet on one half, because a walk
-  // step is granted only beside an update of the other half, or in the slot
-  // of an update that it takes, which then writes nothing. The enable has a
+  // through the bit mask. The flag waits for a cycle in which the update at
+  // W4 is of the other half or has a younger update of its bucket behind it.
+  // That younger update holds its result through the bypass and writes the
+  // bucket later, so its own high-word write is left out. The enable has a
   // register of its own, because the walk's flag register also drives 49
   // mask bits, and their buffer chain made the clock gate's enable late.
   wire [6:0]  write_address_high0 = walk4_write0 ? walk4_index[6:0] : w4_index[6:0];
@@ -448,23 +446,33 @@ module hhd_way #(
     end
   end
 
+  // Carry a sampled bit of a bucket of either half across the start
+  function carry_sample;
+    input       sample_epoch;
+    input       sample_carried;
+    input       sample_half;
+    begin
+      carry_sample = (~(sample_epoch ^ epoch) | sample_carried) & (sample_half ? walk_next1 : walk_next0);
+    end
+  endfunction
+
   // W2: read data and epoch bit, timed like the macro read
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w2_valid <= 1'b0;
       w2_bypass <= 3'b000;
       w2_owed <= 1'b0;
-      w2_pass <= 1'b0;
       entry2_valid <= 1'b0;
       entry2_walk <= 1'b0;
+      entry2_skip <= 1'b0;
       entry2_bypass <= 3'b000;
     end else begin
       w2_valid <= w1_valid;
       w2_bypass <= w1_bypass;
       w2_owed <= w1_owed;
-      w2_pass <= w1_pass;
       entry2_valid <= entry1_valid & ~entry1_drop;
       entry2_walk <= entry1_walk & ~entry1_drop;
+      entry2_skip <= entry1_skip;
       entry2_bypass <= entry1_bypass;
     end
   end
@@ -475,8 +483,12 @@ module hhd_way #(
     w2_epoch <= w1_epoch;
     w2_index <= w1_index;
     w2_stored_epoch <= interval_start ? stale_epoch : bucket_epoch[w1_index];
+    w2_stored_carried <= interval_start ? carry_sample(bucket_epoch[w1_index], bucket_carried[w1_index], w1_index[7]) :
+                                          bucket_carried[w1_index];
     entry2_index <= entry1_index;
     entry2_stored_epoch <= interval_start ? stale_epoch : bucket_epoch[entry1_index];
+    entry2_stored_carried <= interval_start ? carry_sample(bucket_epoch[entry1_index], bucket_carried[entry1_index], entry1_index[7]) :
+                                              bucket_carried[entry1_index];
   end
 
   // W3 result, also the youngest bypass source
@@ -486,7 +498,8 @@ module hhd_way #(
   wire [23:0] result_negative;
   wire        result_evicted;
   wire        result_reported;
-  wire        result_epoch = w3_epoch;
+  wire        result_epoch;
+  wire        result_carried;
 
   // Select the bucket for the update
   wire [63:0] w2_memory_key = w2_index[7] ? half1_low : half0_low;
@@ -517,6 +530,10 @@ module hhd_way #(
                                 (w2_bypass[1] & w4_epoch) |
                                 (w2_bypass[2] & hold_epoch) |
                                 (w2_from_memory & w2_stored_epoch);
+  wire        w2_bucket_carried = (w2_bypass[0] & result_carried) |
+                                  (w2_bypass[1] & w4_carried) |
+                                  (w2_bypass[2] & hold_carried) |
+                                  (w2_from_memory & w2_stored_carried);
 
   // Compare the key against every source in parallel. The W3 result key
   // is either W3's candidate or W3's bucket, so only that choice stays
@@ -562,21 +579,25 @@ module hhd_way #(
                              (entry2_bypass[1] & w4_epoch) |
                              (entry2_bypass[2] & hold_epoch) |
                              (entry2_from_memory & entry2_stored_epoch);
+  wire        entry2_carried = (entry2_bypass[0] & result_carried) |
+                               (entry2_bypass[1] & w4_carried) |
+                               (entry2_bypass[2] & hold_carried) |
+                               (entry2_from_memory & entry2_stored_carried);
 
   // Register the bucket into W3
   always @(posedge clk) begin
     if (!rst_sync_n) begin
       w3_valid <= 1'b0;
       w3_owed <= 1'b0;
-      w3_pass <= 1'b0;
       entry3_valid <= 1'b0;
       entry3_walk <= 1'b0;
+      entry3_skip <= 1'b0;
     end else begin
       w3_valid <= w2_valid;
       w3_owed <= w2_owed;
-      w3_pass <= w2_pass;
       entry3_valid <= entry2_valid & ~entry2_drop;
       entry3_walk <= entry2_walk & ~entry2_drop;
+      entry3_skip <= entry2_skip;
     end
   end
 
@@ -593,6 +614,7 @@ module hhd_way #(
     w3_bucket_evicted <= w2_bucket_evicted;
     w3_bucket_reported <= w2_bucket_reported;
     w3_bucket_epoch <= interval_start ? stale_epoch : w2_bucket_epoch;
+    w3_bucket_carried <= interval_start ? carry_sample(w2_bucket_epoch, w2_bucket_carried, w2_index[7]) : w2_bucket_carried;
     entry3_index <= entry2_index;
     entry3_key <= entry2_key;
     entry3_positive <= entry2_positive;
@@ -600,6 +622,7 @@ module hhd_way #(
     entry3_evicted <= entry2_evicted;
     entry3_reported <= entry2_reported;
     entry3_epoch <= interval_start ? stale_epoch : entry2_epoch;
+    entry3_carried <= interval_start ? carry_sample(entry2_epoch, entry2_carried, entry2_index[7]) : entry2_carried;
   end
 
   // W3: epoch check and key compare
@@ -620,8 +643,6 @@ module hhd_way #(
   wire        evict_reach = ~evict_margin[27] & ~(negative_sum[24] & (|w3_bucket_positive[23:21]));
   wire        w3_evict = w3_miss & evict_reach;
 
-  assign result_replace = ~w3_live | w3_evict;
-
   // Flag of a walk step that loaded its report, for the updates and side
   // steps of that bucket that read it before the write landed
   wire w3_at_walk4 = (w3_index == walk4_index);
@@ -636,20 +657,31 @@ module hhd_way #(
   wire        report_enabled = |threshold;
   wire        w3_current = ~(w3_epoch ^ epoch);
 
+  // A carried entry that is due makes its report ahead of the update. With
+  // the buffer busy, the entry keeps its bucket and its votes, the update
+  // passes on as after a miss, and the report is deferred.
+  wire        w3_unreported = ~(w3_bucket_reported | w3_walk_flag);
+  wire        carried_due = w3_valid & w3_bucket_carried & report_enabled & held_reaches & w3_unreported;
+  wire        carried_load = carried_due & ~report_valid;
+  wire        carried_hold = carried_due & report_valid;
+
+  // A carried entry is never live, so a hold never meets an eviction, and the
+  // late eviction term keeps its single gate to the loop.
+  assign result_replace = (~w3_live & ~carried_hold) | w3_evict;
+
   // The placed count was compared at W2. In the cycle in which a new
   // THRESHOLD takes effect that compare used the old value, so the test
   // is left to the walk that the write starts.
   wire        w3_placed_reaches = w3_count_reaches & ~walk_all;
-  wire        report_room = report_enabled & w3_current & ~report_valid;
+  wire        report_room = report_enabled & w3_current & ~report_valid & ~carried_due;
   wire        count_reaches = result_replace ? w3_placed_reaches : (w3_hit ? hit_reaches : held_reaches);
   wire        already_reported = ~result_replace & (w3_bucket_reported | w3_walk_flag);
-  wire        report_due = w3_valid & report_enabled & w3_current & count_reaches & ~already_reported;
+  wire        report_due = w3_valid & report_enabled & w3_current & count_reaches & ~already_reported & ~carried_hold;
 
   // An early superset of report_due, without the eviction compare, for the
   // buffer's data select, the walk's turn at the buffer and the quiet test.
   // Read the stored flag and count of a live bucket only, because a stale
   // bucket's words may never have been written.
-  wire        w3_unreported = ~(w3_bucket_reported | w3_walk_flag);
   wire        may_due3 = w3_valid & report_enabled & w3_current &
                          (w3_placed_reaches | (w3_live & w3_unreported & (hit_reaches | held_reaches)));
 
@@ -659,9 +691,11 @@ module hhd_way #(
   // Form the new bucket
   assign result_key = result_replace ? w3_key : w3_bucket_key;
   assign result_positive = result_replace ? w3_count : (w3_hit ? positive_saturated : w3_bucket_positive);
-  assign result_negative = result_replace ? 24'd0 : (w3_hit ? w3_bucket_negative : negative_saturated);
+  assign result_negative = result_replace ? 24'd0 : (w3_miss ? negative_saturated : w3_bucket_negative);
   assign result_evicted = w3_evict | (~result_replace & w3_bucket_evicted);
   assign result_reported = already_reported | (count_reaches & report_room);
+  assign result_epoch = carried_hold ? w3_bucket_epoch : w3_epoch;
+  assign result_carried = carried_hold;
 
   // W4: write data, out-candidate and report
   always @(posedge clk) begin
@@ -671,16 +705,14 @@ module hhd_way #(
       w4_write_half1 <= 1'b0;
       out_valid <= 1'b0;
       out_owed <= 1'b0;
-      out_pass <= 1'b0;
       report_deferred <= 1'b0;
     end else begin
       w4_valid <= w3_valid;
       w4_write_half0 <= w3_valid & ~w3_index[7];
       w4_write_half1 <= w3_valid & w3_index[7];
-      out_valid <= (w3_valid & w3_miss) | w3_pass;
-      out_owed <= w3_valid & w3_miss & (w3_evict ? incumbent_owed : w3_owed);
-      out_pass <= w3_pass;
-      report_deferred <= report_due & report_valid;
+      out_valid <= w3_valid & (w3_miss | carried_hold);
+      out_owed <= w3_valid & (w3_miss | carried_hold) & (w3_evict ? incumbent_owed : w3_owed);
+      report_deferred <= (report_due & (report_valid | carried_load)) | carried_hold;
     end
   end
 
@@ -692,19 +724,25 @@ module hhd_way #(
     w4_evicted <= result_evicted;
     w4_reported <= result_reported;
     w4_epoch <= interval_start ? stale_epoch : result_epoch;
-    out_key <= (w3_evict & ~w3_pass) ? w3_bucket_key : w3_key;
-    out_count <= (w3_evict & ~w3_pass) ? w3_bucket_positive : w3_count;
+    w4_carried <= interval_start ? carry_sample(result_epoch, result_carried, w3_index[7]) : result_carried;
+    out_key <= w3_evict ? w3_bucket_key : w3_key;
+    out_count <= w3_evict ? w3_bucket_positive : w3_count;
     out_epoch <= w3_epoch;
     deferred_half <= w3_index[7];
   end
 
   // K3: walk test from the side-lane registers, without votes
+  // A step loads only with the buffer empty, no update of the cycle able to
+  // be due, and the flag register free or writing in this cycle.
   wire entry3_live = ~(entry3_epoch ^ epoch);
+  wire entry3_alive = entry3_live | entry3_carried;
   wire side_flag = (walk4_set & (entry3_index == walk4_index)) |
                    (walk5_set & (entry3_index == walk5_index)) |
                    (walk6_set & (entry3_index == walk6_index));
-  wire walk_due = entry3_walk & entry3_live & report_enabled & (entry3_positive >= threshold) & ~(entry3_reported | side_flag);
-  wire walk_load = walk_due & buffer_empty & ~may_due3;
+  wire flag_writing = walk4_write0 | walk4_write1;
+  wire walk_due = entry3_walk & ~entry3_skip & entry3_alive & report_enabled & (entry3_positive >= threshold) &
+                  ~(entry3_reported | side_flag);
+  wire walk_load = walk_due & buffer_empty & ~may_due3 & ~carried_due & (~walk4_set | flag_writing);
   wire walk_defer = walk_due & ~walk_load;
   wire walk_clean = entry3_walk & ~walk_defer;
 
@@ -730,8 +768,6 @@ module hhd_way #(
       walk_clean0 <= 7'd0;
       walk_clean1 <= 7'd0;
       walk_turn <= 1'b0;
-      walk_wait0 <= 7'd0;
-      walk_wait1 <= 7'd0;
     end else begin
       if (defer0) begin
         walk_pending0 <= 1'b1;
@@ -770,22 +806,53 @@ module hhd_way #(
       end else if (walk_grant) begin
         walk_turn <= ~walk_half;
       end
+    end
+  end
 
-      if (!walk_pending0 || (walk_grant && !walk_half)) begin
-        walk_wait0 <= 7'd0;
-      end else if (!walk_starved0) begin
-        walk_wait0 <= walk_wait0 + 7'd1;
+  // Carried entries: at an interval start, each entry that is live or still
+  // carried in a half whose walk goes on is carried. It reads as empty, and
+  // the walk and the updates that reach it still make its report. Every
+  // epoch and carried bit that is sampled or held across the start is
+  // carried in the same way, as the stale epoch is.
+  wire       walk_done0 = clean0 & (walk_clean0 == 7'd127);
+  wire       walk_done1 = clean1 & (walk_clean1 == 7'd127);
+  assign     walk_next0 = defer0 | (walk_pending0 & ~walk_done0);
+  assign     walk_next1 = defer1 | (walk_pending1 & ~walk_done1);
+
+  // Store each bucket's carried bit. At the start the W4 write of that cycle
+  // enters through its own result, as its epoch bit would.
+  wire [255:0] bucket_live = ~(bucket_epoch ^ {256{epoch}});
+  wire [255:0] carry_halves = {{128{walk_next1}}, {128{walk_next0}}};
+  wire [255:0] clear_halves = {{128{walk_done1 & ~defer1}}, {128{walk_done0 & ~defer0}}};
+
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      bucket_carried <= 256'd0;
+    end else begin
+      if (interval_start) begin
+        bucket_carried <= (bucket_live | bucket_carried) & carry_halves;
+      end else begin
+        bucket_carried <= bucket_carried & ~clear_halves;
       end
-
-      if (!walk_pending1 || (walk_grant && walk_half)) begin
-        walk_wait1 <= 7'd0;
-      end else if (!walk_starved1) begin
-        walk_wait1 <= walk_wait1 + 7'd1;
+      if (w4_valid) begin
+        bucket_carried[w4_index] <= interval_start ? carry_sample(w4_epoch, w4_carried, w4_index[7]) : w4_carried;
       end
     end
   end
 
-  // K4 to K6: flag write and the bucket it went to. A younger update that
+  // K4: flag register, held until the high-word port of its half is free.
+  // The port is free at W4 in the next cycle when the update now at W3 is of
+  // the other half or a younger update of its bucket is behind it.
+  wire       w3_superseded = w2_bypass[0] | w1_bypass[1] | w0_match3;
+  wire       flag_free0 = ~(w3_valid & ~w3_index[7]) | w3_superseded;
+  wire       flag_free1 = ~(w3_valid & w3_index[7]) | w3_superseded;
+  wire       flag_cancel = w3_valid & result_replace & w3_at_walk4;
+  wire       flag_next = walk_load | (walk4_set & ~flag_writing & ~flag_cancel);
+  wire [7:0] flag_index = walk_load ? entry3_index : walk4_index;
+  wire       flag_write0 = flag_next & ~flag_index[7] & flag_free0;
+  wire       flag_write1 = flag_next & flag_index[7] & flag_free1;
+
+  // K5 and K6: the bucket that the flag went to. A younger update that
   // replaces the entry of that bucket ends the stage's match, because the
   // flag belongs to the entry that was reported.
   always @(posedge clk) begin
@@ -798,25 +865,26 @@ module hhd_way #(
       write_high0 <= 1'b0;
       write_high1 <= 1'b0;
     end else begin
-      walk4_set <= walk_load;
-      walk4_write0 <= walk_load & ~entry3_index[7];
-      walk4_write1 <= walk_load & entry3_index[7];
-      write_high0 <= (w3_valid & ~w3_index[7]) | (walk_load & ~entry3_index[7]);
-      write_high1 <= (w3_valid & w3_index[7]) | (walk_load & entry3_index[7]);
-      walk5_set <= walk4_set & ~(w3_valid & result_replace & w3_at_walk4);
+      walk4_set <= flag_next;
+      walk4_write0 <= flag_write0;
+      walk4_write1 <= flag_write1;
+      write_high0 <= (w3_valid & ~w3_index[7]) | flag_write0;
+      write_high1 <= (w3_valid & w3_index[7]) | flag_write1;
+      walk5_set <= flag_writing & ~flag_cancel;
       walk6_set <= walk5_set & ~(w3_valid & result_replace & w3_at_walk5);
     end
   end
 
   always @(posedge clk) begin
-    walk4_index <= entry3_index;
+    walk4_index <= flag_index;
     walk5_index <= walk4_index;
     walk6_index <= walk5_index;
   end
 
   // One-entry report buffer. A walk step loads only when no update of the
-  // cycle can be due, so the data select needs only the early may_due3.
-  wire buffer_load = (report_due & ~report_valid) | walk_load;
+  // cycle can be due, so the data select needs only the early may_due3 and
+  // the carried test.
+  wire buffer_load = ((report_due | carried_due) & ~report_valid) | walk_load;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -830,8 +898,8 @@ module hhd_way #(
 
   always @(posedge clk) begin
     if (buffer_load) begin
-      report_key <= may_due3 ? result_key : entry3_key;
-      report_count <= may_due3 ? result_positive : entry3_positive;
+      report_key <= carried_due ? w3_bucket_key : (may_due3 ? result_key : entry3_key);
+      report_count <= carried_due ? w3_bucket_positive : (may_due3 ? result_positive : entry3_positive);
     end
   end
 
@@ -843,12 +911,15 @@ module hhd_way #(
     hold_evicted <= w4_evicted;
     hold_reported <= w4_reported;
     hold_epoch <= interval_start ? stale_epoch : w4_epoch;
+    hold_carried <= interval_start ? carry_sample(w4_epoch, w4_carried, w4_index[7]) : w4_carried;
   end
 
-  // Quiet: nothing owed, deferred, buffered or under test in this way
-  assign way_quiet = ~walk_all & ~walk_pending0 & ~walk_pending1 & buffer_empty & ~may_due3 &
-                     ~entry1_walk & ~entry2_walk & ~entry3_walk &
-                     ~w0_owed & ~w1_owed & ~w2_owed & ~w3_owed & ~out_owed;
+  // Settled: nothing owed, buffered, or about to load the buffer
+  assign way_settled = ~walk_all & buffer_empty & ~may_due3 & ~carried_due & ~entry3_walk &
+                       ~w0_owed & ~w1_owed & ~w2_owed & ~w3_owed & ~out_owed;
+
+  // Quiet: settled, with no walk running or in flight
+  assign way_quiet = way_settled & ~walk_pending0 & ~walk_pending1 & ~entry1_walk & ~entry2_walk;
 
   // Entry read result, zero for a bucket that is not live
   assign entry_read_done = (entry3_valid & ~entry3_walk) | entry_timeout;

@@ -11,7 +11,7 @@ set targets {
     utilization_points   3.0
     layers               {M1 M6}
     chains               8
-    chain_flops          1600
+    chain_flops          1800
     pins {
       {north way0    {upd_*}}
       {south east    {lreq_* rpt_* cfg_* clk rst_n scan_* test_mode}}

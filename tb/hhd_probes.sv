@@ -407,9 +407,10 @@ module hhd_way_probe (
   input wire         in_valid,
   input wire         w3_epoch,
   input wire         w3_miss,
-  input wire         w3_pass,
+  input wire         carried_hold,
   input wire         w1_valid,
   input wire [7:0]   w1_index,
+  input wire [2:0]   w1_bypass,
   input wire         entry1_valid,
   input wire         entry1_walk,
   input wire [7:0]   entry1_index,
@@ -424,6 +425,8 @@ module hhd_way_probe (
   input wire         entry3_reported,
   input wire         side_flag,
   input wire         walk_load,
+  input wire         walk4_set,
+  input wire         flag_cancel,
   input wire         read_half0,
   input wire [6:0]   read_address0,
   input wire         read_half1,
@@ -470,6 +473,7 @@ module hhd_way_probe (
   update_t    updates [$];
   int         serials [$];
   bit [7:0]   walk_loads [$];
+  bit         cancel_last;
 
   // Shadow of the last write to each bucket, and the cycles of its last three writes
   bit [113:0] written [256];
@@ -492,8 +496,18 @@ module hhd_way_probe (
     bit [113:0] value;
     int         in_flight;
 
-    // Apply the flag writes of walk steps. A high-word write with no update write-back
-    // on its half must be the flag of the walk step that loaded last, masked to bit 49.
+    // Drop a waiting flag whose entry an update replaced in the cycle before
+    if (walk_loads.size() > 0 && !walk4_set) begin
+      if (!cancel_last) begin
+        error("way", cycle, $sformatf("%s drops the flag of bucket %0d, which no update replaced", path, walk_loads[0]));
+      end
+      void'(walk_loads.pop_front());
+    end
+    cancel_last = flag_cancel;
+
+    // Apply the flag writes of walk steps. A high-word write masked to bit 49 must be the flag
+    // of the walk step that loaded last. It can take the port from an update's write-back, whose
+    // result a younger update of the same bucket then writes, as the shadow checks.
     for (int side = 0; side < 2; side++) begin
       bit         high;
       bit         update_write;
@@ -507,9 +521,12 @@ module hhd_way_probe (
       mask = side ? write_mask_high1 : write_mask_high0;
       data = side ? write_data_high1 : write_data_high0;
       bucket = {1'(side), address};
-      if (!high || update_write) begin
+      if (!high || mask[48:0] != 49'd0) begin
         if (high && mask[49:0] != {50{1'b1}}) begin
           error("way", cycle, $sformatf("%s writes back bucket %0d through mask %h", path, bucket, mask));
+        end
+        if (high && !update_write) begin
+          error("way", cycle, $sformatf("%s writes the high word of bucket %0d with no update write-back", path, bucket));
         end
         continue;
       end
@@ -529,8 +546,9 @@ module hhd_way_probe (
       way_walk_flags++;
       written[bucket][113:64] = (written[bucket][113:64] & ~mask[49:0]) | (data[49:0] & mask[49:0]);
     end
-    if (walk_loads.size() > 0) begin
-      error("way", cycle, $sformatf("%s: walk step of bucket %0d loaded its report and wrote no flag", path, walk_loads[0]));
+    if (walk_loads.size() > 1) begin
+      error("way", cycle, $sformatf("%s: walk steps of buckets %0d and %0d both wait for their flag", path, walk_loads[0],
+                                    walk_loads[1]));
       walk_loads.delete();
     end
     if (walk_load) begin
@@ -625,7 +643,7 @@ module hhd_way_probe (
     if (read_half1 && !((w1_valid && w1_index[7]) || (entry1_valid && entry1_index[7]))) begin
       error("idle_read", cycle, $sformatf("%s reads deep half 1 with no update, entry read or walk step there", path));
     end
-    if (entry1_valid && !(w1_valid && w1_index[7] == entry1_index[7])) begin
+    if (entry1_valid && (entry1_walk || !(w1_valid && w1_index[7] == entry1_index[7]))) begin
       if (!(entry1_index[7] ? read_half1 : read_half0) || (entry1_index[7] ? read_address1 : read_address0) != entry1_index[6:0]) begin
         error("way", cycle, $sformatf("%s: side-lane read of bucket %0d has no macro read of its bucket", path, entry1_index));
       end
@@ -633,8 +651,10 @@ module hhd_way_probe (
     if (entry1_valid && entry1_walk) way_walk_steps++;
     if (entry1_valid && entry1_walk && entry1_bypass != 3'b000) way_walk_bypassed++;
     if (entry1_valid && !entry1_walk) way_entry_reads++;
+    // An update that takes its bucket from the bypass can leave its read to a walk step
     if (w1_valid) begin
-      if (!(w1_index[7] ? read_half1 : read_half0) || (w1_index[7] ? read_address1 : read_address0) != w1_index[6:0]) begin
+      if (!(w1_bypass != 3'b000 && entry1_valid && entry1_walk && entry1_index[7] == w1_index[7]) &&
+          (!(w1_index[7] ? read_half1 : read_half0) || (w1_index[7] ? read_address1 : read_address0) != w1_index[6:0])) begin
         error("way", cycle, $sformatf("%s: update of bucket %0d has no macro read of its bucket", path, w1_index));
       end
       update.read = cycle;
@@ -645,17 +665,15 @@ module hhd_way_probe (
     end
 
     // Follow each update's candidate through the ways, and note where it met the flip
-    // An update that gave its slot to a walk, here or in an earlier way, passes on untouched.
-    if (w3_valid || w3_pass) begin
+    // A candidate held off by a carried entry passes on as after a miss.
+    if (w3_valid) begin
       int serial;
       serial = serials.size() > 0 ? serials.pop_front() : -1;
       if (serial < 0) begin
         error("boundary", cycle, $sformatf("%s: a candidate reached W3 that never entered the way", path));
-      end else if (w3_pass) begin
-        if (way < 7) passing[part][way + 1].push_back(serial);
       end else begin
-        if (w3_epoch != epoch) absorbed_way[part][serial] = way;
-        if (w3_miss && way < 7) passing[part][way + 1].push_back(serial);
+        if (w3_epoch != epoch && !carried_hold) absorbed_way[part][serial] = way;
+        if ((w3_miss || carried_hold) && way < 7) passing[part][way + 1].push_back(serial);
       end
     end
     if (in_valid) begin
@@ -796,9 +814,10 @@ bind hhd_way hhd_way_probe u_way_probe (
   .in_valid            (in_valid),
   .w3_epoch            (w3_epoch),
   .w3_miss             (w3_miss),
-  .w3_pass             (w3_pass),
+  .carried_hold        (carried_hold),
   .w1_valid            (w1_valid),
   .w1_index            (w1_index),
+  .w1_bypass           (w1_bypass),
   .entry1_valid        (entry1_valid),
   .entry1_walk         (entry1_walk),
   .entry1_index        (entry1_index),
@@ -813,6 +832,8 @@ bind hhd_way hhd_way_probe u_way_probe (
   .entry3_reported     (entry3_reported),
   .side_flag           (side_flag),
   .walk_load           (walk_load),
+  .walk4_set           (walk4_set),
+  .flag_cancel         (flag_cancel),
   .read_half0          (read_half0),
   .read_address0       (read_address0),
   .read_half1          (read_half1),

@@ -44,20 +44,27 @@ module hhd_tb;
   localparam longint DEFERRED_WAIT = 4096;
 
   // Busy deep half run: the interval start's bound under traffic (interface guide, Intervals),
-  // with no report deferred and at most two reports held (D = 0, R = 2), its service time for the
-  // polling reads, and the longest that the run waits before it calls the start lost
-  localparam longint BUSY_START_BOUND = 65 * (600 + 2);
+  // 4,096 settled cycles of walks and 600 for the start, with at most two reports held (R = 2),
+  // its service time for the polling reads, and the longest that the run waits before it calls
+  // the start lost
+  localparam longint BUSY_START_BOUND = 4096 + 600 + 2;
   localparam longint BUSY_POLL_GAP = 200;
 
-  // With nothing deferred the start waits only for the walks that the THRESHOLD write started:
-  // 8,340 cycles for the walks under traffic and 600 for the start, counted from the write
-  localparam longint BUSY_LAP_BOUND = 8340 + 600;
+  // With nothing deferred the start waits only for the walks that the THRESHOLD write started,
+  // and for at most 4,096 cycles of them, counted from the write
+  localparam longint BUSY_LAP_BOUND = 4096 + 600;
   localparam longint BUSY_GIVE_UP = 60000;
   localparam int BUSY_FLOWS = 5;
 
   // Votes of each way-0 entry in front of a flow held in way 1: eight times as many misses outlast
   // the flow at every other cycle through the whole run (about 9,300 cycles)
   localparam int BUSY_SCAFFOLD_VOTES = 1000;
+
+  // Walk beside a flow: updates of one flow at line rate, the THRESHOLD write after WALK_FLOW_WRITE of
+  // them, and the threshold base of the run in which each lane's flow crosses its own THRESHOLD
+  localparam int WALK_FLOW_UPDATES = 12000;
+  localparam int WALK_FLOW_WRITE = 126;
+  localparam int WALK_CROSS_BASE = 9000;
 
   // AXI reset edge run: the wait after its second interval start, longer than a start takes when
   // the lanes are idle (a sweep of 128 stale words a bank, then the hub's reads)
@@ -2021,9 +2028,11 @@ module hhd_tb;
   endtask
 
   // Interval start while every update of one partition uses one deep half of way 0
-  // The walk that a THRESHOLD write or a deferral starts needs read slots in that half. The
-  // update gives one up when the walk has waited 64 cycles and goes on to the light rows, so the
-  // start is carried out within the bound, and each due entry is reported once.
+  // The walk that a THRESHOLD write or a deferral starts reads in that half only beside updates
+  // that take their bucket from the bypass. Five flows in turn leave it no read, so the partition
+  // stops waiting for its walks after 4,096 cycles and carries its entries over the start. Every
+  // update is counted in its way, the start is carried out within the bound, and each due entry
+  // is reported once.
   task automatic busy_half_case(int part, bit half, int flows, bit with_entry, int deferred_keys, int value);
     bit [7:0]   route [7];
     bit         used [128];
@@ -2195,15 +2204,12 @@ module hhd_tb;
       end
     end
 
-    // Updates that gave their slot to the walk went to the light rows
+    // Every update stayed in the ways
     read_ok(part_register(part, 5), value_read);
     passes = longint'(value_read) - model.light_requests[part];
-    $display("[cycle %0d] %s: %0d updates gave their slot to the walk", cycle, name, passes);
-    if (passes < -optional_requests[part] || passes > waited / 65 + 8) begin
-      fail($sformatf("%s: %0d light requests beyond the model, against at most one update in 65 cycles", name, passes));
-    end
-    if (passes > 0) begin
-      model.light_requests[part] += passes;
+    $display("[cycle %0d] %s: %0d light requests beyond the model", cycle, name, passes);
+    if (passes < -optional_requests[part] || passes > 0) begin
+      fail($sformatf("%s: %0d light requests beyond the model, none expected", name, passes));
     end
     check_part_counters(part, 1'b0);
 
@@ -2231,8 +2237,9 @@ module hhd_tb;
   // Interval start while each partition has two flows at line rate held in way 1
   // The flows alternate cycle by cycle. Their way-0 buckets lie in different deep halves and hold
   // scaffold entries that take their misses, so the walks of way 0 find a free slot every other
-  // cycle, while both flows live in one deep half of way 1 and keep it busy in every cycle. Only
-  // the slots that the walk of way 1 takes let it end. The halves alternate by partition.
+  // cycle, while both flows live in one deep half of way 1 and keep it busy in every cycle. Each
+  // update there takes its bucket from the bypass, so the walk of way 1 reads beside it. The
+  // halves alternate by partition.
   // THRESHOLD is written 0, so the writes start the walks with the flows running and nothing is
   // reported.
   task automatic busy_later_way_case();
@@ -2341,24 +2348,114 @@ module hhd_tb;
     resolve_interval();
     drain_reports();
 
-    // Updates that gave their slot to a walk went to the light rows
+    // Every update stayed in the ways
     for (int lane = 0; lane < LANES; lane++) begin
       read_ok(part_register(lane, 5), value_read);
       passes = longint'(value_read) - model.light_requests[lane];
-      $display("[cycle %0d] %s: p%0d, %0d updates gave their slot to a walk", cycle, name, lane, passes);
-      if (passes < -optional_requests[lane] || passes > 2 * (waited / 65) + 16) begin
-        fail($sformatf("%s: p%0d %0d light requests beyond the model, against at most one update in 65 cycles a way",
-                       name, lane, passes));
+      $display("[cycle %0d] %s: p%0d, %0d light requests beyond the model", cycle, name, lane, passes);
+      if (passes < -optional_requests[lane] || passes > 0) begin
+        fail($sformatf("%s: p%0d %0d light requests beyond the model, none expected", name, lane, passes));
       end
-      if (passes > 0) begin
-        model.light_requests[lane] += passes;
+      check_part_counters(lane, 1'b0);
+    end
+  endtask
+
+  // A flow at line rate beside the walk that a THRESHOLD write starts
+  // One key in every cycle of one lane, with THRESHOLD written 1,000,000 after 126 of its updates,
+  // must count every update in its way-0 entry and send none to the light rows. Then each lane p
+  // carries its own key for WALK_CROSS_BASE + p + 10 cycles after THRESHOLD WALK_CROSS_BASE + p,
+  // and each key must be reported once from way 0 with exactly its THRESHOLD as count.
+  task automatic walk_beside_flow_case();
+    bit [7:0]   route [7];
+    bit [63:0]  flow_key;
+    bit [63:0]  cross_key [LANES];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    bit [31:0]  requests_before;
+    bit [31:0]  requests_after;
+    bit [31:0]  word;
+    bit [12:0]  address;
+    int         part;
+    string      name;
+    name = "busy_half walk beside a flow";
+    wait_light_settled();
+    wait_ways_quiet();
+
+    // One flow into an empty way-0 bucket, THRESHOLD 1,000,000 after its first updates
+    part = random_below(LANES);
+    do begin
+      route[0] = 8'(random_below(256));
+    end while (model.bucket_live[part][0][route[0]]);
+    key_with_bucket(1, route, flow_key);
+    $display("[cycle %0d] %s: p%0d key %016h into way-0 bucket %0d, %0d updates", cycle, name, part, flow_key,
+             route[0], WALK_FLOW_UPDATES);
+    read_ok(part_register(part, 5), requests_before);
+    repeat (WALK_FLOW_UPDATES) send(part, flow_key);
+    wait_cycles(WALK_FLOW_WRITE);
+    set_threshold(part, 1000000);
+    wait_lanes_empty();
+    wait_cycles(300);
+
+    // Every update counted in the entry, none in the light rows
+    read_entry(part, 0, route[0], image, response, request_cycle, response_cycle);
+    $display("[cycle %0d] %s: entry %s", cycle, name, image_text(image));
+    if (response != OKAY || !image[127] || image[63:0] != flow_key || image[87:64] != 24'(WALK_FLOW_UPDATES)) begin
+      fail($sformatf("%s: way-0 entry reads %s, expected key %016h with %0d positive votes", name, image_text(image),
+                     flow_key, WALK_FLOW_UPDATES));
+    end
+    read_ok(part_register(part, 5), requests_after);
+    $display("[cycle %0d] %s: LREQS %0d before, %0d after", cycle, name, requests_before, requests_after);
+    if (requests_after != requests_before) begin
+      fail($sformatf("%s: LREQS rose by %0d, expected unchanged", name, requests_after - requests_before));
+    end
+    for (int row = 0; row < 2; row++) begin
+      bit [7:0] counter;
+      address = model.light_address(row, flow_key);
+      read_ok(18'h20000 + 18'h2000 * 18'(row) + {5'd0, address[12:2], 2'b00}, word);
+      counter = word[8 * address[1:0] +: 8];
+      $display("[cycle %0d] %s: row %0d counter %0d", cycle, name, row, counter);
+      if (counter != 8'(model.light_word(row, address[12:10], address[9:3], address[2]) >> (8 * address[1:0]))) begin
+        fail($sformatf("%s: row %0d counter of the flow reads %0d against the model", name, row, counter));
       end
+    end
+    set_threshold(part, 0);
+
+    // Each lane's key crosses its own THRESHOLD at line rate, right behind the write's walk
+    wait_ways_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_threshold(lane, WALK_CROSS_BASE + lane);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      do begin
+        route[0] = 8'(random_below(256));
+      end while (model.bucket_live[lane][0][route[0]]);
+      key_with_bucket(1, route, cross_key[lane]);
+      $display("[cycle %0d] %s: p%0d key %016h into way-0 bucket %0d, THRESHOLD %0d", cycle, name, lane,
+               cross_key[lane], route[0], WALK_CROSS_BASE + lane);
+      repeat (WALK_CROSS_BASE + lane + 10) send(lane, cross_key[lane]);
+    end
+    wait_lanes_empty();
+    wait_cycles(500);
+    drain_reports();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int seen;
+      seen = reports_of(cross_key[lane], lane, 0, WALK_CROSS_BASE + lane);
+      $display("[cycle %0d] %s: p%0d key %016h reported %0d times with count %0d", cycle, name, lane, cross_key[lane],
+               seen, WALK_CROSS_BASE + lane);
+      if (seen != 1) begin
+        fail($sformatf("%s: p%0d key %016h reported %0d times from way 0 with count %0d, expected once", name, lane,
+                       cross_key[lane], seen, WALK_CROSS_BASE + lane));
+      end
+      set_threshold(lane, 0);
       check_part_counters(lane, 1'b0);
     end
   endtask
 
   task automatic test_busy_half();
     int first;
+    walk_beside_flow_case();
     first = random_below(LANES);
     busy_half_case(first, 1'(random_below(2)), 1, 1'b1, 0, 3);
     busy_half_case((first + 1) % LANES, 1'(random_below(2)), 1, 1'b0, 0, 0);

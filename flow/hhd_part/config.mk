@@ -76,7 +76,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(HHD_ROOT)/flow/hhd_part/scan_stitch.tcl
 export HHD_SCAN_CHAINS        = 8
-export HHD_SCAN_CHAIN_MAX     = 1600
+export HHD_SCAN_CHAIN_MAX     = 1800
 
 # Timing repair after placement
 export TNS_END_PERCENT        = 100
