@@ -498,14 +498,23 @@ module hhd_part #(
   always @(posedge clk) begin
     if (entry_done) begin
       cfg_rsp_rdata <= entry_error ? 32'd0 : entry_data[31:0];
-      cfg_rsp_err <= entry_error;
     end else if (request_valid & register_access) begin
       cfg_rsp_rdata <= register_data;
-      cfg_rsp_err <= register_error;
     end else if (entry_access & ~entry_fetch) begin
       cfg_rsp_rdata <= (request_write | ~way_present) ? 32'd0 : capture_word;
-      cfg_rsp_err <= request_write | ~way_present;
     end
+  end
+
+  // Load the error flag in every cycle
+  // It has no reset of its own, so that it cannot split from its valid. Its
+  // terms are gated by flops that the reset clears, so it is known from the
+  // second edge of a reset on and reads 0 between answers.
+  wire response_error = entry_done ? entry_error :
+                        (request_valid & register_access) ? register_error :
+                        entry_access & ~entry_fetch & (request_write | ~way_present);
+
+  always @(posedge clk) begin
+    cfg_rsp_err <= response_error;
   end
 
 endmodule
