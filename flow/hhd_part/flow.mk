@@ -83,15 +83,15 @@ part-route:
 	$(PART_FLOW) do-route
 	cp -p $(PART_RESULTS)/5_route.odb $(PART_RESULTS)/5_route_before_eco.odb
 
-# Routed ECO: the hold buffers that update inputs short of setup at SS do not
-# need at FF. The flow repairs hold with both corners in one session and pads
-# these inputs beyond what the fast corner alone needs. Each corner is timed in
+# Routed ECO: the hold buffers that update and scan inputs short of setup at
+# SS do not need at FF. The flow repairs hold with both corners in one
+# session and pads these inputs beyond what the fast corner alone needs. Each corner is timed in
 # a session of its own. The top's script serves, with no partition views and
 # with outputs left as they are (targets far below any slack).
 PART_ECO_REPORTS = $(PART_WORK)/reports/asap7/hhd_part/base
 PART_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(PART_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(PART_ECO_REPORTS) \
   HHD_ECO_VIEWS= HHD_ECO_SDC=$(PART_SDC) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M5 \
-  HHD_ECO_INPUT_PORTS='upd_valid upd_key*'
+  HHD_ECO_INPUT_PORTS='upd_valid upd_key* scan_in*'
 PART_ECO_SCRIPT = $(HHD_ROOT)/flow/hhd_top/eco_port_hold.tcl
 part-eco:
 	cp -p $(PART_RESULTS)/5_route_before_eco.odb $(PART_RESULTS)/5_route.odb

@@ -161,10 +161,20 @@ foreach lane {0 3} {
   if {$outer eq ""} {
     error "anchors: u_part$lane has no pin on its south edge"
   }
+  dict set outer_pins $lane $outer
   set x0 [expr {min($outer, $outer + $direction * $width)}]
   anchor channel$lane [list $x0 [$die yMin] [expr {$x0 + $width}] $channel_top] \
     [list "u_channel$lane.*"]
 }
+
+# Keep global placement off the south channel's east end, beyond u_part3's pins
+# That end holds no logic of its own, and the placer filled it with slices of
+# the report merge's queue 3, 450 um from the counters that drive their clock
+# gates (hhd_top run 32). The blockage is soft, so repair may still use it.
+lassign [dict get $pin_ends 3] edge direction channel_top
+set east_end [odb::dbBlockage_create $block [dict get $outer_pins 3] [$die yMin] [$die xMax] $channel_top]
+$east_end setSoft
+puts [format "anchors: south channel kept free from x %.1f um to the east end" [expr {[dict get $outer_pins 3] / double($dbu)}]]
 
 # Hold the register link's stages at a third and two thirds of the way from the west end to the hub
 # Left free, both stages stayed beside the bridge, and the second one drove

@@ -12,6 +12,11 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(HHD_ECO_DB)
 set block [ord::get_db_block]
 
+# Bar the cells that the flow bars
+# The slew repair otherwise strings delay cells behind a weak driver, whose
+# net then misses the transition limit (hhd_top run 32).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Route layers as in the flow
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
