@@ -8,7 +8,7 @@ PROBE_TESTS ?= workload core_reset axi_reset light_bypass deep_half reports over
 probes:
 	PROBE_TESTS="$(PROBE_TESTS)" scripts/probes.sh probes
 
-# Run the way bench: votes near saturation, walk steps in update slots
+# Run the way bench: votes near saturation, the walk beside flows, carried entries
 probes-way:
 	scripts/probes.sh way
 

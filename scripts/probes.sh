@@ -38,7 +38,7 @@ case $bench in
     ;;
   way)
     top=hhd_way_tb
-    tests=${PROBE_TESTS:-saturation walk_take}
+    tests=${PROBE_TESTS:-saturation line_rate rotation starved carried}
     sources=("$rtl/hhd_clock_gate.v" "$rtl/hhd_sram_1r1w_128x64.v" "$rtl/hhd_way.v" "$root/tb/hhd_way_tb.sv")
     ;;
   *)
