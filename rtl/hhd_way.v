@@ -681,9 +681,10 @@ module hhd_way #(
   // An early superset of report_due, without the eviction compare, for the
   // buffer's data select, the walk's turn at the buffer and the quiet test.
   // Read the stored flag and count of a live bucket only, because a stale
-  // bucket's words may never have been written.
+  // bucket's words may never have been written. A miss adds no positive
+  // votes, so only a hit is tested on its new count.
   wire        may_due3 = w3_valid & report_enabled & w3_current &
-                         (w3_placed_reaches | (w3_live & w3_unreported & (hit_reaches | held_reaches)));
+                         (w3_placed_reaches | (w3_live & w3_unreported & ((w3_key_match & hit_reaches) | held_reaches)));
 
   // An evicted entry still owes its report when it was due and not made
   wire        incumbent_owed = report_enabled & held_reaches & ~w3_bucket_reported & ~w3_walk_flag;
