@@ -322,14 +322,17 @@ A walk that a busy half starves would hold the start for as long as the
 traffic lasts, so the partition waits for running walks only 4,096 settled
 cycles. Each way then carries over the start the entries of each half whose
 walk goes on, in a 256-bit carried vector beside the epoch bits. At the flip
-a bucket's carried bit takes its live or carried state AND its half's walk
-continuing past that edge (pending and not ending, or deferring in that
-cycle). The W4 write of that cycle enters through its own result. Every
+a bucket's carried bit takes its live or carried state AND its half's
+pending flag. No deferral can start a walk in that cycle, because the ways
+were settled in the one before, and the flag is a register, so the vector's
+inputs stay shallow. The W4 write of that cycle enters through its own
+result. Every
 sampled or held copy of a bucket's epoch bit (W2, W3, W4, the hold register,
 and the side lane's K2 and K3) gets a carried copy, which is carried at the
 flip in the same way as the epoch takes the stale value. A write of a
 bucket stores the result's carried bit, which is clear except for a hold,
-and a half's carried bits clear together when its walk ends. A carried
+and a half's carried bits clear together in every cycle in which its
+pending flag is clear. A carried
 bucket stays stale, so updates and entry reads find it empty. A walk step
 tests a bucket that is live or carried. At W3 an update that meets a carried
 bucket with positive votes at ``THRESHOLD`` or more and a clear flag loads
@@ -1298,16 +1301,24 @@ for other synthesis settings, so both levels pass the size check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``2c5e5bb``: no file under ``rtl/`` has changed
-since, and the layouts and sign-off runs from ``hhd_part`` run 26 and
-``hhd_top`` run 31 on are built from it. The freeze at ``7315812`` was
-reopened for two faults. A deep half that every update of its way used gave
-the report walk no slot, so an interval start waited for as long as such
-traffic lasted (design review, W4), and an AXI reset asserted at the edge of
-a handshake could hand the core a request that mixed two transactions. The
-walk now takes an update's slot after 64 cycles, the bridge raises a request
-only from a capture held over a clean edge, the partitions reset only the
-valids of their outputs, and the high-word write enable has a register of
+The RTL is frozen at commit ``f450014``: no file under ``rtl/`` has changed
+since, and the layouts and sign-off runs from ``hhd_part`` run 28 and
+``hhd_top`` run 33 on are built from it. The freeze at ``2c5e5bb`` was
+reopened because its mend of the busy-half hang, a walk that took an
+update's slot after 64 cycles, sent that update past the remaining ways to
+the light rows, so one flow at line rate lost 128 votes across a
+``THRESHOLD`` write. The walk now reads beside updates that take their
+bucket from the bypass, its flag waits for a free write port, the early
+report test no longer counts a miss as a possible crossing, and a partition
+waits for its walks for at most 4,096 settled cycles and carries the entries
+of a half whose walk goes on over the start. The partition's error flag
+loads in every cycle. The freeze at ``7315812`` was reopened for two faults.
+A deep half that every update of its way used gave the report walk no slot,
+so an interval start waited for as long as such traffic lasted (design
+review, W4), and an AXI reset asserted at the edge of a handshake could hand
+the core a request that mixed two transactions. The bridge now raises a
+request only from a capture held over a clean edge, the partitions reset only
+the valids of their outputs, and the high-word write enable has a register of
 its own (``hhd_part`` run 25). The freeze at ``b75a529`` (the
 report walk) was reopened because the four-state simulation of the
 synthesized netlists showed the walk's early report test reading a stale

@@ -195,8 +195,6 @@ module hhd_way #(
 
   wire        rewind0;
   wire        rewind1;
-  wire        walk_next0;
-  wire        walk_next1;
   wire        entry1_drop;
   wire        entry2_drop;
 
@@ -452,7 +450,7 @@ module hhd_way #(
     input       sample_carried;
     input       sample_half;
     begin
-      carry_sample = (~(sample_epoch ^ epoch) | sample_carried) & (sample_half ? walk_next1 : walk_next0);
+      carry_sample = (~(sample_epoch ^ epoch) | sample_carried) & (sample_half ? walk_pending1 : walk_pending0);
     end
   endfunction
 
@@ -811,20 +809,19 @@ module hhd_way #(
   end
 
   // Carried entries: at an interval start, each entry that is live or still
-  // carried in a half whose walk goes on is carried. It reads as empty, and
-  // the walk and the updates that reach it still make its report. Every
+  // carried in a half whose walk is pending is carried. It reads as empty,
+  // and the walk and the updates that reach it still make its report. Every
   // epoch and carried bit that is sampled or held across the start is
-  // carried in the same way, as the stale epoch is.
-  wire       walk_done0 = clean0 & (walk_clean0 == 7'd127);
-  wire       walk_done1 = clean1 & (walk_clean1 == 7'd127);
-  assign     walk_next0 = defer0 | (walk_pending0 & ~walk_done0);
-  assign     walk_next1 = defer1 | (walk_pending1 & ~walk_done1);
+  // carried in the same way, as the stale epoch is. The pending flags are
+  // registers, so a half whose lap ends in the cycle of the start loses its
+  // carried bits a cycle later, as every half does once its walk has ended.
+  // No deferral can start a walk in that cycle, because the ways were
+  // settled in the cycle before.
 
   // Store each bucket's carried bit. At the start the W4 write of that cycle
   // enters through its own result, as its epoch bit would.
   wire [255:0] bucket_live = ~(bucket_epoch ^ {256{epoch}});
-  wire [255:0] carry_halves = {{128{walk_next1}}, {128{walk_next0}}};
-  wire [255:0] clear_halves = {{128{walk_done1 & ~defer1}}, {128{walk_done0 & ~defer0}}};
+  wire [255:0] carry_halves = {{128{walk_pending1}}, {128{walk_pending0}}};
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -833,7 +830,7 @@ module hhd_way #(
       if (interval_start) begin
         bucket_carried <= (bucket_live | bucket_carried) & carry_halves;
       end else begin
-        bucket_carried <= bucket_carried & ~clear_halves;
+        bucket_carried <= bucket_carried & carry_halves;
       end
       if (w4_valid) begin
         bucket_carried[w4_index] <= interval_start ? carry_sample(w4_epoch, w4_carried, w4_index[7]) : w4_carried;
