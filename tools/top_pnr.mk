@@ -15,3 +15,7 @@ HHD_TOP_FLOORPLAN_HOOKS = $(HHD_ROOT)/tools/hhd_top_halos.tcl
 # Hold the clock trunks to M6 and M7 in global and detailed routing
 HHD_TOP_PNR_ARGS += PRE_GLOBAL_ROUTE_TCL=$(HHD_ROOT)/tools/hhd_top_trunk_layers.tcl
 HHD_TOP_ROUTE_HOOKS = $(HHD_ROOT)/tools/hhd_top_trunk_layers.tcl
+
+# Mend the markers that detailed routing leaves, ahead of the check for unrouted nets
+HHD_TOP_PNR_ARGS += POST_DETAIL_ROUTE_TCL=$(HHD_ROOT)/tools/hhd_top_route_finish.tcl
+HHD_TOP_ROUTE_HOOKS += $(HHD_ROOT)/tools/hhd_top_route_finish.tcl
