@@ -176,20 +176,16 @@ set east_end [odb::dbBlockage_create $block [dict get $outer_pins 3] [$die yMin]
 $east_end setSoft
 puts [format "anchors: south channel kept free from x %.1f um to the east end" [expr {[dict get $outer_pins 3] / double($dbu)}]]
 
-# Hold the register link's stages in the north channel, halfway along and at u_part1's east end
+# Hold the register link's stages at a third and two thirds of the way from the west end to the hub
 # Left free, both stages stayed beside the bridge, and the second one drove
-# 422 um to the hub's clock gates in one cycle (hhd_top run 12). The south
-# channel under the west partitions carries their report, request and light
-# traffic to the center, and with the link as well it held more wires below
-# u_part1's corner than its tracks (hhd_top run 33), so the link and the AXI
-# ports take the north. The last stage drops to the hub over the bank column.
+# 422 um to the hub's clock gates in one cycle (hhd_top run 12). The bridge and
+# the hub stand at the south edge, so the stages take the south channel.
 set west_end [expr {[$die xMin] + int($::env(WEST_CHANNEL_UM) * $dbu)}]
 set link_width [expr {int($::env(LINK_ANCHOR_WIDTH_UM) * $dbu)}]
-set link_bottom [[[$block findInst u_part0] getBBox] yMax]
-set link_east [expr {$center_west - $link_width}]
+set link_top [lindex [dict get $pin_ends 0] 2]
 foreach stage {0 1} {
-  set x [expr {$west_end + ($link_east - $west_end) * ($stage + 1) / 2}]
-  anchor link$stage [list [expr {$x - $link_width / 2}] $link_bottom [expr {$x + $link_width / 2}] [$die yMax]] \
+  set x [expr {$west_end + ($middle - $west_end) * ($stage + 1) / 3}]
+  anchor link$stage [list [expr {$x - $link_width / 2}] [$die yMin] [expr {$x + $link_width / 2}] $link_top] \
     [list "u_link_stage$stage.*"]
 }
 

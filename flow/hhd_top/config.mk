@@ -94,7 +94,6 @@ export ANCHOR_WIDTH_UM        = 30
 export ANCHOR_HEIGHT_UM       = 10
 export CHANNEL_ANCHOR_WIDTH_UM = 80
 export LINK_ANCHOR_WIDTH_UM   = 40
-export HHD_AXI_PORT_SPAN_UM   = 40
 
 # Placement: the top's own scan chains, 32 to 42 on clk and 43 on axi_clk,
 # stitched by location after global placement

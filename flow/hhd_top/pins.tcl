@@ -57,13 +57,10 @@ foreach lane {0 1 2 3} {
   puts "pins: [llength $ports] update ports of lane $lane on the north edge, x [format %.1f $low] to [format %.1f $high]"
 }
 
-# Put the AXI ports on the west edge, at its north end
-# The register link runs along the north channel, because the south channel
-# under the west partitions is full with their own traffic to the center.
+# Put the AXI ports on the west edge
 set ports [port_names {s_axi_* axi_clk axi_rst_n}]
-set axi_low [expr {[[[$block findInst u_part0] getBBox] yMax] / double($dbu) - $::env(HHD_AXI_PORT_SPAN_UM)}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" $axi_low [expr {[[$block getDieArea] yMax] / double($dbu)}]] -pin_names $ports
-puts "pins: [llength $ports] AXI ports on the west edge above y [format %.1f $axi_low]"
+set_io_pin_constraint -region left:* -pin_names $ports
+puts "pins: [llength $ports] AXI ports on the west edge"
 
 # Put the clock at the middle of the south edge, where its trunk starts
 set middle [expr {($center_west + $center_east) / 2.0}]
