@@ -90,10 +90,10 @@ proc next_element {net} {
         lappend found [list flop $iterm $inverters]
       } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
         lappend found [list block $iterm $inverters]
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV|CKBUF)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-            lappend waiting [list [$output getNet] [expr {$inverters + [string match INV* $master]}]]
+            lappend waiting [list [$output getNet] [expr {$inverters + [regexp {^(INV|CKINV)} $master]}]]
           }
         }
       }
