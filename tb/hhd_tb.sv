@@ -3442,6 +3442,8 @@ module hhd_tb;
     evicted_while_deferred();
     deferred_in_every_way(2, 0);
     deferred_in_every_way(3, 1);
+    deferred_in_every_way(0, 1);
+    deferred_in_every_way(1, 0);
     threshold_lowered();
     walks_meet(2, 1);
     walks_meet(1, 2);
