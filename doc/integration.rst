@@ -10,21 +10,24 @@ updates a cycle on its north edge, sends reports from the middle of its south
 edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
-The floorplan and grid figures below come from the layouts of ``hhd_part``
-run 18 and ``hhd_top`` run 18, which make built at ``4f6d711`` and
-``46e9328`` from the RTL frozen at ``b75a529`` (the report walk), unless a
-row names another run. Timing figures come from ``hhd_part`` run 23 and
-``hhd_top`` run 28, built from the RTL frozen at ``7315812``. The die,
-outlines, grid and bumps of those runs are the same as run 18's, and the
-top's placement holds its center with the halos and anchors of the
-wukari-hhd specification (Floorplan).
+The floorplan, grid, clock, power and timing figures below come from the
+layouts and sign-off runs of ``hhd_part`` run 28 and ``hhd_top`` run 40,
+which make built at ``dca838d`` and ``db0fc9d`` from the RTL frozen at
+``dca838d``, unless a row names another run. The figures of the analyses
+across the levels (flat timing, skew and flat IR drop) come from the older
+runs that they name. The top's placement holds its center with the halos and
+anchors of the wukari-hhd specification (Floorplan).
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
 estimates. The block is not signed off, because both outlines are over
-their area goals (see Open items).
-Sign-off's IR figure for the top at the partitions is over its share too, but
-it measures sign-off's own model, and the flat analysis that stands in for it
-passes.
+their area goals, and the top's sign-off (``hhd_top`` run 40) misses setup,
+the maximum transition on data and clock nets and its mutant score (see Open
+items). That sign-off's own IR check stopped, because its configuration still
+held the bump positions of the older, smaller die, and its power, IR and
+levels checks were run again with the new positions (see Power).
+Sign-off's IR figure for the top at the partitions is over its share, but it
+measures sign-off's own model. The flat analysis that stands in for it meets
+VSS and misses VDD at the partition landings (see Open items).
 
 
 Outline and placement
@@ -38,19 +41,19 @@ Outline and placement
      - Value
      - Source
    * - Die of ``hhd_top``
-     - 1,001.160 x 166.860 um (167,053.6 um2, 6.00:1), core equal to the die
-     - routed DEF, ``hhd_top`` run 18
+     - 1,062.720 x 177.120 um (188,229.0 um2, 6.00:1), core equal to the die
+     - routed DEF, ``hhd_top`` run 40
    * - Area goal of the block
      - at most 159,600 um2, missed (see Open items)
      - block limits
    * - Partition ``hhd_part``
-     - 214.704 x 146.880 um (31,535.7 um2), goal at most 29,860 um2, missed
-     - partition LEF, ``hhd_part`` run 18
+     - 229.824 x 157.140 um (36,114.5 um2), goal at most 29,860 um2, missed
+     - partition LEF, ``hhd_part`` run 28
    * - Partitions in the block, lower left corners (um)
-     - ``u_part0`` (6.480, 11.880) and ``u_part1`` (221.184, 11.880) in R0,
-       ``u_part2`` (569.592, 11.880) and ``u_part3`` (784.296, 11.880)
+     - ``u_part0`` (6.480, 11.880) and ``u_part1`` (236.304, 11.880) in R0,
+       ``u_part2`` (600.936, 11.880) and ``u_part3`` (830.760, 11.880)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 18
+     - routed DEF, ``hhd_top`` run 40
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -82,7 +85,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 18.
+corner, read from the routed DEF of ``hhd_top`` run 40.
 
 North edge, M5:
 
@@ -95,16 +98,16 @@ North edge, M5:
      - x (um)
    * - ``upd0_valid``, ``upd0_key[63:0]``
      - 65
-     - 15.276 to 29.484
+     - 15.372 to 29.388
    * - ``upd1_valid``, ``upd1_key[63:0]``
      - 65
-     - 229.932 to 244.140
+     - 245.196 to 259.212
    * - ``upd2_valid``, ``upd2_key[63:0]``
      - 65
-     - 761.292 to 775.500
+     - 807.756 to 821.772
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 975.948 to 990.348
+     - 1,037.580 to 1,051.596
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -127,37 +130,37 @@ South edge, M5:
      - 86.412
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (``u_part0``)
      - 16
-     - 163.500 to 167.148
+     - 178.284 to 181.164
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
-     - 378.252 to 381.900
-   * - ``scan_in[38:32]``
-     - 7
-     - 435.948 to 436.524
-   * - ``test_mode``, ``scan_en``
-     - 2
-     - 463.020 and 463.116
+     - 408.108 to 410.988
+   * - ``scan_in[40:32]``
+     - 9
+     - 466.188 to 467.244
    * - ``rst_n``
      - 1
-     - 463.212
-   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
-     - 98
-     - 481.740 to 497.484
+     - 473.004
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 492.204 and 492.300
    * - ``scan_out[42:32]``
      - 11
-     - 487.500 to 489.228
+     - 517.356 to 519.948
    * - ``clk``
      - 1
-     - 502.284
-   * - ``scan_in[42:39]``
-     - 4
-     - 569.292 to 569.580
+     - 533.100
+   * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
+     - 98
+     - 542.988 to 559.980
+   * - ``scan_in[42:41]``
+     - 2
+     - 600.780 and 600.876
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
-     - 623.532 to 627.180
+     - 656.076 to 658.956
    * - ``scan_in[31:24]``, ``scan_out[31:24]`` (``u_part3``)
      - 16
-     - 838.284 to 841.932
+     - 885.900 to 888.780
 
 West edge, M4:
 
@@ -170,10 +173,10 @@ West edge, M4:
      - y (um)
    * - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite ports in use
      - 112
-     - 0.780 to 11.436 (``axi_clk`` at 7.020)
+     - 0.780 to 11.436 (``axi_clk`` at 3.948)
    * - ``s_axi_wstrb[3:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
      - 8
-     - 164.172 to 165.996
+     - 175.404 to 176.268
 
 The eight inputs at the north end of the west edge are not read (the
 interface guide ignores the write strobes and address bits [1:0]), so you
@@ -201,12 +204,12 @@ uncertainty of every path between the two clocks.
      - Scan shift
      - Uncertainty
    * - ``clk``
-     - south edge, x = 502.284 um
+     - south edge, x = 533.100 um
      - 714 ps (1.40 GHz)
      - 10 ns
      - 20 ps setup, 8 ps hold
    * - ``axi_clk``
-     - west edge, y = 7.020 um
+     - west edge, y = 3.948 um
      - 1,428 ps (700 MHz)
      - 10 ns
      - 20 ps setup, 8 ps hold, and 50 ps setup and 38 ps hold on paths
@@ -228,40 +231,40 @@ which is also the reference register of the port budgets.
      - FF
      - Source
    * - ``clk``, port to the reference register
-     - 604.5
-     - 434.2
-     - 348.9
-     - sign-off, ``hhd_top`` run 18
+     - 623.8
+     - 447.3
+     - 358.3
+     - sign-off, ``hhd_top`` run 40
    * - ``axi_clk``, port to the reference register
-     - 585.4
-     - 422.5
-     - 337.2
-     - sign-off, ``hhd_top`` run 18
+     - 620.9
+     - 446.2
+     - 357.1
+     - sign-off, ``hhd_top`` run 40
    * - Partition, its ``clk`` pin to the mean arrival at its registers
-     - 354.3
+     - 363.9
      -
      -
-     - partition views, ``hhd_part`` run 18
+     - partition views, ``hhd_part`` run 28
    * - Partition alone, its ``clk`` port to the mean arrival
-     - 362.1
-     - 266.0
-     - 218.1
-     - sign-off, ``hhd_part`` run 18
+     - 370.9
+     - 272.8
+     - 223.8
+     - sign-off, ``hhd_part`` run 28
 
 The port budgets count from the reference register's arrival (Port budgets),
 so your registers that exchange data with the block must see each clock at
 that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
-to those registers by the block's insertion delay, 604.5 ps (``clk``) and
-585.4 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
+to those registers by the block's insertion delay, 623.8 ps (``clk``) and
+620.9 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
 block's top balances its tree against. It matters to you only if you place
-the partition from its own views. The partition's sign-off reads 7.8 ps
+the partition from its own views. The partition's sign-off reads 7.0 ps
 more, because it drives ``clk`` from a BUFx4 and extracts with its own via
 resistances.
 
 The skew across the block (limit 120 ps) and in each partition (limit 60 ps),
-measured flat by ``make levels-skew`` in the release run, is 56.6 ps across
-the block and 26.9 ps in each partition at SS, and 49.7 ps across the block
-at FF.
+measured flat by ``make levels-skew`` in the release run (``hhd_part`` run 20
+and ``hhd_top`` run 19), is 56.6 ps across the block and 26.9 ps in each
+partition at SS, and 49.7 ps across the block at FF.
 
 
 Resets
@@ -340,9 +343,10 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 28) the top meets setup with +23.4 ps at SS
-and hold with +3.5 ps at SS and +4.5 ps at FF, in functional and shift
-mode.
+In sign-off (``hhd_top`` run 40) the top misses setup in functional mode by
+205.9 ps at SS, on paths between ``u_part0``'s channel stage and the center
+(Open items), and meets it in shift mode with +135.6 ps. It meets hold with
++3.1 ps at SS and +2.6 ps at FF, in functional and shift mode.
 
 Flat timing across the levels (``make levels-flat-timing``) on
 ``hhd_part`` run 23 and ``hhd_top`` run 28 meets setup and hold in both
@@ -361,9 +365,16 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
 straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
 43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
-5.4 um, as in the partitions. The grid step writes the bump positions below,
-and the top's sign-off takes them as its supply points (``hhd_top`` run 18).
+every 6.0 um. The ``VSS`` group at the east end has only three straps, because
+a fourth would lie past the die. Below them, the top's own cells are fed by M5
+strap pairs every 5.4 um, as in the partitions. The grid step writes the bump
+positions below (``hhd_top`` run 40), and the top's sign-off takes its supply
+points from a copy of them in its configuration. For run 40 that copy still
+held the 828 points of each supply of the 1,001.160 um die of ``hhd_top``
+run 18. The first point of each supply lies on no strap of that supply in
+run 40, so sign-off's IR analysis of run 40 stopped there. The copy now holds
+run 40's positions, and the power, IR and levels checks of run 40 were run
+again with them (``--only power,ir,levels``).
 
 .. list-table::
    :header-rows: 1
@@ -374,21 +385,23 @@ and the top's sign-off takes them as its supply points (``hhd_top`` run 18).
      - Columns, x of the group's center (um)
      - Rows, y (um)
    * - ``VDD``
-     - 92
-     - 23, from 35.38 to 985.78, every 43.2
-     - 7.83, 51.03, 94.23, 137.43
+     - 96
+     - 24, from 44.56 to 1,038.16, every 43.2
+     - 12.96, 56.16, 99.36, 142.56
    * - ``VSS``
-     - 92
-     - 23, from 13.78 to 964.18, every 43.2
-     - 29.43, 72.63, 115.83, 159.03
+     - 100
+     - 25, from 22.96 to 1,016.56, every 43.2, and a column of three straps
+       at 1,057.76
+     - 34.56, 77.76, 120.96, 164.16
 
-Sign-off feeds each bump at the points where its group's straps cross the
-same supply's M8 straps under a 16 um pad (828 points on each supply). The
-outer rows lie 7.83 um inside the south and north edges, so their pads reach
-0.17 um past the die. Every column has its four straps, and the pads of the
-end columns stay inside the west and east edges. Your bump map must allow for
-this. If your bumps stand anywhere else, the IR analysis must be run again
-with your positions.
+Each bump is written as the points where its group's straps cross the same
+supply's M8 straps under a 16 um pad (960 points on ``VDD`` and 1,089 on
+``VSS``), and sign-off feeds it at those points. The outer rows lie 12.96 um
+inside the south and north edges, so their pads stay inside the die. The pads
+of the end columns stay inside the west and east edges, except those of the
+three-strap ``VSS`` column at the east end, which reach 3.04 um past the east
+edge (to x = 1,065.76 um). Your bump map must allow for this. If your bumps
+stand anywhere else, the IR analysis must be run again with your positions.
 
 The current below is the power of the testbench's full-load workload (four
 updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at the
@@ -405,21 +418,21 @@ figures are estimates on the safe side.
      - Current a rail
      - Source
    * - Each of the four partitions
-     - 130.4 mW
-     - 186.3 mA
-     - sign-off, ``hhd_part`` run 18
+     - 137.6 mW
+     - 196.5 mA
+     - sign-off, ``hhd_part`` run 28
    * - The top's 16 light-bank SRAMs
-     - 23.9 mW
-     - 34.2 mA
-     - sign-off, ``hhd_top`` run 18
+     - 23.4 mW
+     - 33.4 mA
+     - sign-off, ``hhd_top`` run 40
    * - The top's own cells
-     - 35.6 mW
-     - 50.8 mA
-     - sign-off, ``hhd_top`` run 18
+     - 34.6 mW
+     - 49.4 mA
+     - sign-off, ``hhd_top`` run 40
    * - Block
-     - 581.2 mW
-     - 830 mA, on average 9.0 mA a bump on each supply
-     - ``make levels-ir-flat``, run 18 of both levels
+     - 608.2 mW
+     - 869 mA, on average 9.1 mA a bump of ``VDD`` and 8.7 mA of ``VSS``
+     - ``make levels-ir-flat``, ``hhd_part`` run 28 and ``hhd_top`` run 40
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
@@ -444,46 +457,47 @@ and gives each cell the power of its level's sign-off run.
      - Source
    * - Partition, its own cells from its pins
      - 1.0%
-     - 0.69% (4.83 mV)
-     - 0.62% (4.33 mV)
-     - sign-off, ``hhd_part`` run 18
+     - 0.73% (5.14 mV)
+     - 0.82% (5.75 mV)
+     - sign-off, ``hhd_part`` run 28
    * - Top, its own cells
      - 1.5%
      - 0.98% (6.9 mV)
      - 1.17% (8.2 mV)
-     - sign-off, ``hhd_top`` run 18
+     - sign-off, ``hhd_top`` run 18, not yet measured on run 40
    * - Top, its own cells
      - 1.5%
-     - 0.91% (6.33 mV)
-     - 1.12% (7.83 mV)
-     - flat analysis, run 18 of both levels
+     - 1.39% (9.72 mV)
+     - 0.78% (5.42 mV)
+     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
    * - Top, at sign-off's partition terminals
      - 1.5%
-     - 2.55% (17.9 mV)
-     - 2.51% (17.5 mV)
-     - sign-off, ``hhd_top`` run 18
+     - 2.49% (17.5 mV)
+     - 2.50% (17.5 mV)
+     - sign-off's IR check of ``hhd_top`` run 40, run again
    * - Top, at its landings on the partitions
      - 1.5%
-     - 1.03% (7.23 mV)
-     - 1.15% (8.02 mV)
-     - flat analysis, run 18 of both levels
+     - 1.60% (11.19 mV), missed
+     - 0.72% (5.01 mV)
+     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
    * - Both levels, sum of the sign-off figures
      - 2.5%
-     - 3.24%
-     - 3.13%
-     - ``make levels-ir``, run 18 of both levels
+     - 3.23%
+     - 3.32%
+     - ``make levels-ir``, ``hhd_part`` run 28 and ``hhd_top`` run 40
    * - Both levels, at the partition cells
      - 2.5%
-     - 1.49% (10.44 mV)
-     - 1.69% (11.86 mV)
-     - flat analysis, run 18 of both levels
+     - 2.31% (16.17 mV)
+     - 1.47% (10.31 mV)
+     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
 
-The top's own cells meet their share in both analyses. In run 17, with M5
-straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two thirds
-of it in the rails and via stacks below M5 beside the light banks, which
-feed the rails from one side. The figures at sign-off's partition terminals
-and their sums are over their shares, but they measure sign-off's model of the
-partitions and not the grid (Sign-off faults and their stand-in checks).
+On run 18 the top's own cells met their share in both analyses. In run 17,
+with M5 straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two
+thirds of it in the rails and via stacks below M5 beside the light banks,
+which feed the rails from one side. The figures at sign-off's partition
+terminals and their sums were over their shares, but they measure sign-off's
+model of the partitions and not the grid (Sign-off faults and their stand-in
+checks).
 
 
 Scan
@@ -502,37 +516,34 @@ stays within one clock domain.
      - Clock
      - Flops a chain
      - Inversion
-   * - 8p to 8p+6
+   * - 8p to 8p+7
      - ``u_part<p>``, p = 0 to 3
      - ``clk``
-     - 1,514
-     - none
-   * - 8p+7
-     - ``u_part<p>``, p = 0 to 3
-     - ``clk``
-     - 1,513
-     - inverted
+     - 1,749
+     - not yet traced on these runs
    * - 32 to 41
      - top
      - ``clk``
      - 1,405
-     - inverted
+     - not yet traced on these runs
    * - 42
      - top
      - ``clk``
      - 1,397
-     - inverted
+     - not yet traced on these runs
    * - 43
      - top, the AXI bridge
      - ``axi_clk``
-     - 97
-     - inverted
+     - 98
+     - not yet traced on these runs
 
-The lengths and inversions were traced from the routed databases of
-``hhd_part`` run 18 and ``hhd_top`` run 17 by the chain trace of ``make
-handoff-scan``, 63,988 flops in all. Every scan flop has only an inverting
-output, and the trace counts every inversion from ``scan_in`` to
-``scan_out``. The scan shift simulation (``make scan-shift``) measured the
+The lengths are those of the chain lists that the layout flow wrote for
+``hhd_part`` run 28 and ``hhd_top`` run 40, 71,513 flops in all. Every scan
+flop has only an inverting output, and the chain trace of ``make
+handoff-scan`` counts every inversion from ``scan_in`` to ``scan_out`` in the
+routed databases. On ``hhd_part`` run 28 the trace stops in chain 2 at a clock
+inverter (``CKINVDCx16``) that the timing repair put into the chain, so the
+inversions of these runs are not given yet. The scan shift simulation (``make scan-shift``) measured the
 chains of ``hhd_top`` run 15 as they were listed then, and it has not been
 run since.
 
@@ -559,7 +570,7 @@ run since.
 With ``test_mode`` high the synchronized resets are held inactive, and
 ``scan_en`` opens every clock gate through its test enable. Both clocks
 shift at 100 MHz and must still reach the ports within 30 ps of each other. A load
-of the longest chain takes 1,514 cycles, or 15.14 us. Capture cycles were
+of the longest chain takes 1,749 cycles, or 17.49 us. Capture cycles were
 neither timed as a mode of their own nor simulated (scan shift 01).
 
 
@@ -577,30 +588,50 @@ figure and cause.
      - Figure
      - Source
    * - IR drop of the top at the partitions, a fault of sign-off's model
-     - 2.62% (``VDD``, 18.4 mV at ``u_part0``, (113.8, 85.3) um) and 2.58%
-       (``VSS``, 18.0 mV at ``u_part2``, (676.9, 85.3) um) against 1.5%.
-       The flat analysis stands in and passes with 1.04% and 1.17%.
-     - sign-off, ``hhd_top`` run 28, and ``make levels-ir-flat``
+     - 2.49% (``VDD``, 17.5 mV at ``u_part0``, (121.4, 90.5) um) and 2.50%
+       (``VSS``, 17.5 mV at ``u_part0``, (121.4, 90.4) um) against 1.5%.
+       The flat analysis stands in: at the landings it reads 1.60% on
+       ``VDD``, over the share at ``u_part0``'s north-west corner, and 0.72%
+       on ``VSS``.
+     - sign-off's IR check of ``hhd_top`` run 40, run again, and ``make
+       levels-ir-flat``
    * - IR drop of both levels, a fault of sign-off's model
-     - 3.19% (``VDD``) and 3.30% (``VSS``) against 2.5%, as the sum of the
-       sign-off figures. The flat analysis stands in and passes with 1.50%
-       and 1.67%.
-     - ``make levels-ir``, ``hhd_part`` run 23 and ``hhd_top`` run 28
+     - 3.23% (``VDD``) and 3.32% (``VSS``) against 2.5%, as the sum of the
+       sign-off figures. The flat analysis stands in, with 2.31% and 1.47%
+       at the partition cells.
+     - ``make levels-ir``, ``hhd_part`` run 28 and ``hhd_top`` run 40
    * - Die area of the partition
-     - 31,536 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 23
+     - 36,115 um2 against 29,860 um2
+     - sign-off, ``hhd_part`` run 28
    * - Die area of the block
-     - 167,054 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 28
+     - 188,229 um2 against 159,600 um2
+     - sign-off, ``hhd_top`` run 40
+   * - Setup of the top
+     - -205.9 ps at SS in functional mode, 21 of 34,124 endpoints (1.89 ns
+       in all), from ``u_part0``'s channel stage into the report merge's
+       queue 0 and from the register hub into that stage
+     - sign-off, ``hhd_top`` run 40
+   * - Maximum transition at the top
+     - 44 pins over 60 ps at SS (up to 660.3 ps, ``rebuffer79986/A``), 20 at
+       TT and 19 at FF, in both modes. On clock nets 53.2 ps against 35 ps
+       at TT on 7 clock pins of the report merge's queue 0.
+     - sign-off, ``hhd_top`` run 40
+   * - Mutant score of the top
+     - 24 of 30 mutants caught (80%) against 85%
+     - sign-off, ``hhd_top`` run 40
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
 its synthesized cells, the walk added 4.7% to them, and the block's outline
-follows the partitions'. In ``hhd_part`` placement 10 the partition fits the
-goal's outline (64.4% placed, slack met), but the top at the die that
-follows (978.480 x 163.080 um) leaves 91 router violations in the south
-channel at ``u_part1``'s center-facing pins and in the center, so that change
-was reverted. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
+follows the partitions'. The RTL frozen at ``dca838d``, whose walk takes no
+update slot and carries the entries of a waiting half over an interval start,
+raised the partition's synthesized cells from 51,628 to 67,287, so its
+outline grew to 229.824 x 157.140 um in ``hhd_part`` run 28. On the RTL
+before it, in ``hhd_part`` placement 10 the partition fits the goal's
+outline (64.4% placed, slack met), but the top at the die that follows
+(978.480 x 163.080 um) leaves 91 router violations in the south channel at
+``u_part1``'s center-facing pins and in the center, so that change was
+reverted. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
 partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
 the locked limits counted each SRAM twice). Run 17 kept M5 at 10.8 um,
 because M5 straps every 5.4 um had raised global routing's overflow from
@@ -652,14 +683,17 @@ Sign-off faults and their stand-in checks
 Sign-off's IR figure for the top at the partitions measures its own model of
 them. Its voltage file holds each partition as one terminal, tied to one node
 of each of the partition's M6 supply pins, the node nearest the partition's
-center, so each partition's 130.4 mW is drawn along its center line. The
-project's flat analysis (``make levels-ir-flat``) stands in for that part of
-the check, and the open list gives sign-off's figures as tool rows. In the
+center, so each partition's 137.6 mW (``hhd_part`` run 28) is drawn along its
+center line. The project's flat analysis (``make levels-ir-flat``) stands in
+for that part of the check, and the open list gives sign-off's figures as tool
+rows. In the
 flat analysis every partition cell draws its own current through the
-partition's grid, and the figures meet their shares: the top's part at its
-landings on the partitions reads 1.03% (``VDD``) and 1.15% (``VSS``), and the
-sum of both levels at the partition cells 1.49% and 1.69% (run 18 of both
-levels).
+partition's grid. On ``hhd_part`` run 28 and ``hhd_top`` run 40 the sum of
+both levels at the partition cells meets its 2.5% (2.31% on ``VDD``, 1.47% on
+``VSS``), but the top's part at its landings on the partitions reads 1.60% on
+``VDD``, over its 1.5%, at ``u_part0``'s north-west corner, and 0.72% on
+``VSS``. That miss is open.
 
-The top's own cells need no stand-in. They meet their 1.5% in both analyses,
-with 0.98% and 1.17% in sign-off and 0.91% and 1.12% flat.
+The top's own cells need no stand-in. In the flat analysis of run 40 they
+meet their 1.5% with 1.39% and 0.78%. Sign-off reports only its worst point,
+at the partition terminals, so it gives no figure of its own for them.

@@ -1301,7 +1301,7 @@ for other synthesis settings, so both levels pass the size check.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f450014``: no file under ``rtl/`` has changed
+The RTL is frozen at commit ``dca838d``: no file under ``rtl/`` has changed
 since, and the layouts and sign-off runs from ``hhd_part`` run 28 and
 ``hhd_top`` run 33 on are built from it. The freeze at ``2c5e5bb`` was
 reopened because its mend of the busy-half hang, a walk that took an
@@ -1323,8 +1323,7 @@ its own (``hhd_part`` run 25). The freeze at ``b75a529`` (the
 report walk) was reopened because the four-state simulation of the
 synthesized netlists showed the walk's early report test reading a stale
 bucket's stored flag and count, whose SRAM words may never have been
-written (design review, V2). The change is one term in ``hhd_way``. The
-outline figures below are those of the freeze at ``b75a529``. The freeze at
+written (design review, V2). The change is one term in ``hhd_way``. The freeze at
 ``a1e7835`` was reopened because the
 specification requires every crossing to be reported, and a report deferred at
 a busy way buffer was lost when its entry was not updated again (bench run
@@ -1339,7 +1338,7 @@ placement 04). A later RTL change needs a reason from a report, a review or a
 failing test, and reopens every level's sign-off.
 
 The outlines as measured at freeze, on the layouts built by ``make`` from
-the committed files (``hhd_part`` run 18 and ``hhd_top`` run 17 in
+the committed files (``hhd_part`` run 28 and ``hhd_top`` run 40 in
 ``runs/``):
 
 .. list-table::
@@ -1349,18 +1348,19 @@ the committed files (``hhd_part`` run 18 and ``hhd_top`` run 17 in
    * - Item
      - Measured
    * - Partition outline
-     - 214.704 x 146.880 um (31,536 um2). The outline step sizes the
+     - 229.824 x 157.140 um (36,115 um2). The outline step sizes the
        partition for 62% utilization from its synthesized cells, which the
-       walk grew by 4.7%, so the outline is 5.6% larger than the 208.656 x
-       143.100 um (29,859 um2) of the freeze at ``a1e7835``.
+       walk and its carried vectors grew from 7,611 to 9,599 um2 of logic,
+       so the outline is 21% larger than the 208.656 x 143.100 um (29,859
+       um2) of the freeze at ``a1e7835``.
    * - Partition utilization
-     - 64.0% placed (12,321 um2 of cells and taps, 7,865 um2 of macros), by
+     - 62.4% placed (14,659 um2 of cells and taps, 7,865 um2 of macros), by
        the floorplan check on the placed partition; target 62% +-3 points
    * - Die
-     - 1,001.160 x 166.860 um (6.00:1)
+     - 1,062.720 x 177.120 um (6.00:1)
    * - Channels
-     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.16 um;
+     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.14 um;
        limit 12 um
    * - Top's own area
-     - 14,939 um2 of cells and taps, and 16 light-bank macros; 87.1% of the
+     - 14,802 um2 of cells and taps, and 16 light-bank macros; 87.0% of the
        die with the partitions counted as macros

@@ -251,6 +251,23 @@ hhd_part
      - not recorded
      - 0
      - 12,263 um2
+   * - trial of the first carried logic (``50381fa``, ``e93f571``)
+     - routed; not signed off
+     - +6.4 (flow's estimate)
+     - 0
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - 28 layout and sign-off of ``dca838d`` (RTL freeze), outline
+       229.824 x 157.140 um
+     - SIGNOFF OPEN (area goal), recorded
+     - +9.9
+     - 0
+     - +2.9
+     - not recorded
+     - 0
+     - 15,351 um2
 
 hhd_top
 -------
@@ -557,3 +574,49 @@ hhd_top
      - not routed
      - not routed
      - not recorded
+   * - 33 on partition run 28's views, east-end blockage (``dca838d``)
+     - stopped in detailed routing, 113 markers below ``u_part1``'s corner
+     - not timed
+     - not timed
+     - not timed
+     - 4,215 (adjusted capacity)
+     - 113
+     - not recorded
+   * - 34 blockage at the inner corners (``0b28cf1``, not kept)
+     - hard: stopped in detailed placement (DPL-0033); soft: stopped in
+       detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 3,594 (soft)
+     - 376 (soft)
+     - not recorded
+   * - 35 the router's finish step (``042c6df``)
+     - routed; sign-off stopped after slack and electrical
+     - -205.9
+     - -1,890
+     - not recorded
+     - 4,215
+     - 0
+     - not recorded
+   * - 36 to 39 register link in the north channel (``5d47b9e`` and edits,
+       reverted at ``db0fc9d``)
+     - 36 stopped in global routing (514 edges short); 37 routed; 38
+       and 39 stopped at the clock tree and placement
+     - 37: -219.8 (ECO timer); 38: -573.6 at the tree; 39: -781.0 at
+       placement
+     - not recorded
+     - not recorded
+     - 37: 252
+     - 37: 0
+     - not recorded
+   * - 40 layout of ``db0fc9d`` on partition run 28's views, sign-off
+       there
+     - SIGNOFF FAIL on slack, slew, clock slew, mutants and IR sources
+       (see the record); recorded
+     - -205.9
+     - -1,890
+     - +3.1
+     - 4,215
+     - 0
+     - 16,106 um2
