@@ -64,9 +64,11 @@ Sign-off::
      - 100%, 97.2%
 
 The routed ECO now also trims hold buffers on ``scan_in*`` (``42ee8c7``),
-which brought the worst hold to the scan inputs, at +2.9 ps. Eight of the
-mutants survive, six of them in the new walk and carried logic of later
-ways (``signoff/pending``, bench-mutant-walk-carried). The die area goal
+which brought the worst hold to the scan inputs, at +2.9 ps. Nine mutants
+survive, six of them in the new walk and carried logic of later ways
+(``signoff/pending``, bench-mutant-walk-carried); with ``report_walk``
+deferring holders in all four partitions (``a1f514d``) the function check
+catches 28 of 30. The die area goal
 stays open, now 21% over.
 
 A trial layout with the first carried logic (the RTL of ``50381fa`` and

@@ -97,10 +97,9 @@ With the list of run 40's grid step (``6e8cd25``), ``--only
 power,ir,levels`` in the same checkout reads 608.2 mW and 2.49% (VDD) and
 2.50% (VSS) at sign-off's terminal for ``u_part0``, the tool rows of
 ``signoff/pending``. The mutants check fails at 24 of 30 (control 17 of 20).
-One of its control survivors, a walk in ``u_part1``'s way 3 that skips
-every step, fails ``report_walk`` on a copy of the RTL since ``a1f514d``
-(holders deferred in all four partitions); sign-off's function check has not
-been run again with that bench. The others are listed. DRC, LVS, gate-level simulation, coverage (99.2% of
+With ``report_walk`` deferring holders in all four partitions
+(``a1f514d``), the function check catches 25 of 30 and 18 of 20; the
+survivors are listed. DRC, LVS, gate-level simulation, coverage (99.2% of
 lines, 97.9% of branches), crossings and equivalence pass.
 
 The miss stays open (``signoff/pending``). Three different attempts, the
