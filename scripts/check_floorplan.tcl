@@ -14,7 +14,7 @@ set targets {
     chain_flops          1800
     pins {
       {north way0    {upd_*}}
-      {south east    {lreq_* rpt_* cfg_* clk rst_n scan_* test_mode}}
+      {east  any     {lreq_* rpt_* cfg_* clk rst_n scan_* test_mode}}
     }
     orientations {
       north_west MY
@@ -542,6 +542,11 @@ if {[dict exists $target channel_um]} {
       set box [$inst getBBox]
       dict lappend columns [$box xMin] $box
     }
+    set column_edges [lsort -integer [dict keys $columns]]
+    set west_column [lindex $column_edges 0]
+    set east_column [dict get $columns [lindex $column_edges end]]
+    lappend channels [list "between u_part1 and the center" [um [expr {$west_column - [[lindex $boxes 1] xMax]}]]]
+    lappend channels [list "between the center and u_part2" [um [expr {[[lindex $boxes 2] xMin] - [[lindex $east_column 0] xMax]}]]]
     dict for {x column} $columns {
       set column_top [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]
       set column_bottom [tcl::mathfunc::min {*}[lmap box $column {$box yMin}]]

@@ -91,8 +91,8 @@ foreach inst [$block getInsts] {
 puts "clock trunk: seated $seated SRAM clock gates and pin buffers at their pins"
 
 # Lay out the trunk.
-# The root sits in the last way's gap by the clock pin, so that the feed runs
-# up M5 through the gap to the middle band and west along it on M6 to the spine
+# The root sits by the clock pin on the east edge, so that the feed runs to the
+# last way's gap in the middle band and west along it on M6 to the spine
 # driver at the center. The tree below the spine driver is the tree builder's;
 # its first level spreads along the middle band.
 set ::hhd_trunk_cells {}
@@ -102,7 +102,10 @@ set ways [way_count $block]
 set slice [expr {$width / $ways}]
 set gap_x [expr {$width - $slice / 2.0}]
 set half_width [expr {$width / 2.0}]
-set feed [trunk_buffer clock_root $trunk_master $gap_x [expr {$row * 3.5}] $clock_net]
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}]
+set root_y [expr {floor($clock_pin_y / $row) * $row + $row / 2.0}]
+set feed [trunk_buffer clock_root $trunk_master [expr {$width - 2.0}] $root_y $clock_net]
 set feed [trunk_buffer clock_feed $trunk_master $gap_x $middle $feed]
 set feed [trunk_buffer clock_feed_west $trunk_master [expr {0.72 * $width}] $middle $feed]
 set spine [trunk_buffer clock_spine $trunk_master $half_width $middle $feed]

@@ -29,7 +29,8 @@ export SKIP_REPORT_METRICS   = 1
 # Cells grow by about a third from the scan netlist to the placed design, most
 # of it buffers and larger drivers for the 60 ps transition limit. The strip
 # holds four partitions beside 156 um of the top's own width (center banks and
-# end channels), and 20 um of channels over their height.
+# end channels) and four 8.64 um channels at the inner partitions' east-edge
+# pins, and 20 um of channels over their height.
 # A growth of 1.344 rather than 1.35 keeps the outline at 214.704 x 146.880 um,
 # for which the top's channels, halos and anchors are laid out. With the cells
 # of the walk's slot take (0.3% more), 1.35 rounded the height up one row pair
@@ -39,7 +40,7 @@ export HHD_CELL_GROWTH      = 1.344
 export HHD_STRIP_ASPECT     = 6
 export HHD_STRIP_PARTITIONS = 4
 export HHD_STRIP_CHANNELS   = 20
-export HHD_STRIP_OTHER      = 156
+export HHD_STRIP_OTHER      = 190.56
 export HHD_MIDDLE_BAND_MIN  = 40
 export PRE_FLOORPLAN_TCL    = $(HHD_ROOT)/flow/hhd_part/outline.tcl
 export POST_FLOORPLAN_TCL   = $(HHD_ROOT)/flow/hhd_part/scan_swap.tcl
@@ -49,10 +50,14 @@ export MAX_ROUTING_LAYER    = M6
 # Clock nets that reach no register or macro pin are trunks, kept on M5 and M6
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Pins: four M5 tracks apart
+# Pins: updates four M5 tracks apart on the north edge, the center-bound
+# ports three M4 tracks apart on the east edge, 2 um above the south macros
 export FOOTPRINT_TCL        = $(HHD_ROOT)/flow/hhd_part/pins.tcl
 export HHD_PIN_LAYER        = M5
 export HHD_PIN_PITCH        = 0.192
+export HHD_SIDE_PIN_LAYER   = M4
+export HHD_SIDE_PIN_PITCH   = 0.144
+export HHD_SIDE_PIN_MARGIN  = 2.0
 
 # Macros
 export MACRO_PLACEMENT_TCL  = $(HHD_ROOT)/flow/hhd_part/macros.tcl

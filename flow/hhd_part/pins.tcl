@@ -23,7 +23,7 @@ proc clear_of_straps {x} {
   return [expr {$phase > 0.6 && $phase < $strap_pitch - 0.3}]
 }
 
-# Place a list of ports along one edge, one pitch apart, skipping the straps
+# Place a list of ports along the north or south edge, one pitch apart, skipping the straps
 proc place_run {ports edge_y start step} {
   upvar layer layer pitch pitch strap_pitch strap_pitch strap_offset strap_offset
   set x $start
@@ -35,6 +35,21 @@ proc place_run {ports edge_y start step} {
     set x [expr {$x + $step * $pitch}]
   }
   return $x
+}
+
+# Place a list of ports up the east edge, one pitch apart, from the first track at or above start
+proc place_column {ports edge_x start} {
+  upvar side_layer side_layer side_pitch side_pitch block block dbu dbu
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $side_layer]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set origin [expr {double($origin) / $dbu}]
+  set step [expr {double($step) / $dbu}]
+  set y [expr {$origin + ceil(($start - $origin) / $step - 1e-6) * $step}]
+  foreach port $ports {
+    place_pin -pin_name $port -layer $side_layer -location [list $edge_x $y] -force_to_die_boundary
+    set y [expr {$y + $side_pitch}]
+  }
+  return $y
 }
 
 # Find the ports that match patterns, buses in bit order
@@ -69,7 +84,21 @@ set x [expr {$slice / 2.0 - $update_span / 2.0}]
 place_run $update_ports $height $x 1
 puts [format "pins: %d update pins on the north edge from x = %.2f um" [llength $update_ports] $x]
 
-# Line up the center-bound ports from the east end of the south edge, clock outermost
+# Line up the center-bound ports up the east edge, clock lowest, from just
+# above the south macros that the macro step seats on the south edge. On the
+# south edge they met the neighbouring partition's traffic in the top's south
+# channel, which could not hold both (hhd_top run 40). On the east edge the
+# inner partitions' ports face the center, and the outer ones' a channel down
+# to the south channel.
+set side_layer $::env(HHD_SIDE_PIN_LAYER)
+set side_pitch $::env(HHD_SIDE_PIN_PITCH)
+set south_macro_top 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set south_macro_top [expr {max($south_macro_top, double([$master getHeight]) / $dbu)}]
+  }
+}
 set groups [list \
   [ports_matching {clk rst_n}] \
   [ports_matching {cfg_req_* cfg_rsp_*}] \
@@ -77,12 +106,13 @@ set groups [list \
   [ports_matching {lreq_*}] \
   [ports_matching {scan_en test_mode scan_in* scan_out*}]]
 set group_gap 1.0
-set x [expr {$width - 2.0}]
+set start [expr {$south_macro_top + $::env(HHD_SIDE_PIN_MARGIN)}]
+set y $start
 foreach group $groups {
-  set x [place_run $group 0 $x -1]
-  set x [expr {$x - $group_gap}]
+  set y [place_column $group $width $y]
+  set y [expr {$y + $group_gap}]
 }
-puts [format "pins: south edge pins from x = %.2f um to the east end" $x]
+puts [format "pins: east edge pins from y = %.2f to %.2f um" $start $y]
 
 # Stop on a port that no group placed
 foreach bterm [$block getBTerms] {

@@ -131,16 +131,14 @@ foreach row {0 1} {
     [list "u_light_row$row.lane_*"]
 }
 
-# Hold the outer partitions' channel stages in the south channel at their pins
+# Hold the outer partitions' channel stages in the south channel below their pins
 # Left free, they drifted up to 300 um toward the center with the merge queues,
 # and the wire from the partition's pins to them took more than the top's share
-# of the period (run 07). The box starts at the partition's outermost south pin
-# and runs toward the center, so that it covers the light request pins, which
-# lie at the outer end of the pin group. A box that started at the partition's
-# edge left the lreq_valid path 15 ps short in flat timing (run 19). The
-# partitions' halos leave few rows in the channel, so the box is wider than
-# the others. The inner partitions' pins face the center, where their stages
-# stay anyway.
+# of the period (run 07). The pins stand on the partition's center-facing edge,
+# so the box starts below that edge, at the foot of the channel between the
+# pair, and runs toward the center. The partitions' halos leave few rows in the
+# south channel, so the box is wider than the others. The inner partitions'
+# pins face the center, where their stages stay anyway.
 if {[dict size $pin_ends] != 4} {
   error "anchors: expected four partitions, found [dict size $pin_ends]"
 }
@@ -148,26 +146,24 @@ set width [expr {int($::env(CHANNEL_ANCHOR_WIDTH_UM) * $dbu)}]
 foreach lane {0 3} {
   lassign [dict get $pin_ends $lane] edge direction channel_top
   set inst [$block findInst u_part$lane]
-  set outer ""
+  set side_pins 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     set pin [$iterm getBBox]
-    if {[$pin yMin] > $channel_top} continue
-    set x [expr {$direction > 0 ? [$pin xMin] : [$pin xMax]}]
-    if {$outer eq "" || $direction * $x < $direction * $outer} {
-      set outer $x
+    if {($direction > 0 && [$pin xMax] >= $edge) || ($direction < 0 && [$pin xMin] <= $edge)} {
+      incr side_pins
     }
   }
-  if {$outer eq ""} {
-    error "anchors: u_part$lane has no pin on its south edge"
+  if {$side_pins == 0} {
+    error "anchors: u_part$lane has no pin on its center-facing edge"
   }
-  dict set outer_pins $lane $outer
-  set x0 [expr {min($outer, $outer + $direction * $width)}]
+  dict set outer_pins $lane $edge
+  set x0 [expr {min($edge, $edge + $direction * $width)}]
   anchor channel$lane [list $x0 [$die yMin] [expr {$x0 + $width}] $channel_top] \
     [list "u_channel$lane.*"]
 }
 
-# Keep global placement off the south channel's east end, beyond u_part3's pins
+# Keep global placement off the south channel's east end, below u_part3
 # That end holds no logic of its own, and the placer filled it with slices of
 # the report merge's queue 3, 450 um from the counters that drive their clock
 # gates (hhd_top run 32). The blockage is soft, so repair may still use it.

@@ -100,7 +100,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   if {[[$inst getMaster] getName] ne "hhd_part"} continue
   set pin [$inst findITerm clk]
   lassign [pin_center [$pin getBBox]] pin_x pin_y
-  lappend ::hhd_partition_clocks [list [$inst getName] $pin $pin_x $pin_y]
+  set part_box [$inst getBBox]
+  set outward [expr {$pin_x > ([$part_box xMin] + [$part_box xMax]) / 2.0 / $dbu ? 1.0 : -1.0}]
+  lappend ::hhd_partition_clocks [list [$inst getName] $pin $pin_x $pin_y $outward]
   $pin disconnect
 }
 if {[llength $::hhd_partition_clocks] != 4} {
@@ -122,7 +124,8 @@ puts "clock trunk: [llength $sinks] sinks on the clock port"
 # to a split point halfway between each pair of partition clock pins. From each
 # split point a run of equal length reaches each partition's pin. Every run on
 # the way is buffered at most HHD_TRUNK_SEGMENT_UM apart, and its last buffer
-# sits just below the pin, so that only the pin landing leaves M6 and M7.
+# sits just outside the pin on the partition's center-facing edge, in the
+# channel beside it.
 set ::hhd_trunk_cells {}
 set row 0.27
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
@@ -139,9 +142,9 @@ foreach {side pair} [list west [lrange $partition_pins 0 1] east [lrange $partit
   set split_x [expr {($outer_x + $inner_x) / 2.0}]
   set split [trunk_run clock_${side} $root $root_x $split_x $channel_y]
   foreach entry $pair {
-    lassign $entry name pin pin_x pin_y
+    lassign $entry name pin pin_x pin_y outward
     set feed [trunk_run clock_${name} $split $split_x $pin_x $channel_y]
-    place_center [lindex $::hhd_trunk_cells end] $pin_x [expr {$pin_y - $::env(HHD_TRUNK_PIN_GAP_UM)}]
+    place_center [lindex $::hhd_trunk_cells end] [expr {$pin_x + $outward * $::env(HHD_TRUNK_PIN_GAP_UM)}] $pin_y
     lappend ::hhd_partition_feeds [list $pin $feed]
   }
   puts [format "clock trunk: %s split at x = %.1f um, partition pins at x = %.1f and %.1f um" \

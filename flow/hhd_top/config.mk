@@ -35,6 +35,8 @@ export NORTH_CHANNEL_UM    = 8.1
 export SOUTH_CHANNEL_UM    = 11.88
 export WEST_CHANNEL_UM     = 6.48
 export EAST_CHANNEL_UM     = 2.16
+export PAIR_CHANNEL_UM     = 8.64
+export CENTER_CHANNEL_UM   = 8.64
 export BANK_COLUMN_GAP_UM  = 0
 export LOGIC_GAP_MIN_UM    = 40
 

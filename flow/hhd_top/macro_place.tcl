@@ -34,6 +34,8 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 set south [expr {floor($::env(SOUTH_CHANNEL_UM) / $row_height + 1e-6) * $row_height}]
 set west_channel [expr {floor($::env(WEST_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
 set east_channel [expr {floor($::env(EAST_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
+set pair_channel [expr {floor($::env(PAIR_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
+set center_channel [expr {floor($::env(CENTER_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
 
 # Place a macro at the first spot from x y, in steps along dx dy, that the track grid allows without overlap
 proc place_on_grid {inst x y orient dx dy} {
@@ -46,41 +48,47 @@ proc place_on_grid {inst x y orient dx dy} {
   error "macro_place: no legal spot for [$inst getName] near $x $y"
 }
 
-# Place the partitions outward in, the east pair mirrored so that their center-bound pins face the center
+# Place the partitions outward in, the east pair mirrored so that their
+# center-bound pins face the center. The pins are on the east edge at R0: a
+# channel between the partitions of a pair takes the outer one's traffic down
+# to the south channel.
 foreach entry [lsort -index 0 -integer $partitions] {
   lassign $entry lane inst
   set part($lane) $inst
 }
 place_on_grid $part(0) $west_channel $south R0 1 0
-place_on_grid $part(1) [expr {[[$part(0) getBBox] xMax] / double($dbu)}] $south R0 1 0
+place_on_grid $part(1) [expr {[[$part(0) getBBox] xMax] / double($dbu) + $pair_channel}] $south R0 1 0
 place_on_grid $part(3) [expr {$die_width - $east_channel - $part_width}] $south MY -1 0
-place_on_grid $part(2) [expr {[[$part(3) getBBox] xMin] / double($dbu) - $part_width}] $south MY -1 0
+place_on_grid $part(2) [expr {[[$part(3) getBBox] xMin] / double($dbu) - $pair_channel - $part_width}] $south MY -1 0
 set center_west [expr {[[$part(1) getBBox] xMax] / double($dbu)}]
 set center_east [expr {[[$part(2) getBBox] xMin] / double($dbu)}]
 
 # Block M1 to M6 over the partitions, so that every east-west top wire runs in a channel
-# The blockage stops 0.2 um short of the north and south edges to leave the pins open.
+# The blockage stops 0.2 um short of each edge to leave the pins open.
 set tech [[ord::get_db] getTech]
 foreach lane {0 1 2 3} {
   set box [$part($lane) getBBox]
   set inset [expr {int(0.2 * $dbu)}]
   foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
-      [$box xMin] [expr {[$box yMin] + $inset}] [$box xMax] [expr {[$box yMax] - $inset}]
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
   }
 }
 
-# Place the banks in four columns from the north edge down, each pair facing its logic gap
+# Place the banks in four columns from the north edge down, each pair facing
+# its logic gap. The outer columns stand a channel off the inner partitions,
+# which takes those partitions' traffic down to the center's logic.
 set bank_master [[lindex $banks(0) 0 1] getMaster]
 set bank_width  [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set gap $::env(BANK_COLUMN_GAP_UM)
 set middle [expr {($center_west + $center_east) / 2.0}]
 set column_x [list \
-  [expr {$center_west + $gap}] \
+  [expr {$center_west + $center_channel}] \
   [expr {$middle - $gap / 2.0 - $bank_width}] \
   [expr {$middle + $gap / 2.0}] \
-  [expr {$center_east - $gap - $bank_width}]]
+  [expr {$center_east - $center_channel - $bank_width}]]
 set column_orient {MY R0 MY R0}
 
 # Move each column toward its logic gap until an M5 track runs 4 nm outside

@@ -35,7 +35,9 @@ set west_channel [expr {floor($::env(WEST_CHANNEL_UM) / $site_width + 1e-6) * $s
 set east_channel [expr {floor($::env(EAST_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
 set sites [expr {int(round($::env(STRIP_ASPECT) * $die_height / $site_width))}]
 set die_width [expr {$sites * $site_width}]
-set center [expr {$die_width - 4 * $part_width - $west_channel - $east_channel}]
+set pair_channel [expr {floor($::env(PAIR_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
+set center_channel [expr {floor($::env(CENTER_CHANNEL_UM) / $site_width + 1e-6) * $site_width}]
+set center [expr {$die_width - 4 * $part_width - $west_channel - $east_channel - 2 * $pair_channel}]
 
 # Check that the center holds four bank columns and two logic gaps
 set bank_width 0.0
@@ -44,9 +46,9 @@ foreach inst [$block getInsts] {
     set bank_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   }
 }
-set center_needed [expr {4 * $bank_width + 2 * $::env(LOGIC_GAP_MIN_UM)}]
+set center_needed [expr {4 * $bank_width + 2 * $::env(LOGIC_GAP_MIN_UM) + 2 * $center_channel}]
 if {$bank_width == 0.0 || $center < $center_needed} {
-  error "outline: center of [format %.2f $center] um is narrower than the [format %.2f $center_needed] um that four bank columns and two logic gaps need"
+  error "outline: center of [format %.2f $center] um is narrower than the [format %.2f $center_needed] um that four bank columns, two logic gaps and their channels need"
 }
 
 # Set the die and the core, with no margin
@@ -55,5 +57,5 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
 puts "outline: partition [format %.3f $part_width] x [format %.3f $part_height] um"
 puts "outline: die [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.2f [expr {$die_width / $die_height}]]"
-puts "outline: channels north [format %.2f [expr {$die_height - $south - $part_height}]], south [format %.2f $south], west [format %.2f $west_channel], east [format %.2f $east_channel] um"
+puts "outline: channels north [format %.2f [expr {$die_height - $south - $part_height}]], south [format %.2f $south], west [format %.2f $west_channel], east [format %.2f $east_channel], pairs [format %.2f $pair_channel], center sides [format %.2f $center_channel] um"
 puts "outline: center [format %.2f $center] um"

@@ -65,7 +65,7 @@ def write(name, lines):
 
 
 def partition(fault=None):
-    """One way of four macros, eight one-flop chains and the south-east port group."""
+    """One way of four macros, eight one-flop chains and the east-edge port group."""
     width = 20304
     height = 334 * ROW
     east_x = width - MACRO_WIDTH
@@ -90,11 +90,11 @@ def partition(fault=None):
         pin("upd_valid", "INPUT", "south" if fault == "pin_side" else "north", 2016, width, height),
         pin("upd_key[0]", "INPUT", "north", 2208, width, height),
     ]
-    south = ["clk", "rst_n", "lreq_valid", "rpt_valid", "rpt_credit", "cfg_req_valid", "cfg_rsp_valid",
-             "scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(8)] + [f"scan_out[{chain}]" for chain in range(8)]
-    for index, name in enumerate(south):
+    east = ["clk", "rst_n", "lreq_valid", "rpt_valid", "rpt_credit", "cfg_req_valid", "cfg_rsp_valid",
+            "scan_en", "test_mode"] + [f"scan_in[{chain}]" for chain in range(8)] + [f"scan_out[{chain}]" for chain in range(8)]
+    for index, name in enumerate(east):
         direction = "OUTPUT" if name.startswith(("lreq", "cfg_rsp", "rpt_valid", "scan_out")) else "INPUT"
-        pin_line = pin(name, direction, "south", width - 480 - 192 * index, width, height)
+        pin_line = pin(name, direction, "east", MACRO_HEIGHT + 2028 + 144 * index, width, height, "M4")
         pins.append(pin_line)
 
     nets = {"clk": [("PIN", "clk")] + [(f"chain{chain}_flop", "CLK") for chain in range(8)]
@@ -136,19 +136,24 @@ def partition_abstract(width, height):
         f"  SIZE {um(width)} BY {um(height)} ;",
         "  SYMMETRY X Y ;",
     ]
-    ports = [("upd_valid", "INPUT", 2016, height - PIN_DEPTH), ("clk", "INPUT", width - 480, 0),
-             ("scan_en", "INPUT", width - 672, 0)]
+    side_y = MACRO_HEIGHT + 2028
+    ports = [("upd_valid", "INPUT", "M5", 2016, height - PIN_DEPTH), ("clk", "INPUT", "M4", width - PIN_DEPTH, side_y),
+             ("scan_en", "INPUT", "M4", width - PIN_DEPTH, side_y + 144)]
     for chain in range(8):
-        ports.append((f"scan_in[{chain}]", "INPUT", width - 864 - 192 * chain, 0))
-        ports.append((f"scan_out[{chain}]", "OUTPUT", width - 2400 - 192 * chain, 0))
-    for name, direction, x, y in ports:
+        ports.append((f"scan_in[{chain}]", "INPUT", "M4", width - PIN_DEPTH, side_y + 288 + 144 * chain))
+        ports.append((f"scan_out[{chain}]", "OUTPUT", "M4", width - PIN_DEPTH, side_y + 1440 + 144 * chain))
+    for name, direction, layer, x, y in ports:
+        if layer == "M5":
+            rect = f"{um(x - PIN_HALF_WIDTH)} {um(y)} {um(x + PIN_HALF_WIDTH)} {um(y + PIN_DEPTH)}"
+        else:
+            rect = f"{um(x)} {um(y - PIN_HALF_WIDTH)} {um(x + PIN_DEPTH)} {um(y + PIN_HALF_WIDTH)}"
         lines += [
             f"  PIN {name}",
             f"    DIRECTION {direction} ;",
             "    USE SIGNAL ;",
             "    PORT",
-            "      LAYER M5 ;",
-            f"        RECT {um(x - PIN_HALF_WIDTH)} {um(y)} {um(x + PIN_HALF_WIDTH)} {um(y + PIN_DEPTH)} ;",
+            f"      LAYER {layer} ;",
+            f"        RECT {rect} ;",
             "    END",
             f"  END {name}",
         ]
@@ -164,18 +169,20 @@ def top(part_width, part_height, fault=None):
     north_channel = 30 * ROW
     height = south_channel + part_height + north_channel
     gap = 4320
+    pair_channel = 8640
     center = 5 * gap + 4 * MACRO_WIDTH
-    width = 2 * end_channel + 4 * part_width + center
+    width = 2 * end_channel + 4 * part_width + center + 2 * pair_channel
 
     components = []
-    part_x = [end_channel, end_channel + part_width,
-              end_channel + 2 * part_width + center, end_channel + 3 * part_width + center]
+    part_x = [end_channel, end_channel + part_width + pair_channel,
+              end_channel + 2 * part_width + pair_channel + center,
+              end_channel + 3 * part_width + 2 * pair_channel + center]
     part_orient = ["R0", "R0", "MY", "MY"]
     if fault == "turned":
         part_orient[2] = "R0"
     for lane in range(4):
         components.append(f"    - u_part{lane} hhd_part + FIXED ( {part_x[lane]} {south_channel} ) {DEF_ORIENT[part_orient[lane]]} ;")
-    center_west = end_channel + 2 * part_width
+    center_west = end_channel + 2 * part_width + pair_channel
     bank_y = height - MACRO_HEIGHT
     for row in range(2):
         west_x = center_west + gap + row * (2 * MACRO_WIDTH + 2 * gap)
