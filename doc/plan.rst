@@ -590,8 +590,9 @@ The block is a 6:1 strip between the pipe's last match-action stage (north)
 and the telemetry export engine (south). From west to east it holds an end
 channel with the AXI bridge, ``u_part0``, ``u_part1``, the center with the
 light banks, ``u_part2``, ``u_part3`` and an end channel. ``u_part2`` and
-``u_part3`` are mirrored (MY), so the center-bound pins of each partition
-face the center. Over a partition the top blocks M1 to M6 and has only M7,
+``u_part3`` are mirrored (MY), so the center-bound pins of each partition,
+on its east edge at R0, face the center. A channel separates the partitions
+of each pair, and another each inner partition from the center's banks. Over a partition the top blocks M1 to M6 and has only M7,
 which runs north to south, so all east-west top wires run in a channel.
 
 The sizes below are those of the layout. Each figure names the record in
@@ -604,7 +605,8 @@ The partition's floorplan step sizes the outline from the synthesized
 netlist and solves the strip for its height, so the die stays 6:1 at any
 value of ``HEAVY_WAYS``. Its factors are settings of the partition flow
 (utilization 0.62, cell growth 1.35, aspect 6, four partitions, 20 um of
-channels and 156 um of the top's own width). For the seven-way netlist it
+channels and 156 um of the top's own width; 190.56 um since ``hhd_part`` run
+29, which counts the four channels at the east-edge pins). For the seven-way netlist it
 gives the following (``hhd_part`` placement 05 and 09):
 
 .. list-table::
@@ -690,13 +692,17 @@ less than 45 ps of wire.
 Partition pins
 --------------
 
-All signal pins are on M5, four tracks (0.192 um) apart, and skip 0.9 um
-around each pair of M5 supply straps, which leaves 4.5 um of every 5.4 um.
-The center-bound pins are on the south edge because ``u_part0`` and
-``u_part3`` have a partition beside their center-facing edge. Their 231 pins
-need 231 x 0.192 / (4.5 / 5.4) = 53 um, plus 1 um between groups, and take
-the last two slices (59.6 um). The 65 update pins take 15 um of way 0's
-slice.
+The update pins are on M5 on the north edge, four tracks (0.192 um) apart,
+and skip 0.9 um around each pair of M5 supply straps, so the 65 pins take
+14.2 um of way 0's slice. The 231 center-bound pins are on M4 on the east
+edge, three tracks (0.144 um) apart with 1 um between groups, from 2 um above
+the south macros up: 37.2 um of the middle band's east end. At the top the
+inner partitions' east edges face the center, and the mirrored pair's face
+west toward it. The outer partitions' east edges face their neighbour across
+a channel of 8.64 um, which takes their traffic down to the south channel
+(``hhd_top`` run 41). On the south edge, as up to ``hhd_top`` run 40, both
+partitions of a side sent their traffic through the south channel below the
+inner one's corner, which could not hold it.
 
 .. list-table::
    :header-rows: 1
@@ -705,41 +711,41 @@ slice.
    * - Ports
      - Count
      - Edge
-     - x (um), ``hhd_part`` placement 05
+     - Position (um), ``hhd_part`` run 29
    * - ``upd_valid``, ``upd_key``
      - 65
      - North
-     - 7.39 to 22.18
+     - x = 8.89 to 23.10
    * - ``clk``, ``rst_n``
      - 2
-     - South
-     - 206.45 to 206.64
+     - East
+     - y = 35.63 to 35.77
    * - ``cfg_req_*``, ``cfg_rsp_*``
      - 82
-     - South
-     - 187.01 to 205.25
+     - East
+     - y = 36.92 to 48.59
    * - ``rpt_*``
      - 93
-     - South
-     - 164.30 to 185.81
+     - East
+     - y = 49.74 to 62.99
    * - ``lreq_*``
      - 36
-     - South
-     - 155.47 to 163.15
+     - East
+     - y = 64.14 to 69.18
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
-     - South
-     - 150.24 to 153.50
+     - East
+     - y = 70.33 to 72.78
 
 Top outline
 -----------
 
 The top's floorplan step reads the partition's abstract, stacks the south
 channel, the partition row and the north channel in whole rows, takes the
-width from the 6:1 aspect, and gives the center what the partitions and end
-channels leave. It stops when the center is narrower than four bank columns
-and two logic gaps of 40 um (113.44 um). The figures are from ``hhd_top``
-placement 03.
+width from the 6:1 aspect, and gives the center what the partitions and
+channels leave. It stops when the center is narrower than four bank columns,
+two logic gaps of 40 um and the two channels beside the inner partitions
+(130.72 um). The figures are from ``hhd_top`` run 41.
 
 .. list-table::
    :header-rows: 1
@@ -748,23 +754,28 @@ placement 03.
    * - Item
      - Derivation
    * - Height
-     - South channel 11.88 um (44 rows) + partition 143.64 um + north
-       channel setting 8.1 um, rounded up to 606 rows: 163.620 um
-   * - North channel
-     - 163.62 - 11.88 - 143.64 = 8.10 um
+     - South channel 11.88 um (44 rows) + partition 160.38 um + north
+       channel setting 8.1 um, rounded up to 668 rows: 180.360 um
+   * - Channels along the partitions
+     - The partitions stand 24 nm higher than the south channel's rows, so
+       that their east-edge pins lie on the top's M4 tracks: south 11.904
+       um, north 8.076 um
    * - Width
-     - 6 x 163.62 = 981.720 um (6.00:1)
+     - 6 x 180.36 = 1,082.160 um (6.00:1)
    * - End channels
      - West 6.48 um, which holds the AXI ports and the bridge's rows. East
        2.16 um, which holds nothing.
+   * - Channels at the east-edge pins
+     - 8.64 um between the partitions of each pair, and 8.64 um between
+       each inner partition and its bank column
    * - Center
-     - 981.72 - 4 x 208.656 - 6.48 - 2.16 = 138.46 um, from x = 423.792 to
-       562.248 um
+     - 1,082.16 - 4 x 223.776 - 6.48 - 2.16 - 2 x 8.64 = 161.14 um, from
+       x = 462.672 to 623.832 um
    * - Top's own width
-     - 138.46 + 6.48 + 2.16 = 147.10 um, against the 156 um that the
-       partition's strip equation assumes. The partition's height and
-       slices were rounded up, so the four partitions take that much more
-       of the strip.
+     - 161.14 + 6.48 + 2.16 + 2 x 8.64 = 187.06 um, against the 190.56 um
+       that the partition's strip equation assumes. The partition's height
+       and slices were rounded up, so the four partitions take that much
+       more of the strip.
 
 .. list-table::
    :header-rows: 1
@@ -775,46 +786,48 @@ placement 03.
      - Placement (um)
    * - ``u_part0``
      - R0
-     - (6.480, 11.880) to (215.136, 155.520)
+     - (6.480, 11.904) to (230.256, 172.284)
    * - ``u_part1``
      - R0
-     - (215.136, 11.880) to (423.792, 155.520)
+     - (238.896, 11.904) to (462.672, 172.284)
    * - ``u_part2``
      - MY
-     - (562.248, 11.880) to (770.904, 155.520)
+     - (623.832, 11.904) to (847.608, 172.284)
    * - ``u_part3``
      - MY
-     - (770.904, 11.880) to (979.560, 155.520)
+     - (856.248, 11.904) to (1,080.024, 172.284)
    * - Row 0, banks 0 to 3
      - MY
-     - column at x = 423.792
+     - column at x = 471.312
    * - Row 0, banks 4 to 7
      - R0
-     - column at x = 484.648
+     - column at x = 534.880
    * - Row 1, banks 0 to 3
      - MY
-     - column at x = 493.032
+     - column at x = 543.264
    * - Row 1, banks 4 to 7
      - R0
-     - column at x = 553.888
+     - column at x = 606.832
 
-The bank columns run from the north edge down, y = 29.184 to 163.584 um. The
-outer columns abut the inner partitions, and the two middle columns stand
-back to back. Each pair of columns faces a logic gap of 52.50 um (x =
-432.152 to 484.648 and 501.392 to 553.888 um) that holds the row's crossbar,
-queues and bank pipelines. The report merge and the register hub sit in the
-138.46 x 29.18 um below the banks. Two columns were moved 12 nm toward their
-logic gap, so that an M5 track runs 4 nm outside their pin edge, after the
-router reached those pins only through the macro's obstruction (``hhd_top``
-run 05).
+The bank columns run from the north edge down, y = 45.936 to 180.336 um.
+The outer columns stand 8.64 um off the inner partitions, and the two middle
+columns stand back to back. Each pair of columns faces a logic gap of 55.21
+um (x = 479.672 to 534.880 and 551.624 to 606.832 um) that holds the row's
+crossbar, queues and bank pipelines. The report merge and the register hub
+sit in the 161.14 x 45.94 um below the banks, where the inner partitions'
+traffic arrives down the channels beside them. Two columns were moved 12 nm
+toward their logic gap, so that an M5 track runs 4 nm outside their pin
+edge, after the router reached those pins only through the macro's
+obstruction (``hhd_top`` run 05).
 
 During global placement, soft blockages keep cells 10 um off the partitions'
 north and south edges and outer ends, and 4.32 um off the banks, so the
 channels stay free for wires and each logic gap keeps 44 um. A partition's
 center-facing end keeps only 2.16 um, because the center's own cells need
 more than the rows beside the banks, and a 10 um halo there took 20 um of
-the center's width from them (``hhd_top`` run 20). The rows stay, for
-repeaters. They are cut 2.16 um beside each macro and one row above and
+the center's width from them (``hhd_top`` run 20). The channel between the
+partitions of a pair lies under the inner partition's 10 um halo, so it holds
+wires and repeaters only. The rows stay, for repeaters. They are cut 2.16 um beside each macro and one row above and
 below it.
 
 Anchors hold groups of cells during global placement only:
@@ -831,7 +844,7 @@ Anchors hold groups of cells during global placement only:
    * - Each light row's crossbar input registers
      - 30 x 10 um at the foot of its logic gap
    * - Channel stages of ``u_part0`` and ``u_part3``
-     - 80 um of the south channel, from the partition's outermost south pin
+     - 80 um of the south channel, from below the partition's pin edge
        toward the center
    * - Register link stages
      - 40 um of the south channel, at a third and two thirds of the way from
@@ -844,52 +857,60 @@ registers. Left free, one bit of it ran 740 um in a cycle in a trial layout
 
 ``upd<N>_*`` is on the north edge within 2 um of partition N's update pins.
 AXI, ``axi_clk`` and ``axi_rst_n`` (120 pins) are on the west edge. ``clk``
-is on the south edge at the center (x = 491.4 um), and ``rpt_*``,
-``rst_n``, ``scan_en``, ``test_mode`` and the top's chains on ``clk`` are on
-the south edge at the center. The scan ports of each partition's chains are
-on the south edge below its scan pins, and those of the ``axi_clk`` chain
-at the west end beside the bridge (``hhd_top`` run 04).
+is on the south edge at the middle of the center, and ``rpt_*``, ``rst_n``,
+``scan_en``, ``test_mode`` and the top's chains on ``clk`` are on the south
+edge at the center. The scan ports of each partition's chains are on the
+south edge within 4 um of its pin edge, and those of the ``axi_clk`` chain at
+the west end beside the bridge (``hhd_top`` run 04).
 
 Channels
 --------
 
-East-west top wires use M2, M4 and M6. From the kit's track definitions,
-M4 has a 48 nm pitch and M6 a 64 nm pitch. M2 has seven tracks per 270 nm
-row, of which six are free of the rail. One M6 supply pair (0.672 um, 11
-tracks) runs along the middle of each channel.
+East-west top wires use M2, M4 and M6, and north-south wires in the
+channels beside the partitions use M3, M5 and M7. From the kit's track
+definitions, M3 has a 36 nm pitch, M4 and M5 48 nm, and M6 and M7 64 nm. M2
+has seven tracks per 270 nm row, of which six are free of the rail. One M6
+supply pair (0.672 um, 11 tracks) runs along the middle of each east-west
+channel, and the north-south channels hold one or two M5 supply pairs (7
+tracks each) and at most one M7 pair (22 tracks).
 
 .. list-table::
    :header-rows: 1
    :widths: 24 40 36
 
    * - Channel
-     - East-west nets at the busiest cut
+     - Nets at the busiest cut
      - Tracks
-   * - North, 8.10 um
-     - Register link: request, write, address 16, write data 32,
-       acknowledge, read data 32, response 2, outstanding and core reset,
-       87 nets
-     - M4 168 + M6 115 = 283, so 31% used
-   * - South, 11.88 um, under ``u_part1`` or ``u_part2``
-     - The outer partition's 211 center-bound signals, ``rst_n``,
-       ``scan_en``, ``test_mode`` and the clock trunk (3 tracks): 217
-     - M4 247 + M6 174 = 421, so 52% used
-   * - South, 11.88 um, at the center's edge
-     - Both partitions of that side: 428
-     - M2 264 + M4 247 + M6 174 = 685, so 62% used
-
-The update lanes cross the north channel from north to south over their
-partition, so they take no east-west tracks. The partition scan ports are
-below their partitions' scan pins, so the scan chains take none either. The
-routed top bears the budget out (``hhd_top`` run 05). Global routing left
-1,831 tracks over the router's adjusted capacity but none over the tracks,
-and the crowded edges lie at x = 400 to 420 um and 560 to 580 um, under the
-partitions' center-facing ends. Detailed routing ended with no marker.
+   * - North, 8.08 um
+     - None east to west: the update lanes cross it from north to south
+       over their partition
+     - M4 168 + M6 115 = 283
+   * - Between the partitions of a pair, 8.64 um
+     - The outer partition's 231 center-bound signals and its clock feed,
+       from its east-edge pins down to the south channel: 232
+     - M3 240 + M5 166 + M7 113 = 519, so 45% used
+   * - Between an inner partition and its bank column, 8.64 um
+     - The inner partition's 231 center-bound signals and its clock feed,
+       down to the center's logic below the banks: 232
+     - 519, so 45% used
+   * - South, 11.904 um, under ``u_part1`` or ``u_part2``
+     - The outer partition's 213 center-bound signals (its 18 scan signals
+       leave at the die's south edge below the pair's channel), the
+       register link (87 nets, on the west side only) and the clock trunk
+       (3 tracks): 303
+     - M2 264 + M4 247 + M6 174 = 685, so 44% used
 
 The register link was budgeted in the north channel. Because the bridge and
 the hub stand at the south edge, its two stages are held in the south
-channel instead (``hhd_top`` run 12), and its 87 nets come on top of the
-south channel's budget above from the west end to the hub.
+channel instead (``hhd_top`` run 12). Up to ``hhd_top`` run 40 the
+center-bound pins were on the partitions' south edge, and the south channel
+at the inner partition's center-facing corner carried both partitions of a
+side and the register link, about 570 nets. In ``hhd_top`` run 40 global
+routing left 4,215 tracks over the router's adjusted capacity there, and
+setup missed by 205.9 ps on the detoured wires. With the pins on the east
+edge, global routing of ``hhd_top`` run 41 leaves an overflow of 28, and
+the tightest area, at the foot of the channel between ``u_part0`` and
+``u_part1``, is at 94% of what detailed routing can fill.
 
 
 Timing budgets
@@ -965,11 +986,12 @@ below those layers.
 Partition clock
 ---------------
 
-``clk`` enters on the south edge at the center-facing end. The trunk is
-laid out before the tree, all in BUFx24 (``hhd_part`` run 10). A root buffer
-sits in the last way's gap at the south edge, the feed rises up that gap on
-M5 to a buffer in the middle band, runs about 45 um west on M6 to a
-repeater, and ends at the spine driver at the center of the middle band. The
+``clk`` enters on the east edge, at the foot of the center-bound pins. The
+trunk is laid out before the tree, all in BUFx24 (``hhd_part`` run 10). A
+root buffer sits 2 um inside the clock pin and feeds a buffer in the last
+way's gap at the middle of the middle band. The feed runs west on M6 to a
+repeater and ends at the spine driver at the center of the middle band
+(``hhd_part`` run 29). The
 tree builder (40 ps skew target, no inverters) builds the tree below the
 spine driver, and its first level spreads along the middle band. The trunk's
 slews at SS are 16 to 24 ps. Clock nets that reach no register or macro pin
@@ -1026,14 +1048,15 @@ early by that delay (``hhd_part`` run 12).
 Top clock
 ---------
 
-``clk`` enters at x = 491.4 um on the south edge. The trunk is BUFx24
-throughout (``hhd_top`` run 04). A root at the clock pin feeds the spine
-driver 14 um north of it, which roots the tree builder's tree of the top's
-own registers, and a run west and a run east along the middle of the south
-channel to split points halfway between each pair of partition clock pins
-(x = 317.5 and 665.4 um). From each split point a run of equal length
-reaches each partition's pin, with its last buffer 1.2 um below the pin. No
-run segment is longer than 60 um. Each bank SRAM clock gate sits at its
+``clk`` enters on the south edge at the middle of the center. The trunk is
+BUFx24 throughout (``hhd_top`` run 04). A root at the clock pin feeds the
+spine driver 14 um north of it, which roots the tree builder's tree of the
+top's own registers, and a run west and a run east along the middle of the
+south channel to split points halfway between each pair of partition clock
+pins (x = 346.4 and 740.1 um in ``hhd_top`` run 41). From each split point a
+run of equal length reaches each partition's pin, with its last buffer in the
+channel beside the pin, 1.2 um out from the partition's edge before
+legalization. No run segment is longer than 60 um. Each bank SRAM clock gate sits at its
 macro pin with a BUFx16f, as in the partition. The tree builder also builds
 the AXI tree from ``axi_clk``. A hook before global routing holds every
 trunk net but the SRAM gates' pin buffer nets to M6 and M7 (``hhd_top``
