@@ -2977,6 +2977,7 @@ module hhd_tb;
   task automatic threshold_lowered();
     bit [63:0] keys [32];
     int        votes [32];
+    int        due [32];
     $display("[cycle %0d] report_walk: p1 THRESHOLD 60 lowered to 10 over 32 entries of 4 to 19 votes", cycle);
     set_threshold(1, 60);
     wait_ways_quiet();
@@ -2991,19 +2992,37 @@ module hhd_tb;
       background[lane] = BG_RANDOM;
     end
     wait_cycles(100);
+
+    // Count the entries of each key that the new THRESHOLD makes due. A key that lost its
+    // bucket to the other keys holds its votes in two ways, and neither may reach 10.
+    for (int index = 0; index < 32; index++) begin
+      due[index] = 0;
+      for (int way = 0; way < model.heavy_ways; way++) begin
+        int bucket;
+        bucket = model.bucket_of(way, keys[index]);
+        if (model.bucket_live[1][way][bucket] && model.bucket_key[1][way][bucket] == keys[index] &&
+            model.bucket_pos[1][way][bucket] >= 10 && !model.bucket_reported[1][way][bucket]) begin
+          due[index]++;
+        end
+      end
+    end
+    if (due.sum() == 0) begin
+      fail("no p1 entry reaches 10 votes before THRESHOLD falls");
+    end
     set_threshold(1, 10);
     wait_cycles(400);
     quiesce(200);
     drain_reports();
+    $display("[cycle %0d] report_walk: %0d p1 entries due after THRESHOLD fell to 10", cycle, due.sum());
     for (int index = 0; index < 32; index++) begin
       int seen;
       seen = 0;
       for (int way = 0; way < model.heavy_ways; way++) begin
         seen += reports_of(keys[index], 1, way);
       end
-      if (seen != (votes[index] >= 10 ? 1 : 0)) begin
-        fail($sformatf("p1 key %016h with %0d votes reported %0d times after THRESHOLD fell to 10", keys[index],
-                       votes[index], seen));
+      if (seen != due[index]) begin
+        fail($sformatf("p1 key %016h with %0d votes, %0d entries due, reported %0d times after THRESHOLD fell to 10",
+                       keys[index], votes[index], due[index], seen));
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
