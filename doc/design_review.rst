@@ -9,7 +9,8 @@ power plans, and the design's own hazards. Cases R1 to R10 come from that
 review, and S1 to S3 from a second review of the revised plan. W1 to W13
 come from the review of the report walk, which was added later to close S2.
 V1 to V3 are faults that the project's own simulations found later in the
-design. The
+design. F1 to F3 come from the review of the floorplan revision that moved
+the partitions' center-bound pins to their east edge. The
 specification carries the fixes. A case is closed when the runs and checks
 that cover it pass, and the last column says what is still open.
 
@@ -418,6 +419,44 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        the write starts makes the test.
      - Bench run ``report_walk``, which found it (it fails without the fix)
      - Fixed. The run passes.
+   * - F1
+     - ``u_part0``'s light requests leave its east-edge pins at y = 76 to
+       81 um, fall about 72 um down the channel between the pair, and reach
+       the channel stage in the south channel, whose box spans x = 230 to
+       310 um. From there to the crossbar input registers of row 1 at x of
+       about 579 um is about 300 um, more than the 180 um that the timing
+       budget gave the leg.
+     - Medium
+     - The budget table gives the leg its real length, a path inside the
+       top with 575 ps. The channel stage's box stays, because the timed
+       layout meets both legs.
+     - ``hhd_top`` run 41 sign-off at SS: ``u_channel0.lreq_addr1[10]`` to
+       ``u_light_row1.lane_push[3]`` +18.8 ps, ``u_part3`` to
+       ``u_channel3.lreq_valid`` +20.3 ps; worst setup of the top +4.9 ps
+     - Closed by the run. The margin is small, so a larger partition needs
+       the box moved toward the center.
+   * - F2
+     - ``clk`` is on M4 with the other center-bound pins, two layers below
+       the trunk layers at both levels, so the trunk nets at the pin must
+       land on M4.
+     - Low
+     - None. The trunk report allows pin landings of up to 1.5 um a pin,
+       and the partition's root buffer and the top's last trunk buffer sit
+       beside the pin.
+     - ``make part-trunks`` and ``make hhd_top-trunks`` on ``hhd_part``
+       run 29 and ``hhd_top`` run 41: both pass (M4 52.2 um and 143.5 um in
+       all, pin landings only)
+     - Closed by the runs.
+   * - F3
+     - The plan's partition outline table, the way slice table and the
+       light request path still gave the outline of the seven-way netlist
+       at 143.64 um, the macro x of 29.808 k and south-edge pins.
+     - Low
+     - The tables and text give the outline of ``hhd_part`` run 29
+       (223.776 x 160.380 um, slices of 31.968 um) and the east-edge pins.
+     - The floorplan check on the placed partition (pin sides, macro
+       orientation, utilization 62.6%)
+     - Fixed in the plan.
 
 What was run and what was not:
 

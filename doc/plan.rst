@@ -51,7 +51,7 @@ The update is registered at the north-edge pins and enters ``u_way0``. Each
 way hashes the incoming key onto its 256 buckets and passes on at most one
 candidate a cycle. The candidate bus carries a valid, the key, a 24-bit count
 and the epoch. After the last way, two hashes of the out-candidate's key give
-the light addresses, and the light request is registered at the south-edge
+the light addresses, and the light request is registered at the east-edge
 pins. Nothing in the partition stalls.
 
 A bucket is a 128-bit word: key [63:0], positive votes [87:64], negative
@@ -607,7 +607,7 @@ value of ``HEAVY_WAYS``. Its factors are settings of the partition flow
 (utilization 0.62, cell growth 1.35, aspect 6, four partitions, 20 um of
 channels and 156 um of the top's own width; 190.56 um since ``hhd_part`` run
 29, which counts the four channels at the east-edge pins). For the seven-way netlist it
-gives the following (``hhd_part`` placement 05 and 09):
+gives the following for the RTL of ``dca838d`` (``hhd_part`` run 29):
 
 .. list-table::
    :header-rows: 1
@@ -616,42 +616,41 @@ gives the following (``hhd_part`` placement 05 and 09):
    * - Item
      - Derivation
    * - Cells
-     - 6,908 um2 in the netlist, plus 837 um2 for the swap of each flop to
-       its scan twin: 7,745 um2
+     - 9,599 um2 in the netlist, plus 1,020 um2 for the swap of each flop to
+       its scan twin: 10,619 um2
    * - Placed cells
-     - 7,745 x 1.35 = 10,456 um2. Placement added 35% to the scan netlist's
-       cells in ``hhd_part`` placement 04, mostly buffers and larger drivers
-       for the 60 ps transition limit.
+     - 10,619 x 1.344 = 14,272 um2. Placement added about a third to the
+       scan netlist's cells in ``hhd_part`` placement 04, mostly buffers and
+       larger drivers for the 60 ps transition limit.
    * - Macros
      - 28 x 8.36 x 33.6 = 28 x 280.9 = 7,865 um2
    * - Core area at 62%
-     - (10,456 + 7,865) / 0.62 = 29,550 um2
+     - (14,272 + 7,865) / 0.62 = 35,705 um2
    * - Height H
-     - The block is four partitions wide plus 156 um of the top, 20 um taller
-       than a partition, and six times as wide as tall:
-       6 (H + 20) = 4 x 29,550 / H + 156 gives H = 143.39 um, snapped to
-       266 pairs of rows (0.54 um): 143.640 um
+     - The block is four partitions wide plus 190.56 um of the top, 20 um
+       taller than a partition, and six times as wide as tall:
+       6 (H + 20) = 4 x 35,705 / H + 190.56 gives H = 160.28 um, snapped
+       to 297 pairs of rows (0.54 um): 160.380 um
    * - Slice
-     - 29,550 / 143.64 / 7 = 29.39 um, rounded up to the 0.432 um grid:
-       29.808 um
+     - 35,705 / 160.38 / 7 = 31.80 um, rounded up to the 0.432 um grid:
+       31.968 um
    * - Outline
-     - 7 x 29.808 = 208.656 um wide, 208.656 x 143.640 um (29,971 um2)
+     - 7 x 31.968 = 223.776 um wide, 223.776 x 160.380 um (35,889 um2)
    * - Middle band
-     - 143.64 - 2 x 33.6 = 76.4 um. The step stops below 40 um.
+     - 160.38 - 2 x 33.6 = 93.2 um. The step stops below 40 um.
    * - Utilization
-     - 62.2% placed (``hhd_part`` placement 09), 66.3% routed after the hold
-       buffers (``hhd_part`` run 11)
+     - 62.6% placed, by the floorplan check (``hhd_part`` run 29)
 
 Way slices and macros
 ---------------------
 
 Each way owns one slice, with ``u_way0`` at the outer end. Deep half 0 sits
-on the north edge (y = 110.016 to 143.616 um) and deep half 1 on the south
+on the north edge (y = 126.768 to 160.368 um) and deep half 1 on the south
 edge (y = 0.024 to 33.624 um, on the row grid). In each slice the low-word
 macro stands at the west edge and the high-word macro at the east edge, so
 the backs of neighbouring slices abut, and the pins of each pair face a gap
-of 29.808 - 2 x 8.36 = 13.09 um. The gap holds the way's W1 and W2 logic
-on 11.09 um of rows. Each macro's read data is at the end nearest the
+of 31.968 - 2 x 8.36 = 15.25 um. The gap holds the way's W1 and W2 logic
+on 13.25 um of rows. Each macro's read data is at the end nearest the
 middle band, which holds W0, W3, W4 and the port registers.
 
 .. list-table::
@@ -663,22 +662,22 @@ middle band, which holds W0, W3, W4 and the port registers.
      - Pins face
      - Read data
    * - ``u_mem_d0_lo`` (north)
-     - 29.808 k
+     - 31.968 k
      - MY
      - East
      - South end
    * - ``u_mem_d0_hi`` (north)
-     - 29.808 k + 21.448
+     - 31.968 k + 23.608
      - R0
      - West
      - South end
    * - ``u_mem_d1_lo`` (south)
-     - 29.808 k
+     - 31.968 k
      - R180
      - East
      - North end
    * - ``u_mem_d1_hi`` (south)
-     - 29.808 k + 21.448
+     - 31.968 k + 23.608
      - MX
      - West
      - North end
