@@ -968,9 +968,14 @@ levels (wukari-hhd design review, case R10).
    * - Register link, ``clk`` to ``axi_clk`` or back, and each link stage
      - 714 - 50 (uncertainty with port skew) - 79 - 40 = 545 ps for about
        250 um of repeated wire a stage
-   * - Partition output to channel stage, and on to the crossbar
-     - The top's 428 ps each, over about 180 um for ``u_part0`` and
+   * - Partition output to channel stage
+     - The top's 428 ps, over about 70 um down the channel between the
+       pair and up to 80 um along the south channel for ``u_part0`` and
        ``u_part3``
+   * - Channel stage to the crossbar, the report merge or the hub
+     - A path inside the top, 575 ps, over up to about 300 um for
+       ``u_part0`` and ``u_part3`` (+18.8 ps to the crossbar in ``hhd_top``
+       run 41)
 
 
 Clock plan
