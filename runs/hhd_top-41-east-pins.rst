@@ -1,0 +1,112 @@
+hhd_part run 29 and hhd_top run 41: center-bound pins on the east edge
+======================================================================
+
+These runs lay out the RTL frozen at ``dca838d`` with the floorplan of
+``a0f1197``. The partition's 231 center-bound pins move from its south edge
+to its east edge, and the top gains an 8.64 um channel between the
+partitions of each pair and between each inner partition and its bank
+column. Both were laid out from an empty build folder at ``27b4c89`` and
+signed off there with ``--record``; the same scripts in the working build
+gave the same DEF files.
+
+Cause
+-----
+
+In ``hhd_top`` run 40 the south channel below ``u_part1``'s center-facing
+corner carried about 570 nets: ``u_part0``'s traffic, ``u_part1``'s own
+pins, which stood on the south edge west of the corner, and the register
+link. In a channel that the specification holds to 12 um, global routing
+found 4,215 tracks over the adjusted capacity there, and setup missed by
+205.9 ps on the detoured wires (``runs/hhd_top-33-south-corner.rst``). The
+pins of a partition can only sit where all four copies can use them. On the
+east edge at R0 the inner partitions' pins face the center, and the outer
+partitions' face a channel that takes their traffic down to the south
+channel, so the cut below ``u_part1``'s corner keeps only ``u_part0``'s
+traffic and the register link, about 300 nets.
+
+Fix
+---
+
+- Partition pins (``flow/hhd_part/pins.tcl``): the center-bound groups on M4
+  up the east edge, three tracks apart, from 2 um above the south macros
+  (y = 35.63 to 72.78 um), clock lowest.
+- Partition clock trunk: the root buffer 2 um inside the clock pin.
+- Strip equation: 190.56 um of the top's own width, for the four channels,
+  so the die stays 6:1. The partition becomes 223.776 x 160.380 um.
+- Top: the channels in the outline and the macro placement, obstructions
+  over the partitions that stop 0.2 um short of every edge, an abstract copy
+  that opens the pin windows on every edge and layer, channel-stage anchors
+  below the pin edge, and the last trunk buffers beside the east-edge pins.
+- Floorplan check: the center-bound pins on the east edge, and the two new
+  channels judged against 12 um.
+
+Global routing of the top::
+
+  [INFO GRT-9011] Tightest area (251.9, 0.0) (254.2, 2.3) um: 94% of what detailed routing can fill; 0.0% of the die is above 100%.
+  Total          9242368       1293709           14.00%             3 /  0 / 28
+
+The tightest area is the foot of the channel between ``u_part0`` and
+``u_part1``, where ``u_part0``'s traffic turns east. The routed ECO left no
+router marker (``eco_repair: after repair, setup 2.2 ps, hold 3.5 ps at
+SS``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hhd_top`` run 40
+     - ``hhd_top`` run 41
+   * - Die
+     - 1,062.720 x 177.120 um
+     - 1,082.160 x 180.360 um
+   * - Global routing overflow
+     - 4,215
+     - 28
+   * - Setup at SS (sign-off)
+     - -205.9 ps, 21 endpoints
+     - +4.9 ps (``rpt_ready`` to the merge's ``spare_valid``)
+   * - Hold (sign-off, worst corner)
+     - +3.1 ps
+     - +1.9 ps
+   * - Data slew over 60 ps
+     - 44 pins, up to 0.66 ns
+     - none, worst 55.0 ps
+   * - Clock slew at TT
+     - 53.2 ps on 7 pins
+     - 22.6 ps
+   * - Light request leg, ``u_channel0`` to row 1
+     - not recorded
+     - +18.8 ps
+   * - IR at sign-off's partition terminals (tool rows)
+     - 2.49% and 2.50%
+     - 1.79% and 1.58%
+
+The partition (``hhd_part`` run 29) is signed off OPEN on its area goal
+alone: setup +9.8 ps, hold +3.4 ps, 137.2 mW, IR 0.74% and 0.79%, mutants 28
+of 30 and 14 of 20, utilization 62.6% placed.
+
+Gate-level simulation
+---------------------
+
+The first sign-off of both levels failed gate-level simulation on the
+bench's ``report_walk`` run from ones and from one of the random initial
+states::
+
+  ERROR [cycle 61485] p1 key d1e7057f2b18b5c7 with 11 votes reported 0 times after THRESHOLD fell to 10
+
+The RTL fails the same way when simulated from those initial values. They
+end the held interval start of that run 88 cycles earlier, so the bench
+draws other keys, and one key lost its way-0 bucket to the others after 4
+votes and holds the other 7 in way 1. Neither entry reaches 10, the design
+and the model agree on both, and no report is due. The run counted the
+votes sent rather than the entries (``f4b5c93``). Which register makes the
+interval start 88 cycles shorter from those initial values was not traced.
+
+Not done
+--------
+
+The top's mutants check stays at 25 of 30, and the IR rows at sign-off's
+partition terminals stay ``tool:`` rows (``signoff/pending``).
