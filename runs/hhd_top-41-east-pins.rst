@@ -102,8 +102,12 @@ end the held interval start of that run 88 cycles earlier, so the bench
 draws other keys, and one key lost its way-0 bucket to the others after 4
 votes and holds the other 7 in way 1. Neither entry reaches 10, the design
 and the model agree on both, and no report is due. The run counted the
-votes sent rather than the entries (``f4b5c93``). Which register makes the
-interval start 88 cycles shorter from those initial values was not traced.
+votes sent rather than the entries (``f4b5c93``). With the SRAM model's
+words set to zero before the run, the same initial values still shorten the
+start by 88 cycles, so a register's or a bench variable's initial value
+causes it, not the memory's contents. The bench polls the settled state by
+register reads, so a shift of a few cycles can move the end by whole polls.
+Which value it is was not traced.
 
 Not done
 --------
