@@ -43,6 +43,7 @@ puts "eco_repair: before repair, setup [format %.1f [expr {[sta::worst_slack_cmd
 # added on rpt_ready cost that port 48 ps of setup at sign-off (hhd_top run
 # 17). So the ports' hold checks are taken out of this session alone.
 remove_fillers
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -63,6 +64,44 @@ repair_timing -hold -hold_margin 3 -repair_tns 100 -hold_missed_only
 # this timer read it within the limit (hhd_top run 21), so slews are
 # repaired with 5% in hand.
 repair_design -slew_margin 5
+
+# Swap the repeaters between the partitions' scan outputs and the top's scan
+# ports to SLVT, the slew repair's among them
+# The last flop of a partition's chain takes its clock up to 82 ps after the
+# top's mean register arrival, so the flat timing across the levels missed
+# the functional mode's 320 ps output delay on scan_out[9] by 1.27 ps (hhd_top
+# run 41), where this session and sign-off of the top alone, which time the
+# partition by its view, read over 100 ps in hand.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hhd_part"} continue
+  foreach term [$inst getITerms] {
+    if {![string match {scan_out*} [[$term getMTerm] getName]]} continue
+    set net [$term getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set next "NULL"
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set master [[$cell getMaster] getName]
+        if {![regexp {^((?:BUF|INV|HB)\w+_ASAP7_75t_)(L|SL)$} $master -> stem flavour]} continue
+        set faster [[ord::get_db] findMaster "${stem}SL"]
+        if {$flavour eq "L" && $faster ne "NULL"} {
+          $cell swapMaster $faster
+          incr swapped
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+      set net $next
+    }
+  }
+}
+puts "eco_repair: $swapped repeaters on the partitions' scan outputs swapped to SLVT"
+
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {
     error "eco_repair: the repair took $name out"
