@@ -461,28 +461,27 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
 What was run and what was not:
 
 - The bench runs execute on the RTL in CI, through the sign-off command's
-  bench group, and in every whole sign-off run. The bench has not been run
-  on a netlist; sign-off's gate-level simulation runs its own workload on the
-  routed netlists.
-- The four-state simulation has run on the RTL and the synthesized
-  netlists, not on a layout netlist. On the report walk's RTL it passes on
-  the RTL and fails on the netlists (release run).
+  bench group, and in every whole sign-off run. Sign-off's gate-level
+  simulation runs the same bench runs on the synthesized and routed
+  netlists from zeros, ones and three random initial states; since
+  ``f4b5c93`` they pass at both levels (``hhd_part`` run 29).
+- The four-state simulation passes on the RTL and the synthesized netlists,
+  not run on a layout netlist (``hhd_part`` run 29, ``hhd_top`` run 41).
 - The scan shift simulation passes on every chain of both routed levels
-  (``hhd_part`` run 16, ``hhd_top`` runs 14 and 15, CI).
-- Sign-off ran whole on both levels: ``hhd_part`` runs 16 and 17 pass,
-  ``hhd_top`` runs 14 and 15 leave IR and one DRC rule open, and run 16
-  leaves only IR open (``signoff/pending``).
-- Flat timing, block skew and the IR split ran on those layouts. Flat
-  timing passes on run 15 (it missed at func SS by 35.0 ps on run 14), block
-  skew passes (55.8 ps at SS), and the IR split fails (sums of 4.7% against
-  2.5%).
+  (``hhd_part`` run 29, ``hhd_top`` run 41).
+- Sign-off ran whole on both levels of the east-edge floorplan: ``hhd_part``
+  run 29 is open on its area goal alone; ``hhd_top`` runs 41 and 42 are
+  given in ``runs/hhd_top-41-east-pins.rst`` and ``signoff/pending``.
+- Flat timing, block skew, the IR split and the flat IR analysis ran on
+  those layouts. Flat timing missed by 1.27 ps on one scan output on run 41
+  and passes on run 42; block skew passes (60.6 ps at SS); the flat IR
+  analysis passes on both rails; the IR split fails on sign-off's partition
+  terminals (a ``tool:`` row).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
-  A miss that ``signoff/pending`` lists does not fail it. Its hold readings
-  at SS differed from sign-off's at both levels until it read its own
-  extraction back as SPEF; it now reads sign-off's figures (top setup
-  +5.3 ps, hold +10.5 ps; partition +14.9 ps and +9.2 ps) and lists
-  nothing.
+  A miss that ``signoff/pending`` lists does not fail it. In functional
+  mode it read setup +4.9 ps and hold +1.9 ps on ``hhd_top`` run 41, and
+  +9.8 ps and +3.4 ps on ``hhd_part`` run 29, and listed nothing.
 
 Smaller points were also taken into the plan. The W2 budget counts the
 macro's clock-to-output in place of a flop's (714 - 20 - 40 - 259 = 395 ps).
