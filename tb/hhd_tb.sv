@@ -96,6 +96,29 @@ module hhd_tb;
   localparam int BEHIND_FIRST = 138;
   localparam int BEHIND_OFFSETS = 9;
 
+  // Later way flows: the way of each partition, the cycles of each stream of K, E's votes, which
+  // are also its THRESHOLD, and the rounds of the four keys in turn. K's votes and the flows' stay
+  // below THRESHOLD, and so do the scaffold entries.
+  localparam int LATER_WAY [LANES] = '{3, 4, 6, 5};
+  localparam int LATER_STREAM = 200;
+  localparam int LATER_THRESHOLD = 400;
+  localparam int LATER_ROUNDS = 150;
+
+  // Carried step at the flip: the later way of partitions 1 to 3 (lane 0 carries the marker), the
+  // scaffold votes on each route, the cycles that a walk of way 0 is held for the start's count,
+  // the cycles before the start, and the AXI cycles by which the CTRL write waits. Then the clock
+  // cycles from the AXI edge before that wait to the end of flows aimed at way 0, and the updates
+  // from their last update to the flip. Each way is five cycles further on, so its flows stop five
+  // cycles sooner. The last two follow the start's latency in this design, and the run fails when
+  // the flip lands elsewhere.
+  localparam int CARRY_WAY [LANES] = '{0, 4, 3, 5};
+  localparam int CARRY_SCAFFOLD = 120;
+  localparam longint CARRY_HOLD = 4200;
+  localparam longint CARRY_SETTLE = 300;
+  localparam int CARRY_DELAY = 4;
+  localparam int CARRY_STOP = 29;
+  localparam int CARRY_LEAD = 4;
+
   localparam int BG_IDLE = 0;
   localparam int BG_WORKLOAD = 1;
   localparam int BG_MARKER = 2;
@@ -2728,6 +2751,8 @@ module hhd_tb;
     end
     expect_register(part_register(0, 3), 32'(report_seen.size()), "p0 REPORTS");
     expect_register(18'h3100C, 32'(report_seen.size()), "RPT_SENT");
+    later_way_flows();
+    carried_step_at_flip();
   endtask
 
   // Reports of one key at the pins, from one partition and way, with the given count or any (-1)
@@ -3660,6 +3685,325 @@ module hhd_tb;
       end
     end
     $display("[cycle %0d] checked the path entries of partition %0d", cycle, part);
+  endtask
+
+  // Flows in a later way of every partition
+  // After a core reset each partition holds scaffold entries on one route through the ways above
+  // its later way. Flow K, with bit 5 of its key set, runs in that way at one, two and three cycles
+  // apart, and an entry read taken during each stream must return K's key, since the way gives it
+  // from the bypass of the update one or two stages ahead. Then entry E waits at THRESHOLD votes
+  // in deep half 1 while four keys in turn (three flows in their own buckets and M, which misses
+  // E's bucket) keep that half's read busy, so the THRESHOLD write's walk makes no step there. The
+  // next miss of M after the write must make E's report, with E's key and votes. K stays in deep
+  // half 0, so the side lane holds none of E's data when M makes the report.
+  task automatic later_way_flows();
+    int         later [LANES];
+    bit         half [LANES];
+    bit [7:0]   route [LANES][7];
+    bit [63:0]  scaffold [LANES][7];
+    int         scaffold_votes [7];
+    bit [63:0]  flow [LANES];
+    bit [63:0]  entry_key [LANES];
+    bit [63:0]  turns [LANES][4];
+    int         votes_before [LANES];
+    int         votes_after [LANES];
+    bit [127:0] images [LANES];
+    bit [1:0]   responses [LANES];
+    bit [31:0]  word;
+    int         misses;
+    int         rounds;
+    $display("[cycle %0d] later way flows: scaffold, entry reads beside back-to-back updates, a deferred report made by a miss",
+             cycle);
+    pulse_core_reset(4);
+    wait_light_settled();
+
+    // Later way and deep half of each partition, and the keys of its route
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [6:0] places [5];
+      later[lane] = LATER_WAY[lane] < model.heavy_ways ? LATER_WAY[lane] : model.heavy_ways - 1;
+      half[lane] = 1'b1;
+      for (int way = 0; way < later[lane]; way++) begin
+        route[lane][way] = 8'(random_below(256));
+        key_with_bucket(way + 1, route[lane], scaffold[lane][way]);
+      end
+      for (int index = 0; index < 5; index++) begin
+        bit taken;
+        do begin
+          places[index] = 7'(random_below(128));
+          taken = 1'b0;
+          for (int other = 0; other < index; other++) begin
+            taken |= places[other] == places[index];
+          end
+        end while (taken);
+      end
+      route[lane][later[lane]] = {~half[lane], places[0]};
+      do begin
+        key_with_bucket(later[lane] + 1, route[lane], flow[lane]);
+      end while (!flow[lane][5]);
+      route[lane][later[lane]] = {half[lane], places[1]};
+      key_with_bucket(later[lane] + 1, route[lane], entry_key[lane]);
+      do begin
+        key_with_bucket(later[lane] + 1, route[lane], turns[lane][3]);
+      end while (turns[lane][3] == entry_key[lane]);
+      for (int index = 0; index < 3; index++) begin
+        route[lane][later[lane]] = {half[lane], places[2 + index]};
+        key_with_bucket(later[lane] + 1, route[lane], turns[lane][index]);
+      end
+      $display("[cycle %0d] later way flows: p%0d way %0d, K %016h in bucket %0d, E %016h and M %016h in bucket %0d",
+               cycle, lane, later[lane], flow[lane], model.bucket_of(later[lane], flow[lane]), entry_key[lane],
+               turns[lane][3], model.bucket_of(later[lane], entry_key[lane]));
+    end
+
+    // Scaffold votes: eight times as many outlast every miss that the route takes
+    misses = 3 * LATER_STREAM + LATER_THRESHOLD + 4 * LATER_ROUNDS;
+    for (int way = 5; way >= 0; way--) begin
+      scaffold_votes[way] = misses / 8 + 2;
+      misses += scaffold_votes[way];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int way = 0; way < later[lane]; way++) begin
+        repeat (scaffold_votes[way]) send(lane, scaffold[lane][way]);
+      end
+    end
+    wait_lanes_empty();
+    wait_cycles(40);
+
+    // K one, two and three cycles apart, with an entry read of its bucket in each stream
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        votes_before[lane] = model.bucket_pos[lane][later[lane]][model.bucket_of(later[lane], flow[lane])];
+        repeat (LATER_STREAM / (gap + 1)) begin
+          send(lane, flow[lane]);
+          send_idle(lane, gap);
+        end
+      end
+      wait_cycles(30);
+
+      // Word 0 of each partition inside the streams, then the rest of each capture
+      for (int lane = 0; lane < LANES; lane++) begin
+        axi_read(entry_address(lane, later[lane], model.bucket_of(later[lane], flow[lane]), 0), word, responses[lane]);
+        images[lane] = 128'd0;
+        images[lane][31:0] = word;
+        votes_after[lane] = model.bucket_pos[lane][later[lane]][model.bucket_of(later[lane], flow[lane])];
+        if (lane_queue[lane].size() == 0) begin
+          fail($sformatf("p%0d: the stream of K ended before its entry read, so the run did not reach its case", lane));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit [127:0] image;
+        image = images[lane];
+        for (int index = 1; index < 4; index++) begin
+          read_ok(entry_address(lane, later[lane], model.bucket_of(later[lane], flow[lane]), index), word);
+          image[32 * index +: 32] = word;
+        end
+        $display("[cycle %0d] later way flows: p%0d way %0d, K every %0d cycles, read %s", cycle, lane, later[lane],
+                 gap + 1, image_text(image));
+        if (responses[lane] != OKAY || !image[127] || image[63:0] != flow[lane] || image[111:88] != 24'd0 ||
+            image[113:112] != 2'd0 || int'(image[87:64]) <= votes_before[lane] || int'(image[87:64]) > votes_after[lane]) begin
+          fail($sformatf("p%0d way %0d: entry read in the stream of K %016h every %0d cycles answered %0d with %s, expected K with %0d to %0d votes",
+                         lane, later[lane], flow[lane], gap + 1, responses[lane], image_text(image), votes_before[lane] + 1,
+                         votes_after[lane]));
+        end
+      end
+      wait_lanes_empty();
+      wait_cycles(40);
+    end
+
+    // E at THRESHOLD votes, then the four keys in turn over the THRESHOLD write
+    for (int lane = 0; lane < LANES; lane++) begin
+      repeat (LATER_THRESHOLD) send(lane, entry_key[lane]);
+    end
+    wait_lanes_empty();
+    wait_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      repeat (LATER_ROUNDS) begin
+        for (int turn = 0; turn < 4; turn++) begin
+          send(lane, turns[lane][turn]);
+        end
+      end
+    end
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_threshold(lane, LATER_THRESHOLD);
+    end
+    rounds = lane_queue[0].size();
+    for (int lane = 1; lane < LANES; lane++) begin
+      rounds = lane_queue[lane].size() < rounds ? lane_queue[lane].size() : rounds;
+    end
+    $display("[cycle %0d] later way flows: THRESHOLD written with %0d updates still to come on each lane", cycle, rounds);
+    if (rounds < 40) begin
+      fail("the keys in turn ended too soon after the THRESHOLD writes, so the run did not reach its case");
+    end
+    wait_lanes_empty();
+    wait_cycles(200);
+    drain_reports();
+    for (int lane = 0; lane < LANES; lane++) begin
+      int seen;
+      seen = reports_of(entry_key[lane], lane, later[lane], LATER_THRESHOLD);
+      $display("[cycle %0d] later way flows: p%0d E reported %0d times from way %0d", cycle, lane, seen, later[lane]);
+      if (seen != 1 || reports_per_part[lane] != 1) begin
+        fail($sformatf("p%0d way %0d: E %016h at %0d votes reported %0d times, %0d reports from the partition, expected one of E",
+                       lane, later[lane], entry_key[lane], LATER_THRESHOLD, seen, reports_per_part[lane]));
+      end
+      check_part_counters(lane, 1'b1);
+      check_entry(lane, later[lane], model.bucket_of(later[lane], entry_key[lane]), 1'b1);
+      set_threshold(lane, 0);
+    end
+  endtask
+
+  // Walk step at the flip, on entries carried over the start
+  // In partitions 1 to 3, entries E0 and E1 sit in buckets 0 and 1 of the partition's way in
+  // CARRY_WAY, where the walk of deep half 0 begins after a core reset and the laps of the first
+  // THRESHOLD write. Each crosses THRESHOLD 2 right behind a crossing X of deep half 1, whose
+  // report fills the way's buffer, so both reports are deferred. Four flows in turn in deep half 0
+  // of that way then read the half in every cycle, so its walk makes no step. Each partition has
+  // already counted 4,096 settled cycles of walks (a walk of way 0 held the same way before), so
+  // the start is carried out as soon as it arrives, and the entries are carried over it. The flows
+  // stop so that the walk's first step is taken in the cycle of the flip. Each entry must be
+  // reported once, from its way, with its two votes.
+  task automatic carried_step_at_flip();
+    int         way [LANES];
+    bit [7:0]   route [7];
+    bit [63:0]  scaffold;
+    bit [63:0]  holders [LANES][4];
+    bit [63:0]  flows [LANES][4];
+    bit [63:0]  crossers [LANES][2];
+    bit [63:0]  entries [LANES][2];
+    bit [127:0] image;
+    bit [1:0]   response;
+    longint     request_cycle;
+    longint     response_cycle;
+    $display("[cycle %0d] carried step: entries deferred in buckets 0 and 1 of a later way of partitions 1 to 3 and carried over a start",
+             cycle);
+    pulse_core_reset(4);
+    wait_light_settled();
+    for (int part = 1; part < LANES; part++) begin
+      set_threshold(part, 2);
+    end
+    wait_ways_quiet();
+
+    // Scaffold route in deep half 0 of the upper ways, flows and X in the later way, holders in
+    // deep half 1 of way 0
+    for (int part = 1; part < LANES; part++) begin
+      way[part] = CARRY_WAY[part] < model.heavy_ways ? CARRY_WAY[part] : model.heavy_ways - 1;
+      for (int upper = 0; upper < way[part]; upper++) begin
+        route[upper] = {1'b0, 7'(random_below(128))};
+        key_with_bucket(upper + 1, route, scaffold);
+        repeat (CARRY_SCAFFOLD) send(part, scaffold);
+      end
+      for (int index = 0; index < 2; index++) begin
+        route[way[part]] = 8'(index);
+        key_with_bucket(way[part] + 1, route, entries[part][index]);
+        route[way[part]] = 8'(200 + index);
+        key_with_bucket(way[part] + 1, route, crossers[part][index]);
+        send(part, crossers[part][index]);
+        send(part, entries[part][index]);
+      end
+      for (int flow = 0; flow < 4; flow++) begin
+        route[way[part]] = {1'b0, 7'(8 + 16 * flow)};
+        key_with_bucket(way[part] + 1, route, flows[part][flow]);
+        repeat (2) send(part, flows[part][flow]);
+        send_idle(part, 4);
+      end
+      for (int holder = 0; holder < 4; holder++) begin
+        route[0] = {1'b1, 7'(32 * holder + 5)};
+        key_with_bucket(1, route, holders[part][holder]);
+        send(part, holders[part][holder]);
+      end
+      $display("[cycle %0d] carried step: p%0d way %0d, E0 %016h, E1 %016h", cycle, part, way[part], entries[part][0],
+               entries[part][1]);
+    end
+    wait_lanes_empty();
+    wait_ways_quiet();
+
+    // Hold a walk of way 0 for 4,096 settled cycles: the holders cross in turn, so one is deferred
+    for (int part = 1; part < LANES; part++) begin
+      for (int holder = 0; holder < 4; holder++) begin
+        rotate_key[part][holder] = holders[part][holder];
+      end
+      rotate_count[part] = 4;
+      background[part] = BG_ROTATE;
+    end
+    wait_cycles(CARRY_HOLD);
+
+    // Each X then its E cross in the later way, and the flows take over the lane
+    for (int part = 1; part < LANES; part++) begin
+      for (int index = 0; index < 2; index++) begin
+        send(part, crossers[part][index]);
+        send(part, entries[part][index]);
+      end
+      for (int flow = 0; flow < 4; flow++) begin
+        rotate_key[part][flow] = flows[part][flow];
+      end
+    end
+    wait_cycles(CARRY_SETTLE);
+
+    // Start the interval with a marker on lane 0, and stop each partition's flows so that the
+    // walk's first free cycle in its way is the one before the flip
+    do begin
+      route[0] = 8'(random_below(256));
+    end while (route[0] == 8'd0);
+    key_with_bucket(1, route, marker_key[0]);
+    model_hold = 1'b1;
+    background[0] = BG_MARKER;
+    wait_cycles(4);
+    @(posedge axi_clk);
+    fork
+      begin
+        repeat (CARRY_DELAY) @(posedge axi_clk);
+        write_ok(18'h31000, 32'd1);
+      end
+      for (int tick = 1; tick <= CARRY_STOP; tick++) begin
+        @(posedge clk);
+        for (int part = 1; part < LANES; part++) begin
+          if (tick == CARRY_STOP - 5 * way[part]) begin
+            background[part] = BG_IDLE;
+          end
+        end
+      end
+    join
+    wait_light_settled();
+    wait_cycles(4);
+    background[0] = BG_IDLE;
+    read_entry(0, 0, route[0], image, response, request_cycle, response_cycle);
+    if (response != OKAY || !image[127] || image[63:0] != marker_key[0] || image[111:88] != 0) begin
+      fail($sformatf("p0: marker bucket after the interval start reads %s", image_text(image)));
+      flip_at[0] = marker_last[0] + 1;
+    end else begin
+      flip_at[0] = marker_last[0] - longint'(image[87:64]) + 1;
+    end
+    for (int part = 1; part < LANES; part++) begin
+      longint last_flow;
+      flip_at[part] = flip_at[0];
+      last_flow = rotate_last[part][0];
+      for (int flow = 1; flow < 4; flow++) begin
+        last_flow = rotate_last[part][flow] > last_flow ? rotate_last[part][flow] : last_flow;
+      end
+      $display("[cycle %0d] carried step: flip with update %0d, last flow update of p%0d %0d (%0d before the flip)", cycle,
+               flip_at[0], part, last_flow, flip_at[0] - last_flow);
+      if (flip_at[0] - last_flow != CARRY_LEAD + 5 * way[part]) begin
+        fail($sformatf("p%0d: the flows stopped %0d updates before the flip, not %0d, so the run did not reach its case",
+                       part, flip_at[0] - last_flow, CARRY_LEAD + 5 * way[part]));
+      end
+    end
+    resolve_interval();
+
+    // Each entry once
+    wait_cycles(400);
+    drain_reports();
+    for (int part = 1; part < LANES; part++) begin
+      for (int index = 0; index < 2; index++) begin
+        int seen;
+        seen = reports_of(entries[part][index], part, way[part], 2);
+        $display("[cycle %0d] carried step: p%0d way %0d, E%0d in bucket %0d reported %0d times", cycle, part, way[part],
+                 index, index, seen);
+        if (seen != 1) begin
+          fail($sformatf("p%0d way %0d: E%0d %016h, due and carried over the start, reported %0d times, expected once",
+                         part, way[part], index, entries[part][index], seen));
+        end
+      end
+      check_part_counters(part, 1'b0);
+    end
   endtask
 
   // Reports from every way, and vote and entry-read bypass in every way of every partition
