@@ -11,23 +11,22 @@ edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
 The floorplan, grid, clock, power and timing figures below come from the
-layouts and sign-off runs of ``hhd_part`` run 28 and ``hhd_top`` run 40,
-which make built at ``dca838d`` and ``db0fc9d`` from the RTL frozen at
-``dca838d``, unless a row names another run. The figures of the analyses
-across the levels (flat timing, skew and flat IR drop) come from the older
-runs that they name. The top's placement holds its center with the halos and
-anchors of the wukari-hhd specification (Floorplan).
+layouts and sign-off runs of ``hhd_part`` run 29 and ``hhd_top`` run 41,
+which were built at ``f32997e`` with the floorplan of ``a0f1197`` from the
+RTL frozen at ``dca838d``, unless a row names another run. The analyses
+across the levels (flat timing, skew and flat IR drop) were run on the same
+layouts. The top's placement holds its center with the halos and anchors of
+the wukari-hhd specification (Floorplan).
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The block is not signed off, because both outlines are over
-their area goals, and the top's sign-off (``hhd_top`` run 40) misses setup,
-the maximum transition on data and clock nets and its mutant score (see Open
-items). That sign-off's own IR check stopped, because its configuration still
-held the bump positions of the older, smaller die, and its power, IR and
-levels checks were run again with the new positions (see Power).
+estimates. The top's sign-off (``hhd_top`` run 41) meets setup, hold and the
+maximum transition on data and clock nets. The block is still not signed
+off, because both outlines are over their area goals, the top misses its
+mutant score, and flat timing across the levels misses setup by 1.27 ps on
+one scan output (see Open items).
 Sign-off's IR figure for the top at the partitions is over its share, but it
 measures sign-off's own model. The flat analysis that stands in for it meets
-VSS and misses VDD at the partition landings (see Open items).
+both rails at the partition landings.
 
 
 Outline and placement
@@ -41,19 +40,19 @@ Outline and placement
      - Value
      - Source
    * - Die of ``hhd_top``
-     - 1,062.720 x 177.120 um (188,229.0 um2, 6.00:1), core equal to the die
-     - routed DEF, ``hhd_top`` run 40
+     - 1,082.160 x 180.360 um (195,178.4 um2, 6.00:1), core equal to the die
+     - routed DEF, ``hhd_top`` run 41
    * - Area goal of the block
      - at most 159,600 um2, missed (see Open items)
      - block limits
    * - Partition ``hhd_part``
-     - 229.824 x 157.140 um (36,114.5 um2), goal at most 29,860 um2, missed
-     - partition LEF, ``hhd_part`` run 28
+     - 223.776 x 160.380 um (35,889.2 um2), goal at most 29,860 um2, missed
+     - partition LEF, ``hhd_part`` run 29
    * - Partitions in the block, lower left corners (um)
-     - ``u_part0`` (6.480, 11.880) and ``u_part1`` (236.304, 11.880) in R0,
-       ``u_part2`` (600.936, 11.880) and ``u_part3`` (830.760, 11.880)
+     - ``u_part0`` (6.480, 11.904) and ``u_part1`` (238.896, 11.904) in R0,
+       ``u_part2`` (623.832, 11.904) and ``u_part3`` (856.248, 11.904)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 40
+     - routed DEF, ``hhd_top`` run 41
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -75,8 +74,7 @@ alone.
 
 The rows and the M1 and M2 rails run to the die edge. Keep a halo of 2.16 um
 beside the block and one row (0.27 um) above and below it. This is the halo
-that the block keeps around its own partitions, whose obstructions also
-cover their edges.
+that the block keeps around its own partitions and light banks.
 
 
 Pins
@@ -85,7 +83,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 40.
+corner, read from the routed DEF of ``hhd_top`` run 41.
 
 North edge, M5:
 
@@ -98,16 +96,16 @@ North edge, M5:
      - x (um)
    * - ``upd0_valid``, ``upd0_key[63:0]``
      - 65
-     - 15.372 to 29.388
+     - 15.372 to 29.580
    * - ``upd1_valid``, ``upd1_key[63:0]``
      - 65
-     - 245.196 to 259.212
+     - 247.788 to 261.996
    * - ``upd2_valid``, ``upd2_key[63:0]``
      - 65
-     - 807.756 to 821.772
+     - 824.460 to 838.668
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 1,037.580 to 1,051.596
+     - 1,056.876 to 1,070.988
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -130,37 +128,41 @@ South edge, M5:
      - 86.412
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (``u_part0``)
      - 16
-     - 178.284 to 181.164
+     - 229.452 to 230.892
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
-     - 408.108 to 410.988
-   * - ``scan_in[40:32]``
-     - 9
-     - 466.188 to 467.244
+     - 461.868 to 463.308
+   * - ``scan_in[34:32]``
+     - 3
+     - 463.404 to 463.596
    * - ``rst_n``
      - 1
-     - 473.004
+     - 469.644
    * - ``test_mode``, ``scan_en``
      - 2
-     - 492.204 and 492.300
+     - 515.148 and 515.244
    * - ``scan_out[42:32]``
      - 11
-     - 517.356 to 519.948
+     - 520.140 to 547.116
    * - ``clk``
      - 1
-     - 533.100
+     - 542.796
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
      - 98
-     - 542.988 to 559.980
-   * - ``scan_in[42:41]``
-     - 2
-     - 600.780 and 600.876
+     - 557.964 to 586.956
+   * - ``scan_in[42:35]``
+     - 8
+     - 619.596 to 622.764
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
-     - 656.076 to 658.956
+     - 623.148 to 624.588
    * - ``scan_in[31:24]``, ``scan_out[31:24]`` (``u_part3``)
      - 16
-     - 885.900 to 888.780
+     - 855.564 to 857.004
+
+``clk`` stands among the top's scan outputs, between ``scan_out[35]`` and
+``scan_out[33]``. The scan ports of each partition stand below the edge that
+holds its own scan pins.
 
 West edge, M4:
 
@@ -173,10 +175,10 @@ West edge, M4:
      - y (um)
    * - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite ports in use
      - 112
-     - 0.780 to 11.436 (``axi_clk`` at 3.948)
+     - 0.780 to 11.436 (``axi_clk`` at 6.828)
    * - ``s_axi_wstrb[3:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
      - 8
-     - 175.404 to 176.268
+     - 178.284 to 179.532
 
 The eight inputs at the north end of the west edge are not read (the
 interface guide ignores the write strobes and address bits [1:0]), so you
@@ -204,12 +206,12 @@ uncertainty of every path between the two clocks.
      - Scan shift
      - Uncertainty
    * - ``clk``
-     - south edge, x = 533.100 um
+     - south edge, x = 542.796 um
      - 714 ps (1.40 GHz)
      - 10 ns
      - 20 ps setup, 8 ps hold
    * - ``axi_clk``
-     - west edge, y = 3.948 um
+     - west edge, y = 6.828 um
      - 1,428 ps (700 MHz)
      - 10 ns
      - 20 ps setup, 8 ps hold, and 50 ps setup and 38 ps hold on paths
@@ -231,40 +233,42 @@ which is also the reference register of the port budgets.
      - FF
      - Source
    * - ``clk``, port to the reference register
-     - 623.8
-     - 447.3
-     - 358.3
-     - sign-off, ``hhd_top`` run 40
+     - 615.9
+     - 441.6
+     - 353.7
+     - sign-off, ``hhd_top`` run 41
    * - ``axi_clk``, port to the reference register
-     - 620.9
-     - 446.2
-     - 357.1
-     - sign-off, ``hhd_top`` run 40
+     - 591.2
+     - 430.4
+     - 348.8
+     - sign-off, ``hhd_top`` run 41
    * - Partition, its ``clk`` pin to the mean arrival at its registers
-     - 363.9
+     - 338.1
      -
      -
-     - partition views, ``hhd_part`` run 28
+     - partition views, ``hhd_part`` run 29
    * - Partition alone, its ``clk`` port to the mean arrival
-     - 370.9
-     - 272.8
-     - 223.8
-     - sign-off, ``hhd_part`` run 28
+     - 343.1
+     - 252.7
+     - 207.7
+     - sign-off, ``hhd_part`` run 29
 
 The port budgets count from the reference register's arrival (Port budgets),
 so your registers that exchange data with the block must see each clock at
 that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
-to those registers by the block's insertion delay, 623.8 ps (``clk``) and
-620.9 ps (``axi_clk``) at SS. The partition's own insertion delay is what the
-block's top balances its tree against. It matters to you only if you place
-the partition from its own views. The partition's sign-off reads 7.0 ps
+to those registers by the block's insertion delay, 615.9 ps (``clk``) and
+591.2 ps (``axi_clk``) at SS. Note that the two figures differ by 24.7 ps,
+so delivering each clock that early uses 24.7 ps of the 30 ps allowed
+between the ports. The partition's own insertion delay is what the block's
+top balances its tree against. It matters to you only if you place the
+partition from its own views. The partition's sign-off reads 5.0 ps
 more, because it drives ``clk`` from a BUFx4 and extracts with its own via
 resistances.
 
 The skew across the block (limit 120 ps) and in each partition (limit 60 ps),
-measured flat by ``make levels-skew`` in the release run (``hhd_part`` run 20
-and ``hhd_top`` run 19), is 56.6 ps across the block and 26.9 ps in each
-partition at SS, and 49.7 ps across the block at FF.
+measured flat by ``make levels-skew`` on ``hhd_part`` run 29 and ``hhd_top``
+run 41, is 60.6 ps across the block and 26.2 ps in each partition at SS, and
+57.2 ps across the block and 16.3 ps in each partition at FF.
 
 
 Resets
@@ -343,19 +347,20 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 40) the top misses setup in functional mode by
-205.9 ps at SS, on paths between ``u_part0``'s channel stage and the center
-(Open items), and meets it in shift mode with +135.6 ps. It meets hold with
-+3.1 ps at SS and +2.6 ps at FF, in functional and shift mode.
+In sign-off (``hhd_top`` run 41) the top meets setup in functional mode with
++4.9 ps at SS, from ``rpt_ready`` into the report merge, and in shift mode
+with +227.4 ps. It meets hold with +1.9 ps at SS and +3.2 ps at FF, in
+functional and shift mode.
 
-Flat timing across the levels (``make levels-flat-timing``) on
-``hhd_part`` run 23 and ``hhd_top`` run 28 meets setup and hold in both
-modes: setup +14.7 ps at SS on the update inputs, hold +2.5 ps at SS inside
-a partition and +4.2 ps at FF on the report outputs. Flat timing reads
-output hold 9 to 15 ps lower than the top's own analysis, because its
-reference register lies in a partition, so the routed ECO puts a hold
-buffer ahead of each output that would fall short
-(``runs/hhd_top-24-crossings.rst``).
+Flat timing across the levels (``make levels-flat-timing``) on ``hhd_part``
+run 29 and ``hhd_top`` run 41 meets hold in both modes, with +4.5 ps at SS
+and +0.03 ps at FF (on ``rpt_data[50]``). It meets setup in shift mode
+(+86.3 ps at SS) and at FF, but misses it in functional mode at SS by
+1.27 ps, from the last flop of chain 9 (in ``u_part1``) to ``scan_out[9]``
+(Open items). In ``hhd_top`` run 24 flat timing read output hold 9 to 15 ps
+lower than the top's own analysis, because its reference register lies in a
+partition, so the routed ECO puts a hold buffer ahead of each output that
+would fall short (``runs/hhd_top-24-crossings.rst``).
 
 
 Power
@@ -365,16 +370,10 @@ The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
 straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
 43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 6.0 um. The ``VSS`` group at the east end has only three straps, because
-a fourth would lie past the die. Below them, the top's own cells are fed by M5
-strap pairs every 5.4 um, as in the partitions. The grid step writes the bump
-positions below (``hhd_top`` run 40), and the top's sign-off takes its supply
-points from a copy of them in its configuration. For run 40 that copy still
-held the 828 points of each supply of the 1,001.160 um die of ``hhd_top``
-run 18. The first point of each supply lies on no strap of that supply in
-run 40, so sign-off's IR analysis of run 40 stopped there. The copy now holds
-run 40's positions, and the power, IR and levels checks of run 40 were run
-again with them (``--only power,ir,levels``).
+every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
+5.4 um, as in the partitions. The grid step writes the bump positions below
+(``hhd_top`` run 41), and the top's sign-off takes its supply points from a
+copy of them in its configuration, which holds the positions of run 41.
 
 .. list-table::
    :header-rows: 1
@@ -385,22 +384,20 @@ again with them (``--only power,ir,levels``).
      - Columns, x of the group's center (um)
      - Rows, y (um)
    * - ``VDD``
-     - 96
-     - 24, from 44.56 to 1,038.16, every 43.2
-     - 12.96, 56.16, 99.36, 142.56
+     - 100
+     - 25, from 32.68 to 1,069.48, every 43.2
+     - 14.58, 57.78, 100.98, 144.18
    * - ``VSS``
      - 100
-     - 25, from 22.96 to 1,016.56, every 43.2, and a column of three straps
-       at 1,057.76
-     - 34.56, 77.76, 120.96, 164.16
+     - 25, from 11.08 to 1,047.88, every 43.2
+     - 36.18, 79.38, 122.58, 165.78
 
 Each bump is written as the points where its group's straps cross the same
-supply's M8 straps under a 16 um pad (960 points on ``VDD`` and 1,089 on
-``VSS``), and sign-off feeds it at those points. The outer rows lie 12.96 um
-inside the south and north edges, so their pads stay inside the die. The pads
-of the end columns stay inside the west and east edges, except those of the
-three-strap ``VSS`` column at the east end, which reach 3.04 um past the east
-edge (to x = 1,065.76 um). Your bump map must allow for this. If your bumps
+supply's M8 straps under a 16 um pad (1,000 points on each supply), and
+sign-off feeds it at those points. The outer rows lie 14.58 um inside the
+south and north edges, so their pads stay inside the die. The pads of the
+end columns stay inside the west and east edges as well, 3.08 um from the
+west edge (``VSS``) and 4.68 um from the east edge (``VDD``). If your bumps
 stand anywhere else, the IR analysis must be run again with your positions.
 
 The current below is the power of the testbench's full-load workload (four
@@ -418,21 +415,21 @@ figures are estimates on the safe side.
      - Current a rail
      - Source
    * - Each of the four partitions
-     - 137.6 mW
-     - 196.5 mA
-     - sign-off, ``hhd_part`` run 28
+     - 137.2 mW
+     - 196.0 mA
+     - sign-off, ``hhd_part`` run 29
    * - The top's 16 light-bank SRAMs
      - 23.4 mW
      - 33.4 mA
-     - sign-off, ``hhd_top`` run 40
+     - sign-off, ``hhd_top`` run 41
    * - The top's own cells
-     - 34.6 mW
-     - 49.4 mA
-     - sign-off, ``hhd_top`` run 40
+     - 35.9 mW
+     - 51.3 mA
+     - sign-off, ``hhd_top`` run 41
    * - Block
      - 608.2 mW
-     - 869 mA, on average 9.1 mA a bump of ``VDD`` and 8.7 mA of ``VSS``
-     - ``make levels-ir-flat``, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - 869 mA, on average 8.7 mA a bump on each supply
+     - sign-off, ``hhd_top`` run 41, and ``make levels-ir-flat``
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
@@ -457,47 +454,47 @@ and gives each cell the power of its level's sign-off run.
      - Source
    * - Partition, its own cells from its pins
      - 1.0%
-     - 0.73% (5.14 mV)
-     - 0.82% (5.75 mV)
-     - sign-off, ``hhd_part`` run 28
+     - 0.74% (5.19 mV)
+     - 0.79% (5.54 mV)
+     - sign-off, ``hhd_part`` run 29
    * - Top, its own cells
      - 1.5%
      - 0.98% (6.9 mV)
      - 1.17% (8.2 mV)
-     - sign-off, ``hhd_top`` run 18, not yet measured on run 40
+     - sign-off, ``hhd_top`` run 18, not measured on run 41
    * - Top, its own cells
      - 1.5%
-     - 1.39% (9.72 mV)
-     - 0.78% (5.42 mV)
-     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - 0.77% (5.39 mV)
+     - 0.96% (6.73 mV)
+     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
    * - Top, at sign-off's partition terminals
      - 1.5%
-     - 2.49% (17.5 mV)
-     - 2.50% (17.5 mV)
-     - sign-off's IR check of ``hhd_top`` run 40, run again
+     - 1.79% (12.5 mV)
+     - 1.58% (11.1 mV)
+     - sign-off's IR check of ``hhd_top`` run 41
    * - Top, at its landings on the partitions
      - 1.5%
-     - 1.60% (11.19 mV), missed
-     - 0.72% (5.01 mV)
-     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - 0.92% (6.42 mV)
+     - 1.05% (7.38 mV)
+     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
    * - Both levels, sum of the sign-off figures
      - 2.5%
-     - 3.23%
-     - 3.32%
-     - ``make levels-ir``, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - 2.53%
+     - 2.37%
+     - ``make levels-ir``, ``hhd_part`` run 29 and ``hhd_top`` run 41
    * - Both levels, at the partition cells
      - 2.5%
-     - 2.31% (16.17 mV)
-     - 1.47% (10.31 mV)
-     - flat analysis, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - 1.70% (11.89 mV)
+     - 1.48% (10.37 mV)
+     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
 
-On run 18 the top's own cells met their share in both analyses. In run 17,
-with M5 straps every 10.8 um, they read 1.76% and 1.59% in sign-off, about two
-thirds of it in the rails and via stacks below M5 beside the light banks,
-which feed the rails from one side. The figures at sign-off's partition
-terminals and their sums were over their shares, but they measure sign-off's
-model of the partitions and not the grid (Sign-off faults and their stand-in
-checks).
+On run 41 every figure of the flat analysis is within its share. On run 18
+the top's own cells met their share in both analyses. In run 17, with M5 straps every 10.8 um, they
+read 1.76% and 1.59% in sign-off, about two thirds of it in the rails and via
+stacks below M5 beside the light banks, which feed the rails from one side.
+The figures at sign-off's partition terminals are over the top's share, and
+so is the sum on ``VDD``, but they measure sign-off's model of the
+partitions and not the grid (Sign-off faults and their stand-in checks).
 
 
 Scan
@@ -520,32 +517,30 @@ stays within one clock domain.
      - ``u_part<p>``, p = 0 to 3
      - ``clk``
      - 1,749
-     - not yet traced on these runs
+     - inverted
    * - 32 to 41
      - top
      - ``clk``
      - 1,405
-     - not yet traced on these runs
+     - inverted
    * - 42
      - top
      - ``clk``
      - 1,397
-     - not yet traced on these runs
+     - inverted
    * - 43
      - top, the AXI bridge
      - ``axi_clk``
      - 98
-     - not yet traced on these runs
+     - not inverted
 
 The lengths are those of the chain lists that the layout flow wrote for
-``hhd_part`` run 28 and ``hhd_top`` run 40, 71,513 flops in all. Every scan
-flop has only an inverting output, and the chain trace of ``make
-handoff-scan`` counts every inversion from ``scan_in`` to ``scan_out`` in the
-routed databases. On ``hhd_part`` run 28 the trace stops in chain 2 at a clock
-inverter (``CKINVDCx16``) that the timing repair put into the chain, so the
-inversions of these runs are not given yet. The scan shift simulation (``make scan-shift``) measured the
-chains of ``hhd_top`` run 15 as they were listed then, and it has not been
-run since.
+``hhd_part`` run 29 and ``hhd_top`` run 41, 71,513 flops in all. Every scan
+flop has only an inverting output, so a chain with an odd number of flops
+returns its data inverted at ``scan_out``. The scan shift simulation (``make
+scan-shift``) shifted every chain of the routed netlists of these runs and
+measured each length and inversion as listed. The chain trace of ``make
+handoff-scan`` was not run on these runs.
 
 .. list-table::
    :header-rows: 1
@@ -588,37 +583,35 @@ figure and cause.
      - Figure
      - Source
    * - IR drop of the top at the partitions, a fault of sign-off's model
-     - 2.49% (``VDD``, 17.5 mV at ``u_part0``, (121.4, 90.5) um) and 2.50%
-       (``VSS``, 17.5 mV at ``u_part0``, (121.4, 90.4) um) against 1.5%.
-       The flat analysis stands in: at the landings it reads 1.60% on
-       ``VDD``, over the share at ``u_part0``'s north-west corner, and 0.72%
-       on ``VSS``.
-     - sign-off's IR check of ``hhd_top`` run 40, run again, and ``make
+     - 1.79% (``VDD``, 12.5 mV at ``u_part3``, (968.1, 92.2) um) and 1.58%
+       (``VSS``, 11.1 mV at ``u_part0``, (118.4, 92.2) um) against 1.5%.
+       The flat analysis stands in. At the landings it reads 0.92% on
+       ``VDD`` and 1.05% on ``VSS``, within the share.
+     - sign-off's IR check of ``hhd_top`` run 41, and ``make
        levels-ir-flat``
    * - IR drop of both levels, a fault of sign-off's model
-     - 3.23% (``VDD``) and 3.32% (``VSS``) against 2.5%, as the sum of the
-       sign-off figures. The flat analysis stands in, with 2.31% and 1.47%
+     - 2.53% (``VDD``) against 2.5%, and 2.37% (``VSS``), as the sum of the
+       sign-off figures. The flat analysis stands in, with 1.70% and 1.48%
        at the partition cells.
-     - ``make levels-ir``, ``hhd_part`` run 28 and ``hhd_top`` run 40
+     - ``make levels-ir``, ``hhd_part`` run 29 and ``hhd_top`` run 41
    * - Die area of the partition
-     - 36,115 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 28
+     - 35,889 um2 against 29,860 um2
+     - sign-off, ``hhd_part`` run 29
    * - Die area of the block
-     - 188,229 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 40
-   * - Setup of the top
-     - -205.9 ps at SS in functional mode, 21 of 34,124 endpoints (1.89 ns
-       in all), from ``u_part0``'s channel stage into the report merge's
-       queue 0 and from the register hub into that stage
-     - sign-off, ``hhd_top`` run 40
-   * - Maximum transition at the top
-     - 44 pins over 60 ps at SS (up to 660.3 ps, ``rebuffer79986/A``), 20 at
-       TT and 19 at FF, in both modes. On clock nets 53.2 ps against 35 ps
-       at TT on 7 clock pins of the report merge's queue 0.
-     - sign-off, ``hhd_top`` run 40
+     - 195,178 um2 against 159,600 um2
+     - sign-off, ``hhd_top`` run 41
+   * - Flat timing across the levels
+     - -1.27 ps of setup at SS in functional mode, from the last flop of
+       chain 9, in ``u_part1``'s report queue, to ``scan_out[9]`` under the
+       320 ps output delay. That flop takes its clock 82 ps after the top's
+       mean register arrival, and its wire runs about 80 um down the
+       channel beside ``u_part1``. Sign-off of the top alone reads
+       +115.8 ps on that port.
+     - ``make levels-flat-timing``, ``hhd_part`` run 29 and ``hhd_top``
+       run 41
    * - Mutant score of the top
-     - 24 of 30 mutants caught (80%) against 85%
-     - sign-off, ``hhd_top`` run 40
+     - 25 of 30 mutants caught (83.3%) against 85%
+     - sign-off, ``hhd_top`` run 41
 
 The area goals were measured at the RTL freeze before the report walk. The
 outline step sizes the partition for the specification's 62% utilization from
@@ -626,12 +619,16 @@ its synthesized cells, the walk added 4.7% to them, and the block's outline
 follows the partitions'. The RTL frozen at ``dca838d``, whose walk takes no
 update slot and carries the entries of a waiting half over an interval start,
 raised the partition's synthesized cells from 51,628 to 67,287, so its
-outline grew to 229.824 x 157.140 um in ``hhd_part`` run 28. On the RTL
-before it, in ``hhd_part`` placement 10 the partition fits the goal's
-outline (64.4% placed, slack met), but the top at the die that follows
-(978.480 x 163.080 um) leaves 91 router violations in the south channel at
-``u_part1``'s center-facing pins and in the center, so that change was
-reverted. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
+outline grew to 229.824 x 157.140 um in ``hhd_part`` run 28. In run 29 the
+partition's strip equation also counts the four channels at its east-edge
+pins (190.56 um of the top's own width in place of 156 um), which gives
+223.776 x 160.380 um. On the RTL before the freeze, in ``hhd_part`` placement
+10 the partition fits the goal's outline (64.4% placed, slack met), but the
+top at the die that follows (978.480 x 163.080 um), with the center-bound
+pins still on the south edge, leaves 91 router violations in the south
+channel at ``u_part1``'s center-facing pins and in the center, so that
+change was reverted. The east-edge pins have not been tried at that
+outline. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
 partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
 the locked limits counted each SRAM twice). Run 17 kept M5 at 10.8 um,
 because M5 straps every 5.4 um had raised global routing's overflow from
@@ -639,7 +636,11 @@ because M5 straps every 5.4 um had raised global routing's overflow from
 Run 18 puts M5 back at 5.4 um with the same overflow of 3,947 (3,072 at
 10.8 um on the same netlist), and its routed ECO also repairs hold between
 registers. The top's own cells then meet their share, and the setup miss
-halves to 23.3 ps.
+halves to 23.3 ps. Up to run 40 the south channel below ``u_part1``'s
+center-facing corner carried about 570 nets, global routing left 4,215
+tracks over capacity there, and setup missed by 205.9 ps. With the
+center-bound pins on the partitions' east edges, run 41 leaves an overflow
+of 28 and meets setup.
 
 The testbench cannot show the following, and each stands in the open list
 with its reason:
@@ -656,7 +657,7 @@ with its reason:
   have occurred.
 - Around an interval start under traffic, ``LREQS`` and ``REPORT_DEFERRED``
   are checked within a range.
-- Nine kinds of surviving mutant are listed, each with the reason that no
+- Ten kinds of surviving mutant are listed, each with the reason that no
   port shows it or that the bench does not reach it.
 
 A report walk reads a deep half only in cycles in which the update there
@@ -671,10 +672,9 @@ Reports and Intervals). Every update is counted in the ways that it reaches.
 
 Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early
-arrival with reconvergence credit. On ``scan_out[30]`` of ``hhd_top`` run 14
-sign-off read +77.4 ps and flat timing -35.0 ps. Port paths are therefore
-judged by flat timing as well, which passes on ``hhd_part`` run 23 and
-``hhd_top`` run 28 (Port budgets).
+arrival with reconvergence credit. On ``scan_out[9]`` of ``hhd_top`` run 41
+sign-off read +115.8 ps and flat timing -1.27 ps. Port paths are therefore
+judged by flat timing as well, which misses on that port (Port budgets).
 
 
 Sign-off faults and their stand-in checks
@@ -683,17 +683,16 @@ Sign-off faults and their stand-in checks
 Sign-off's IR figure for the top at the partitions measures its own model of
 them. Its voltage file holds each partition as one terminal, tied to one node
 of each of the partition's M6 supply pins, the node nearest the partition's
-center, so each partition's 137.6 mW (``hhd_part`` run 28) is drawn along its
+center, so each partition's 137.2 mW (``hhd_part`` run 29) is drawn along its
 center line. The project's flat analysis (``make levels-ir-flat``) stands in
 for that part of the check, and the open list gives sign-off's figures as tool
 rows. In the
 flat analysis every partition cell draws its own current through the
-partition's grid. On ``hhd_part`` run 28 and ``hhd_top`` run 40 the sum of
-both levels at the partition cells meets its 2.5% (2.31% on ``VDD``, 1.47% on
-``VSS``), but the top's part at its landings on the partitions reads 1.60% on
-``VDD``, over its 1.5%, at ``u_part0``'s north-west corner, and 0.72% on
-``VSS``. That miss is open.
+partition's grid. On ``hhd_part`` run 29 and ``hhd_top`` run 41 the sum of
+both levels at the partition cells meets its 2.5% (1.70% on ``VDD``, 1.48% on
+``VSS``), and the top's part at its landings on the partitions meets its 1.5%
+(0.92% and 1.05%).
 
-The top's own cells need no stand-in. In the flat analysis of run 40 they
-meet their 1.5% with 1.39% and 0.78%. Sign-off reports only its worst point,
+The top's own cells need no stand-in. In the flat analysis of run 41 they
+meet their 1.5% with 0.77% and 0.96%. Sign-off reports only its worst point,
 at the partition terminals, so it gives no figure of its own for them.

@@ -268,6 +268,16 @@ hhd_part
      - not recorded
      - 0
      - 15,351 um2
+   * - 29 center-bound pins on the east edge (``a0f1197``), outline
+       223.776 x 160.380 um; release build of ``f32997e``, sign-off at
+       ``27b4c89`` (``hhd_top-41-east-pins.rst``)
+     - SIGNOFF OPEN (area goal), recorded
+     - +9.8
+     - 0
+     - +3.4
+     - not recorded
+     - 0
+     - 15,220 um2
 
 hhd_top
 -------
@@ -620,3 +630,14 @@ hhd_top
      - 4,215
      - 0
      - 16,106 um2
+   * - 41 partition run 29's views, channels beside the inner
+       partitions (``a0f1197``); release build of ``f32997e``, sign-off at
+       ``27b4c89`` (``hhd_top-41-east-pins.rst``)
+     - SIGNOFF OPEN on mutants, IR terminals (tool), area goal and levels
+       (see the record); recorded
+     - +4.9
+     - 0
+     - +1.9
+     - 28
+     - 0
+     - 16,306 um2
