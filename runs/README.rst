@@ -631,13 +631,24 @@ hhd_top
      - 0
      - 16,106 um2
    * - 41 partition run 29's views, channels beside the inner
-       partitions (``a0f1197``); release build of ``f32997e``, sign-off at
-       ``27b4c89`` (``hhd_top-41-east-pins.rst``)
-     - SIGNOFF OPEN on mutants, IR terminals (tool), area goal and levels
-       (see the record); recorded
+       partitions (``a0f1197``); sign-off in the working build at
+       ``0fc10e4``, the same layout as the release build of ``f32997e``
+       (``hhd_top-41-east-pins.rst``)
+     - signed off without a record; SIGNOFF FAIL on gate-level simulation
+       (the bench's expectation, mended at ``f4b5c93``) and stale pending
+       rows; IR terminals (tool), area goal and levels open
      - +4.9
      - 0
      - +1.9
+     - 28
+     - 0
+     - 16,306 um2
+   * - 42 run 41 with the routed ECO of ``a440b01`` (scan-output repeaters
+       in SLVT), sign-off at ``172d0a5`` (``hhd_top-41-east-pins.rst``)
+     - see the record; recorded
+     - +5.3
+     - 0
+     - +2.3
      - 28
      - 0
      - 16,306 um2
