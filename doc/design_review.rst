@@ -474,9 +474,9 @@ What was run and what was not:
   given in ``runs/hhd_top-41-east-pins.rst`` and ``signoff/pending``.
 - Flat timing, block skew, the IR split and the flat IR analysis ran on
   those layouts. Flat timing missed by 1.27 ps on one scan output on run 41
-  and passes on run 42; block skew passes (60.6 ps at SS); the flat IR
-  analysis passes on both rails; the IR split fails on sign-off's partition
-  terminals (a ``tool:`` row).
+  and passes on run 42; block skew passes (60.0 ps at SS on run 42); the
+  flat IR analysis passes on both rails; the IR split fails on sign-off's
+  partition terminals (a ``tool:`` row).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
   A miss that ``signoff/pending`` lists does not fail it. In functional
