@@ -316,7 +316,7 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
      - Medium
      - The bound's conditions are ``rpt_ready`` high, no update and no
        ``THRESHOLD`` write. Each AXI transaction served adds its own time,
-       up to 4,110 cycles for an entry read.
+       up to 4,118 cycles for an entry read.
      - Bench run ``deferred_report`` (40 deferred entries reported within
        4,096 cycles)
      - Stated. The bound is derived, not measured.

@@ -666,7 +666,7 @@ Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early
 arrival with reconvergence credit. On ``scan_out[9]`` of ``hhd_top`` run 41
 sign-off read +115.8 ps and flat timing -1.27 ps. Port paths are therefore
-judged by flat timing as well, which misses on that port (Port budgets).
+judged by flat timing as well (Port budgets).
 
 
 Sign-off faults and their stand-in checks

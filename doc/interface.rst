@@ -507,8 +507,9 @@ Partition registers, at 0x30000 + 0x100 x partition + offset:
      - RO
      - [0] partition epoch, [1] interval start received and not yet
        carried out, [2] reports wait in the ways (a way is not settled, or
-       a walk is running and has not yet been waited for 4,096 cycles, see
-       Intervals), one cycle late, [6:4] ``HEAVY_WAYS``, other bits zero
+       a walk is running and the count of settled cycles, see Intervals,
+       has not reached 4,096), one cycle late, [6:4] ``HEAVY_WAYS``, other
+       bits zero
    * - 0x08
      - 2
      - ``UPDATES``
@@ -616,7 +617,8 @@ bring an unreported entry to ``THRESHOLD``, and it does not reach a carried
 entry that is due). A way is quiet when it is settled and no walk of either
 deep half is running or in flight (a deferral or a ``THRESHOLD`` write starts
 one). Each partition counts the cycles in which all its ways are settled and
-a walk runs in one of them, and clears the count once no walk runs. It
+a walk runs in one of them, and clears the count in each cycle in which
+all its ways are quiet. It
 carries out the start in the first cycle, from the one after the start
 reaches it, in which all its ways are quiet, or in which they are settled
 and the count has reached 4,096. It flips its epoch two cycles after that
@@ -767,10 +769,11 @@ Interval start with traffic in flight
    leaves its queue after the switch is dropped and counted in ``LSTALE``.
    One that left its queue before the switch writes its word with the old
    epoch, so the word still reads as zero and is swept. Reports already in
-   a buffer or queue are sent as usual. A partition flips only two cycles
-   after all its ways were quiet, so no report of the old interval is
-   deferred or owed at the flip. From the flip on, an update of the old
-   epoch makes no report. While a partition waits for its reports after the
+   a buffer or queue are sent as usual. A partition flips two cycles
+   after its ways were quiet, or settled with the count at 4,096 (see
+   Intervals), so no owed entry is in flight at the flip, and an entry whose
+   report still waits for a walk is carried over the start. From the flip
+   on, an update of the old epoch makes no report. While a partition waits for its reports after the
    banks have switched, its light requests carry the old epoch and are
    counted in ``LSTALE``.
 
@@ -784,8 +787,9 @@ are dropped, and which updates fall into the old epoch at an interval start
 all depend on cycle timing. A testbench must take them from the design's
 counters and stream, or model the report and light paths cycle by cycle. The
 outcome does not depend on timing in one respect. An entry whose report
-comes due while it is live is reported exactly once from its way before its
-interval ends, or from the later way that keeps it after an eviction. The
+comes due while it is live is reported exactly once from its way, before its
+interval ends or, if it is carried over the start, after it, or from the
+later way that keeps it after an eviction. The
 exceptions are those listed in Reports: an owed entry that no later way
 keeps, which ``REPORT_LOST`` counts, an entry whose report is deferred when
 ``THRESHOLD`` is raised above its positive votes or written to 0, and a core
@@ -970,7 +974,8 @@ and an entry read within 4,102 cycles, 4,100 when it times out.
 A write with index 7
 and bit 0 set is answered at once and arms an interval start. The partition
 flips its epoch two cycles after the first cycle, from the one after the
-write, in which its ways are quiet as described in Intervals, and ``STATUS``
+write, in which its ways are quiet, or settled with the count at 4,096, as
+described in Intervals, and ``STATUS``
 bit 1 is set until the flip. A write with index 7 while a start is armed has
 no further effect. An entry request for way slot ``HEAVY_WAYS`` or above, and
 any entry write, is answered at once with ``cfg_rsp_err``. So is a write to a

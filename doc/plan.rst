@@ -399,28 +399,28 @@ same pipeline. The register hub switches all 16 banks in one cycle, no later
 than any partition, and holds a new interval start until all sweeps have
 ended and no partition has reports waiting in its ways.
 
-The hub learns the second condition over its own partition link. It reads
-each partition's ``STATUS`` (bit 2, a way is not quiet, registered in the
-partition) and reads again until all four are clear in one read. It then
-switches the banks and writes ``CTRL`` to all four partitions, which arm at
-once. It then reads ``STATUS`` (bit 1, armed or flipping) until every
-partition has flipped, and only then clears its pending flag. Between two
-reads it serves an AXI transaction that is waiting, so a held start never
-stops the register access. Top ``STATUS`` bit 3 is set by a first read that
-finds reports, and by a later read that finds a partition still armed with
-reports waiting. On the link as built, a read reflects the partition's state
-one cycle before the partition takes the read, which is two cycles after the
-hub sends it, and the hub acts five cycles after sending. The banks switch at
-that edge. ``CTRL`` reaches the partition's input register three cycles
-later, the partition arms one cycle after that and decides in that cycle,
-and it flips two edges later. A partition that was still quiet therefore
-decides 8 cycles after the state that the hub read. A report deferred or
-loaded in those 8 cycles holds that partition back until its walk has made
-the report. The others flip on time, and the late partition's light requests
-of the old epoch meet switched banks and count as stale. The hub's two added
-reads cost about 12 cycles on each start. A new partition port would have
-saved only the polls, at the price of a pin and a channel track in each
-partition, so none is added.
+The hub learns the second condition over its own partition link. It reads each
+partition's ``STATUS`` (bit 2, a way is not settled, or a walk runs and the
+count has not reached 4,096, registered in the partition) and reads again
+until all four are clear in one read. It then switches the banks and writes
+``CTRL`` to all four partitions, which arm at once. It then reads ``STATUS``
+(bit 1, armed or flipping) until every partition has flipped, and only then
+clears its pending flag. Between two reads it serves an AXI transaction that
+is waiting, so a held start never stops the register access. Top ``STATUS``
+bit 3 is set by a first read that finds reports, and by a later read that
+finds a partition still armed with reports waiting. On the link as built, a
+read reflects the partition's state one cycle before the partition takes the
+read, which is two cycles after the hub sends it, and the hub acts five cycles
+after sending. The banks switch at that edge. ``CTRL`` reaches the partition's
+input register three cycles later, the partition arms one cycle after that and
+decides in that cycle, and it flips two edges later. A partition that was
+still quiet therefore decides 8 cycles after the state that the hub read. A
+report deferred or loaded in those 8 cycles holds that partition back until
+its walk has made the report or has run for 4,096 settled cycles. The others
+flip on time, and the late partition's light requests of the old epoch meet
+switched banks and count as stale. The hub's two added reads cost about 12
+cycles on each start. A new partition port would have saved only the polls, at
+the price of a pin and a channel track in each partition, so none is added.
 
 The report merge keeps an 8-entry queue for each partition, as deep as the
 partition's credits and deeper than the credit round trip, and serves the
