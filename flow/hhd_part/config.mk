@@ -26,17 +26,16 @@ export LAYER_PARASITICS_FILE = $(HHD_ROOT)/flow/hhd_part/stage_setup.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Floorplan: outline from the netlist's area and the strip
-# Cells grow by about a third from the scan netlist to the placed design, most
-# of it buffers and larger drivers for the 60 ps transition limit. The strip
-# holds four partitions beside 156 um of the top's own width (center banks and
-# end channels) and four 8.64 um channels at the inner partitions' east-edge
-# pins, and 20 um of channels over their height.
-# A growth of 1.344 rather than 1.35 keeps the outline at 214.704 x 146.880 um,
-# for which the top's channels, halos and anchors are laid out. With the cells
-# of the walk's slot take (0.3% more), 1.35 rounded the height up one row pair
-# to 147.420 um, and the top then missed setup in its report merge.
+# Placement grows the scan netlist's cells by about a quarter, most of it
+# buffers and larger drivers for the 60 ps transition limit. A growth of 1.255
+# in the outline step gives 217.728 x 157.140 um, where the placed partition
+# sits near 64.7%. One row pair lower (1.25) it sat at 64.96%, too near the top
+# of the plan's 62% +- 3 points to hold. The strip holds four partitions
+# beside 156 um of the top's own width (center banks and end channels) and
+# four 8.64 um channels at the inner partitions' east-edge pins, and 20 um of
+# channels over their height.
 export HHD_UTILIZATION      = 0.62
-export HHD_CELL_GROWTH      = 1.344
+export HHD_CELL_GROWTH      = 1.255
 export HHD_STRIP_ASPECT     = 6
 export HHD_STRIP_PARTITIONS = 4
 export HHD_STRIP_CHANNELS   = 20
@@ -76,15 +75,21 @@ export HHD_STRAP_PITCH      = 5.4
 export HHD_STRAP_OFFSET     = 2.7
 
 # Placement
+# Timing weights the nets, but the buffers of the timing-driven repair passes
+# are not kept: repair_design after placement buffers only the nets that break
+# a limit. A target density of about 0.60 keeps the nets shorter than the
+# lowest density would.
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_KEEP_OVERFLOW      = 0
+export PLACE_DENSITY_LB_ADDON = 0.30
 export POST_GLOBAL_PLACE_TCL  = $(HHD_ROOT)/flow/hhd_part/scan_stitch.tcl
 export HHD_SCAN_CHAINS        = 8
 export HHD_SCAN_CHAIN_MAX     = 1800
 
 # Timing repair after placement
 export TNS_END_PERCENT        = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(HHD_ROOT)/flow/hhd_part/mask_trees.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HHD_ROOT)/flow/hhd_part/report_placement.tcl
 
 # Clock tree: own trunk from the pin to the spine driver in the middle band,
