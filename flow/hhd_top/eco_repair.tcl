@@ -102,6 +102,36 @@ foreach inst [$block getInsts] {
 }
 puts "eco_repair: $swapped repeaters on the partitions' scan outputs swapped to SLVT"
 
+# Pad the hold misses that sign-off reads and this session cannot time
+# Sign-off launches rpt_ready at the early clock of its reference register in
+# the report merge, 134 ps ahead of the late leaf of rpt_valid at SS, which
+# the flow's constraints here do not model, and it read hold -17.3 ps on
+# rpt_valid and -2.4 ps on rpt_sent (setup +67.1 ps and +50.5 ps). At FF it read
+# -1.1 ps and -0.1 ps on two update inputs of u_part1, where the port hold step
+# had left 7 ps in hand by its own reading (setup over 99 ps at SS), all on
+# hhd_top run 43. Each pin gets the given number of delay buffers.
+set hold_pads {
+  {u_report_merge.rpt_valid$_DFFE_PP_/D} 2
+  {u_report_merge.rpt_sent$_DFF_P_/D} 1
+  {u_part1/upd_key[11]} 1
+  {u_part1/upd_key[4]} 1
+}
+set dbu [$block getDbUnitsPerMicron]
+set padded 0
+foreach {pin_name count} $hold_pads {
+  set pin [get_pins $pin_name]
+  if {[llength $pin] != 1} {
+    error "eco_repair: no single pin $pin_name to pad"
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_pad
+    incr padded
+  }
+}
+puts "eco_repair: $padded hold pads on [expr {[llength $hold_pads] / 2}] pins"
+
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {
     error "eco_repair: the repair took $name out"
