@@ -132,6 +132,49 @@ foreach {pin_name count} $hold_pads {
 }
 puts "eco_repair: $padded hold pads on [expr {[llength $hold_pads] / 2}] pins"
 
+# Take one hold buffer off the outputs that flat timing reads short of setup
+# Their reference register lies in a partition. Flat timing of hhd_top run 43
+# read setup -2.57 ps and -2.11 ps at SS on rpt_data[72] and [69], and under
+# 3.5 ps on [67] and [66], where hold at FF had 24 ps or more in hand, about
+# twice what one of their hold buffers adds there.
+set unpad_ports {rpt_data[72] rpt_data[69] rpt_data[67] rpt_data[66]}
+set neighbours {}
+foreach port_name $unpad_ports {
+  set net [[$block findBTerm $port_name] getNet]
+  set removed 0
+  while {!$removed} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input [$term getNet]
+      }
+    }
+    if {[string match hold* [$driver getName]]} {
+      foreach term [concat [$input getITerms] [$net getITerms]] {
+        if {[$term getInst] ne $driver} {
+          lappend neighbours [[$term getInst] getName]
+        }
+      }
+      dict unset before [$driver getName]
+      remove_buffers [list [sta::db_inst_to_sta $driver]]
+      set removed 1
+    } else {
+      set net $input
+    }
+  }
+  if {!$removed} {
+    error "eco_repair: no hold buffer ahead of $port_name"
+  }
+}
+puts "eco_repair: one hold buffer taken off each of [llength $unpad_ports] outputs"
+
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {
     error "eco_repair: the repair took $name out"
@@ -155,6 +198,14 @@ foreach inst $locked {
 set nets {}
 foreach inst $changed {
   foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach name $neighbours {
+  foreach term [[$block findInst $name] getITerms] {
     set net [$term getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net

@@ -31,19 +31,27 @@ set m6_pitch [expr {round(($north_middle - $south_middle) / $m6_count / 0.064) *
 set m6_offset [expr {$south_middle - $pair_half}]
 puts "pdn: M6 pairs every [format %.3f $m6_pitch] um from [format %.3f $m6_offset] um"
 
-# Space the M9 strap groups at the bump pitch, centered on the die
+# Space the M9 strap groups across the die, centered on it
 # Each supply's bump lands on a group of four straps, because a single strap
 # under a bump fed the M8 straps between the bump rows through 20 um of thin M9,
 # and the top's drop was 2.9% (run 07). Straps closer than 2.4 um are dropped
 # by the grid builder.
+# The column pitch is the largest on the 0.08 um grid, up to the bump pitch, at
+# which the outer groups stand within 5.1 um of the die's ends. At the bump
+# pitch itself the die of hhd_top run 43 left 17 um at each end, and the west
+# partition's corner, 38.6 um from its nearest VDD group, dropped 1.62% at its
+# landings in the flat analysis.
 set bump_pitch $::env(BUMP_PITCH_UM)
+set bump_edge 5.1
 set m9_width 1.6
 set m9_gap 2.4
 set m9_straps 4
 set m9_group [expr {$m9_straps * $m9_width + ($m9_straps - 1) * $m9_gap}]
-set bump_columns [expr {int(floor(($die_width - $bump_pitch / 2.0 - $m9_group) / $bump_pitch)) + 1}]
-set m9_offset [expr {($die_width - ($bump_columns - 1) * $bump_pitch - $bump_pitch / 2.0 - $m9_group) / 2.0}]
-puts "pdn: M9 groups every $bump_pitch um from [format %.3f $m9_offset] um"
+set m9_span [expr {$die_width - 2.0 * $bump_edge - $m9_group}]
+set bump_columns [expr {int(ceil($m9_span / $bump_pitch + 0.5 - 1e-6))}]
+set column_pitch [expr {floor($m9_span / ($bump_columns - 0.5) / 0.08 + 1e-6) * 0.08}]
+set m9_offset [expr {($die_width - ($bump_columns - 0.5) * $column_pitch - $m9_group) / 2.0}]
+puts "pdn: $bump_columns M9 groups a supply every [format %.2f $column_pitch] um from [format %.3f $m9_offset] um"
 
 # Build the standard-cell and channel grid
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
@@ -60,9 +68,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offse
 # every 6.0 um, for the partitions' west and east edges, which lie up to 28 um
 # from their nearest bump of the same supply
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
-foreach {net net_offset} [list VSS 0.0 VDD [expr {$bump_pitch / 2.0}]] {
+foreach {net net_offset} [list VSS 0.0 VDD [expr {$column_pitch / 2.0}]] {
   for {set strap 0} {$strap < $m9_straps} {incr strap} {
-    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $bump_pitch -nets $net \
+    add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $column_pitch -nets $net \
       -offset [expr {$m9_offset + $net_offset + $strap * ($m9_width + $m9_gap)}]
   }
 }
