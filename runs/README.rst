@@ -278,6 +278,25 @@ hhd_part
      - not recorded
      - 0
      - 15,220 um2
+   * - placement 11 trial p2, the outline listed before the mend
+       (``hhd_part-placement-11.rst``)
+     - placement, in a scratch checkout
+     - +22.9 (flow's estimate)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 69.5% utilization
+   * - 30 smallest outline within the utilization target, write-mask
+       trees (``9ff0be9``), 217.728 x 157.140 um; release build and
+       sign-off there (``hhd_part-placement-11.rst``)
+     - SIGNOFF OPEN (area goal), recorded
+     - +1.5
+     - 0
+     - +7.5
+     - 14
+     - 0
+     - 14,850 um2
 
 hhd_top
 -------
@@ -652,3 +671,24 @@ hhd_top
      - 28
      - 0
      - 16,306 um2
+   * - 43 partition run 30's views, die 1,062.720 x 177.120 um, hold pads
+       in the routed ECO (``552d596``); release build of ``9ff0be9``,
+       sign-off there (``hhd_part-placement-11.rst``)
+     - signed off without a record; flat timing (-2.57 ps) and the flat IR
+       analysis (1.62% at the landings) failed
+     - +9.8
+     - 0
+     - +0.4
+     - 14
+     - 0
+     - 16,241 um2
+   * - 44 run 43 with M9 groups across the die and one hold buffer off four
+       outputs (``822ffb1``); sign-off there with ``--record``
+       (``hhd_part-placement-11.rst``)
+     - SIGNOFF OPEN (IR terminals, levels, area goal), recorded
+     - +10.6
+     - 0
+     - +0.5
+     - 14
+     - 0
+     - 16,240 um2
