@@ -118,3 +118,8 @@ flow-gate-case:
 doc/images/hhd_top_routed.png: $(HHD_TOP_FINAL)/hhd_top.gds scripts/gds_picture.py
 	mkdir -p doc/images
 	$(or $(PYTHON_EXE),python3) scripts/gds_picture.py $< $@ --width 1600
+
+# Picture of the routed partition's GDS, metals M2 to M7
+doc/images/hhd_part_routed.png: $(PART_FINAL)/hhd_part.gds scripts/gds_picture.py
+	mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) scripts/gds_picture.py $< $@ --width 1200
