@@ -444,7 +444,7 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        and the partition's root buffer and the top's last trunk buffer sit
        beside the pin.
      - ``make part-trunks`` and ``make hhd_top-trunks`` on ``hhd_part``
-       run 29 and ``hhd_top`` run 41: both pass (M4 52.2 um and 143.5 um in
+       run 30 and ``hhd_top`` run 44: both pass (M4 33.3 um and 128.6 um in
        all, pin landings only)
      - Closed by the runs.
    * - F3
@@ -452,10 +452,10 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        light request path still gave the outline of the seven-way netlist
        at 143.64 um, the macro x of 29.808 k and south-edge pins.
      - Low
-     - The tables and text give the outline of ``hhd_part`` run 29
-       (223.776 x 160.380 um, slices of 31.968 um) and the east-edge pins.
+     - The tables and text give the outline of ``hhd_part`` run 30
+       (217.728 x 157.140 um, slices of 31.104 um) and the east-edge pins.
      - The floorplan check on the placed partition (pin sides, macro
-       orientation, utilization 62.6%)
+       orientation, utilization 64.2%)
      - Fixed in the plan.
 
 What was run and what was not:
@@ -464,24 +464,24 @@ What was run and what was not:
   bench group, and in every whole sign-off run. Sign-off's gate-level
   simulation runs the same bench runs on the synthesized and routed
   netlists from zeros, ones and three random initial states; since
-  ``f4b5c93`` they pass at both levels (``hhd_part`` run 29).
+  ``f4b5c93`` they pass at both levels (``hhd_part`` run 30, ``hhd_top``
+  run 44).
 - The four-state simulation passes on the RTL and the synthesized netlists,
-  not run on a layout netlist (``hhd_part`` run 29, ``hhd_top`` run 41).
+  not run on a layout netlist (``hhd_part`` run 30, ``hhd_top`` run 44).
 - The scan shift simulation passes on every chain of both routed levels
-  (``hhd_part`` run 29, ``hhd_top`` run 41).
+  (``hhd_part`` run 30, ``hhd_top`` run 44).
 - Sign-off ran whole on both levels of the east-edge floorplan: ``hhd_part``
-  run 29 is open on its area goal alone; ``hhd_top`` runs 41 and 42 are
-  given in ``runs/hhd_top-41-east-pins.rst`` and ``signoff/pending``.
+  run 30 is open on its area goal alone; ``hhd_top`` run 44 is given in
+  ``runs/hhd_part-placement-11.rst`` and ``signoff/pending``.
 - Flat timing, block skew, the IR split and the flat IR analysis ran on
-  those layouts. Flat timing missed by 1.27 ps on one scan output on run 41
-  and passes on run 42; block skew passes (60.0 ps at SS on run 42); the
-  flat IR analysis passes on both rails; the IR split fails on sign-off's
-  partition terminals (a ``tool:`` row).
+  those layouts. Flat timing passes (+1.52 ps at SS); block skew passes
+  (59.7 ps at FF); the flat IR analysis passes on both rails; the IR split
+  fails on sign-off's partition terminals (a ``tool:`` row).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
   A miss that ``signoff/pending`` lists does not fail it. In functional
-  mode it read setup +4.9 ps and hold +1.9 ps on ``hhd_top`` run 41, and
-  +9.8 ps and +3.4 ps on ``hhd_part`` run 29, and listed nothing.
+  mode it read setup +10.6 ps and hold +4.6 ps on ``hhd_top`` run 44, and
+  +1.5 ps and +7.5 ps on ``hhd_part`` run 30, and listed nothing.
 
 Smaller points were also taken into the plan. The W2 budget counts the
 macro's clock-to-output in place of a flop's (714 - 20 - 40 - 259 = 395 ps).

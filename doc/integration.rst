@@ -11,17 +11,15 @@ edge and is programmed over AXI4-Lite at its west end. What the ports and
 registers do is given in the wukari-hhd interface guide.
 
 The floorplan, grid, clock, power and timing figures below come from the
-layouts and sign-off runs of ``hhd_part`` run 29 and ``hhd_top`` run 42,
-which were built at ``f32997e`` with the floorplan of ``a0f1197`` from the
-RTL frozen at ``dca838d``, the top's routed ECO redone at ``a440b01``,
-unless a row names another run. Run 42 differs from run 41 only in 14
-repeaters swapped to SLVT on the partitions' scan outputs, so figures that
-name run 41 hold for run 42 too. The analyses across the levels (flat
-timing, skew and flat IR drop) were run on the same layouts. The top's placement holds its center with the halos and anchors of
+layouts and sign-off runs of ``hhd_part`` run 30 and ``hhd_top`` run 44,
+which were built at ``9ff0be9`` from the RTL frozen at ``dca838d``, the top
+laid out again with the grid and routed ECO of ``822ffb1``, unless a row
+names another run. The analyses across the levels (flat timing, skew and flat
+IR drop) were run on the same layouts. The top's placement holds its center with the halos and anchors of
 the wukari-hhd specification (Floorplan).
 Slack and clock figures at SS include the end-of-life derate and 5% OCV.
 Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The top's sign-off (``hhd_top`` run 42) meets setup, hold, the
+estimates. The top's sign-off (``hhd_top`` run 44) meets setup, hold, the
 maximum transition on data and clock nets and its mutant score, and flat
 timing across the levels meets setup and hold. The block is still not
 signed off, because both outlines are over their area goals (see Open
@@ -42,19 +40,19 @@ Outline and placement
      - Value
      - Source
    * - Die of ``hhd_top``
-     - 1,082.160 x 180.360 um (195,178.4 um2, 6.00:1), core equal to the die
-     - routed DEF, ``hhd_top`` run 41
+     - 1,062.720 x 177.120 um (188,229 um2, 6.00:1), core equal to the die
+     - routed DEF, ``hhd_top`` run 43
    * - Area goal of the block
      - at most 159,600 um2, missed (see Open items)
      - block limits
    * - Partition ``hhd_part``
-     - 223.776 x 160.380 um (35,889.2 um2), goal at most 29,860 um2, missed
-     - partition LEF, ``hhd_part`` run 29
+     - 217.728 x 157.140 um (34,214 um2), goal at most 29,860 um2, missed
+     - partition LEF, ``hhd_part`` run 30
    * - Partitions in the block, lower left corners (um)
-     - ``u_part0`` (6.480, 11.904) and ``u_part1`` (238.896, 11.904) in R0,
-       ``u_part2`` (623.832, 11.904) and ``u_part3`` (856.248, 11.904)
+     - ``u_part0`` (6.480, 11.904) and ``u_part1`` (232.848, 11.904) in R0,
+       ``u_part2`` (616.488, 11.904) and ``u_part3`` (842.856, 11.904)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 41
+     - routed DEF, ``hhd_top`` run 43
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -85,7 +83,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 41.
+corner, read from the routed DEF of ``hhd_top`` run 43.
 
 North edge, M5:
 
@@ -98,16 +96,16 @@ North edge, M5:
      - x (um)
    * - ``upd0_valid``, ``upd0_key[63:0]``
      - 65
-     - 15.372 to 29.580
+     - 15.276 to 29.484
    * - ``upd1_valid``, ``upd1_key[63:0]``
      - 65
-     - 247.788 to 261.996
+     - 241.644 to 255.948
    * - ``upd2_valid``, ``upd2_key[63:0]``
      - 65
-     - 824.460 to 838.668
+     - 811.116 to 825.324
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 1,056.876 to 1,070.988
+     - 1,037.484 to 1,051.692
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -130,40 +128,40 @@ South edge, M5:
      - 86.412
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (``u_part0``)
      - 16
-     - 229.452 to 230.892
+     - 223.596 to 225.036
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
-     - 461.868 to 463.308
-   * - ``scan_in[34:32]``
-     - 3
-     - 463.404 to 463.596
-   * - ``rst_n``
-     - 1
-     - 469.644
+     - 449.676 to 451.404
+   * - ``scan_in[37:32]``
+     - 6
+     - 451.500 to 451.980
    * - ``test_mode``, ``scan_en``
      - 2
-     - 515.148 and 515.244
+     - 498.540 and 498.636
+   * - ``rst_n``
+     - 1
+     - 499.020
    * - ``scan_out[42:32]``
      - 11
-     - 520.140 to 547.116
+     - 513.228 to 541.356
    * - ``clk``
      - 1
-     - 542.796
+     - 533.100
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
      - 98
-     - 557.964 to 586.956
-   * - ``scan_in[42:35]``
-     - 8
-     - 619.596 to 622.764
+     - 548.844 to 575.820
+   * - ``scan_in[42:38]``
+     - 5
+     - 615.372 to 615.756
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
-     - 623.148 to 624.588
+     - 615.852 to 617.292
    * - ``scan_in[31:24]``, ``scan_out[31:24]`` (``u_part3``)
      - 16
-     - 855.564 to 857.004
+     - 842.220 to 843.660
 
-``clk`` stands among the top's scan outputs, between ``scan_out[35]`` and
-``scan_out[33]``. The scan ports of each partition stand below the edge that
+``clk`` stands among the top's scan outputs, between ``scan_out[34]`` and
+``scan_out[42]``. The scan ports of each partition stand below the edge that
 holds its own scan pins.
 
 West edge, M4:
@@ -177,10 +175,10 @@ West edge, M4:
      - y (um)
    * - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite ports in use
      - 112
-     - 0.780 to 11.436 (``axi_clk`` at 6.828)
+     - 0.780 to 11.436 (``axi_clk`` at 4.620)
    * - ``s_axi_wstrb[3:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
      - 8
-     - 178.284 to 179.532
+     - 175.404 to 176.268
 
 The eight inputs at the north end of the west edge are not read (the
 interface guide ignores the write strobes and address bits [1:0]), so you
@@ -235,42 +233,42 @@ which is also the reference register of the port budgets.
      - FF
      - Source
    * - ``clk``, port to the reference register
-     - 615.9
-     - 441.6
-     - 353.7
-     - sign-off, ``hhd_top`` run 41
+     - 628.1
+     - 451.6
+     - 362.8
+     - sign-off, ``hhd_top`` run 44
    * - ``axi_clk``, port to the reference register
-     - 591.2
-     - 430.4
-     - 348.8
-     - sign-off, ``hhd_top`` run 41
+     - 633.7
+     - 449.6
+     - 355.3
+     - sign-off, ``hhd_top`` run 44
    * - Partition, its ``clk`` pin to the mean arrival at its registers
-     - 338.1
+     - 352.0
      -
      -
-     - partition views, ``hhd_part`` run 29
+     - partition views, ``hhd_part`` run 30
    * - Partition alone, its ``clk`` port to the mean arrival
-     - 343.1
-     - 252.7
-     - 207.7
-     - sign-off, ``hhd_part`` run 29
+     - 356.1
+     - 261.5
+     - 214.4
+     - sign-off, ``hhd_part`` run 30
 
 The port budgets count from the reference register's arrival (Port budgets),
 so your registers that exchange data with the block must see each clock at
 that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
-to those registers by the block's insertion delay, 615.9 ps (``clk``) and
-591.2 ps (``axi_clk``) at SS. Note that the two figures differ by 24.7 ps,
-so delivering each clock that early uses 24.7 ps of the 30 ps allowed
+to those registers by the block's insertion delay, 628.1 ps (``clk``) and
+633.7 ps (``axi_clk``) at SS. Note that the two figures differ by 5.6 ps,
+so delivering each clock that early uses 5.6 ps of the 30 ps allowed
 between the ports. The partition's own insertion delay is what the block's
 top balances its tree against. It matters to you only if you place the
-partition from its own views. The partition's sign-off reads 5.0 ps
+partition from its own views. The partition's sign-off reads 4.1 ps
 more, because it drives ``clk`` from a BUFx4 and extracts with its own via
 resistances.
 
 The skew across the block (limit 120 ps) and in each partition (limit 60 ps),
-measured flat by ``make levels-skew`` on ``hhd_part`` run 29 and ``hhd_top``
-run 42, is 60.0 ps across the block and 26.2 ps in each partition at SS, and
-56.5 ps across the block and 16.3 ps in each partition at FF.
+measured flat by ``make levels-skew`` on ``hhd_part`` run 30 and ``hhd_top``
+run 44, is 41.6 ps across the block and 22.5 ps in each partition at SS, and
+59.7 ps across the block and 18.4 ps in each partition at FF.
 
 
 Resets
@@ -349,22 +347,19 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 42) the top meets setup in functional mode with
-+5.3 ps at SS, from ``rpt_ready`` into the report merge, and in shift mode
-with +406.6 ps. It meets hold with +2.3 ps at SS and +3.2 ps at FF, in
-functional and shift mode.
+In sign-off (``hhd_top`` run 44) the top meets setup in functional mode with
++10.6 ps at SS and in shift mode with +408.5 ps. It meets hold with +4.6 ps
+at SS and +0.5 ps at FF, in functional and shift mode.
 
 Flat timing across the levels (``make levels-flat-timing``) on ``hhd_part``
-run 29 and ``hhd_top`` run 42 meets setup and hold in both modes: setup
-+0.41 ps at SS in functional mode (``rpt_ready`` into the report merge) and
-+86.0 ps in shift mode, hold +4.5 ps at SS and +0.33 ps at FF. On run 41 it
-missed by 1.27 ps from the last flop of chain 9 (in ``u_part1``) to
-``scan_out[9]``, a path that the top's sign-off times through the
-partition's view with over 100 ps in hand. Run 42 swaps the 14 repeaters on
-the partitions' scan-output paths to SLVT, which leaves that path +11.0 ps. In ``hhd_top`` run 24 flat timing read output hold 9 to 15 ps
-lower than the top's own analysis, because its reference register lies in a
-partition, so the routed ECO puts a hold buffer ahead of each output that
-would fall short (``runs/hhd_top-24-crossings.rst``).
+run 30 and ``hhd_top`` run 44 meets setup and hold in both modes: setup
++1.52 ps at SS in functional mode (``rpt_ready`` into the report merge) and
++71.3 ps in shift mode, hold +4.6 ps at SS and +4.1 ps at FF. Flat timing
+reads output hold lower than the top's own analysis where an output's
+reference register lies in a partition, so the routed ECO puts a hold buffer
+ahead of each output that would fall short, and takes one off the outputs
+that it leaves short of setup (``runs/hhd_top-24-crossings.rst`` and
+``runs/hhd_part-placement-11.rst``).
 
 
 Power
@@ -372,12 +367,13 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
-straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group every
-43.2 um, and the M8 straps (2.0 um) run east to west with one of each supply
-every 6.0 um. Below them, the top's own cells are fed by M5 strap pairs every
-5.4 um, as in the partitions. The grid step writes the bump positions below
-(``hhd_top`` run 41), and the top's sign-off takes its supply points from a
-copy of them in its configuration, which holds the positions of run 41.
+straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group
+every 42.40 um across the die, and the M8 straps (2.0 um) run east to west
+with one of each supply every 6.0 um. The bump rows stand 43.2 um apart.
+Below them, the top's own cells are fed by M5 strap pairs every 5.4 um, as in
+the partitions. The grid step writes the bump positions below (``hhd_top``
+run 44), and the top's sign-off takes its supply points from a copy of them
+in its configuration.
 
 .. list-table::
    :header-rows: 1
@@ -389,19 +385,19 @@ copy of them in its configuration, which holds the positions of run 41.
      - Rows, y (um)
    * - ``VDD``
      - 100
-     - 25, from 32.68 to 1,069.48, every 43.2
-     - 14.58, 57.78, 100.98, 144.18
+     - 25, from 32.36 to 1,049.96, every 42.40
+     - 12.96, 56.16, 99.36, 142.56
    * - ``VSS``
      - 100
-     - 25, from 11.08 to 1,047.88, every 43.2
-     - 36.18, 79.38, 122.58, 165.78
+     - 25, from 11.16 to 1,028.76, every 42.40
+     - 34.56, 77.76, 120.96, 164.16
 
 Each bump is written as the points where its group's straps cross the same
-supply's M8 straps under a 16 um pad (1,000 points on each supply), and
-sign-off feeds it at those points. The outer rows lie 14.58 um inside the
-south and north edges, so their pads stay inside the die. The pads of the
-end columns stay inside the west and east edges as well, 3.08 um from the
-west edge (``VSS``) and 4.68 um from the east edge (``VDD``). If your bumps
+supply's M8 straps under a 16 um pad (1,000 points on ``VDD`` and 1,100 on
+``VSS``), and sign-off feeds it at those points. The outer rows lie 12.96 um
+inside the south and north edges, so their pads stay inside the die. The
+pads of the end columns stay inside the west and east edges as well, 3.16 um
+from the west edge (``VSS``) and 4.76 um from the east edge (``VDD``). If your bumps
 stand anywhere else, the IR analysis must be run again with your positions.
 
 The current below is the power of the testbench's full-load workload (four
@@ -419,21 +415,21 @@ figures are estimates on the safe side.
      - Current a rail
      - Source
    * - Each of the four partitions
-     - 137.2 mW
-     - 196.0 mA
-     - sign-off, ``hhd_part`` run 29
+     - 140.9 mW
+     - 201.3 mA
+     - sign-off, ``hhd_part`` run 30
    * - The top's 16 light-bank SRAMs
      - 23.4 mW
      - 33.4 mA
-     - sign-off, ``hhd_top`` run 41
+     - sign-off, ``hhd_top`` run 44
    * - The top's own cells
      - 35.9 mW
      - 51.3 mA
-     - sign-off, ``hhd_top`` run 41
+     - sign-off, ``hhd_top`` run 44
    * - Block
-     - 608.2 mW
-     - 869 mA, on average 8.7 mA a bump on each supply
-     - sign-off, ``hhd_top`` run 41, and ``make levels-ir-flat``
+     - 622.8 mW
+     - 890 mA, on average 8.9 mA a bump on each supply
+     - sign-off, ``hhd_top`` run 44, and ``make levels-ir-flat``
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
@@ -458,47 +454,40 @@ and gives each cell the power of its level's sign-off run.
      - Source
    * - Partition, its own cells from its pins
      - 1.0%
-     - 0.74% (5.19 mV)
-     - 0.79% (5.54 mV)
-     - sign-off, ``hhd_part`` run 29
+     - 0.54% (3.81 mV)
+     - 0.62% (4.34 mV)
+     - sign-off, ``hhd_part`` run 30
    * - Top, its own cells
      - 1.5%
-     - 0.98% (6.9 mV)
-     - 1.17% (8.2 mV)
-     - sign-off, ``hhd_top`` run 18, not measured on run 41
-   * - Top, its own cells
-     - 1.5%
-     - 0.77% (5.39 mV)
-     - 0.96% (6.73 mV)
-     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
+     - 1.13% (7.94 mV)
+     - 0.94% (6.56 mV)
+     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
    * - Top, at sign-off's partition terminals
      - 1.5%
-     - 1.79% (12.5 mV)
-     - 1.58% (11.1 mV)
-     - sign-off's IR check of ``hhd_top`` run 41
+     - 2.73% (19.1 mV)
+     - 2.55% (17.8 mV)
+     - sign-off's IR check of ``hhd_top`` run 44
    * - Top, at its landings on the partitions
      - 1.5%
-     - 0.92% (6.42 mV)
-     - 1.05% (7.38 mV)
-     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
+     - 1.16% (8.14 mV)
+     - 1.05% (7.37 mV)
+     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
    * - Both levels, sum of the sign-off figures
      - 2.5%
-     - 2.53%
-     - 2.37%
-     - ``make levels-ir``, ``hhd_part`` run 29 and ``hhd_top`` run 41
+     - 3.28%
+     - 3.17%
+     - ``make levels-ir``, ``hhd_part`` run 30 and ``hhd_top`` run 44
    * - Both levels, at the partition cells
      - 2.5%
-     - 1.70% (11.89 mV)
-     - 1.48% (10.37 mV)
-     - flat analysis, ``hhd_part`` run 29 and ``hhd_top`` run 41
+     - 1.62% (11.32 mV)
+     - 1.49% (10.41 mV)
+     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
 
-On run 41 every figure of the flat analysis is within its share. On run 18
-the top's own cells met their share in both analyses. In run 17, with M5 straps every 10.8 um, they
-read 1.76% and 1.59% in sign-off, about two thirds of it in the rails and via
-stacks below M5 beside the light banks, which feed the rails from one side.
+Every figure of the flat analysis is within its share. The worst ``VDD``
+points lie at the north-west corner of ``u_part0``, the farthest from a bump.
 The figures at sign-off's partition terminals are over the top's share, and
-so is the sum on ``VDD``, but they measure sign-off's model of the
-partitions and not the grid (Sign-off faults and their stand-in checks).
+so are the sums, but they measure sign-off's model of the partitions and not
+the grid (Sign-off faults and their stand-in checks).
 
 
 Scan
@@ -539,7 +528,7 @@ stays within one clock domain.
      - not inverted
 
 The lengths are those of the chain lists that the layout flow wrote for
-``hhd_part`` run 29 and ``hhd_top`` run 41, 71,513 flops in all. Every scan
+``hhd_part`` run 30 and ``hhd_top`` run 44, 71,513 flops in all. Every scan
 flop has only an inverting output, so a chain with an odd number of flops
 returns its data inverted at ``scan_out``. The scan shift simulation (``make
 scan-shift``) shifted every chain of the routed netlists of these runs and
@@ -587,52 +576,33 @@ figure and cause.
      - Figure
      - Source
    * - IR drop of the top at the partitions, a fault of sign-off's model
-     - 1.79% (``VDD``, 12.5 mV at ``u_part3``, (968.1, 92.2) um) and 1.58%
-       (``VSS``, 11.1 mV at ``u_part0``, (118.4, 92.2) um) against 1.5%.
-       The flat analysis stands in. At the landings it reads 0.92% on
+     - 2.73% (``VDD``, 19.1 mV at ``u_part0``, (115.3, 90.5) um) and 2.55%
+       (``VSS``, 17.8 mV at ``u_part3``, (951.7, 90.4) um) against 1.5%.
+       The flat analysis stands in. At the landings it reads 1.16% on
        ``VDD`` and 1.05% on ``VSS``, within the share.
-     - sign-off's IR check of ``hhd_top`` run 42, and ``make
+     - sign-off's IR check of ``hhd_top`` run 44, and ``make
        levels-ir-flat``
    * - IR drop of both levels, a fault of sign-off's model
-     - 2.53% (``VDD``) against 2.5%, and 2.37% (``VSS``), as the sum of the
-       sign-off figures. The flat analysis stands in, with 1.70% and 1.48%
+     - 3.28% (``VDD``) and 3.17% (``VSS``) against 2.5%, as the sum of the
+       sign-off figures. The flat analysis stands in, with 1.62% and 1.49%
        at the partition cells.
-     - ``make levels-ir``, ``hhd_part`` run 29 and ``hhd_top`` run 41
+     - ``make levels-ir``, ``hhd_part`` run 30 and ``hhd_top`` run 44
    * - Die area of the partition
-     - 35,889 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 29
+     - 34,214 um2 against 29,860 um2
+     - sign-off, ``hhd_part`` run 30
    * - Die area of the block
-     - 195,178 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 42
+     - 188,229 um2 against 159,600 um2
+     - sign-off, ``hhd_top`` run 44
 
 The area goals were measured at the RTL freeze before the report walk. The
-outline step sizes the partition for the specification's 62% utilization from
-its synthesized cells, the walk added 4.7% to them, and the block's outline
-follows the partitions'. The RTL frozen at ``dca838d``, whose walk takes no
-update slot and carries the entries of a waiting half over an interval start,
-raised the partition's synthesized cells from 51,628 to 67,287, so its
-outline grew to 229.824 x 157.140 um in ``hhd_part`` run 28. In run 29 the
-partition's strip equation also counts the four channels at its east-edge
-pins (190.56 um of the top's own width in place of 156 um), which gives
-223.776 x 160.380 um. On the RTL before the freeze, in ``hhd_part`` placement
-10 the partition fits the goal's outline (64.4% placed, slack met), but the
-top at the die that follows (978.480 x 163.080 um), with the center-bound
-pins still on the south edge, leaves 91 router violations in the south
-channel at ``u_part1``'s center-facing pins and in the center, so that
-change was reverted. The east-edge pins have not been tried at that
-outline. Three earlier grids gave 7.7%, 5.7% and 3.9% at the
-partition terminals (``hhd_top`` runs 08, 09 and 11 to 16, the last while
-the locked limits counted each SRAM twice). Run 17 kept M5 at 10.8 um,
-because M5 straps every 5.4 um had raised global routing's overflow from
-1,544 to 3,947 and broken setup, and that left the top's own cells at 1.76%.
-Run 18 puts M5 back at 5.4 um with the same overflow of 3,947 (3,072 at
-10.8 um on the same netlist), and its routed ECO also repairs hold between
-registers. The top's own cells then meet their share, and the setup miss
-halves to 23.3 ps. Up to run 40 the south channel below ``u_part1``'s
-center-facing corner carried about 570 nets, global routing left 4,215
-tracks over capacity there, and setup missed by 205.9 ps. With the
-center-bound pins on the partitions' east edges, run 41 leaves an overflow
-of 28 and meets setup.
+outline step sizes the partition so that the placed design stays within the
+specification's 62% utilization by the plan's 3 points. The carried vectors
+of the RTL frozen at ``dca838d`` raised the partition's synthesized cells
+from 51,628 to 67,287, and the placed partition holds about 14,300 um2 of
+cells and taps beside 7,865 um2 of SRAMs, so its core must be at least about
+33,700 um2 at 65%. The block's die follows the partitions' outline and keeps
+the 6:1 strip, with four 8.64 um channels at the partitions' east-edge pins.
+``runs/hhd_part-placement-11.rst`` records the attempts at smaller outlines.
 
 The testbench cannot show the following, and each stands in the open list
 with its reason:
@@ -664,9 +634,9 @@ Reports and Intervals). Every update is counted in the ways that it reaches.
 
 Sign-off's slack check times the capture edge of a port budget at the
 reference register's late clock arrival, where flat timing takes the early
-arrival with reconvergence credit. On ``scan_out[9]`` of ``hhd_top`` run 41
-sign-off read +115.8 ps and flat timing -1.27 ps. Port paths are therefore
-judged by flat timing as well (Port budgets).
+arrival with reconvergence credit, and the two can differ by over 100 ps on
+one port path. Port paths are therefore judged by flat timing as well (Port
+budgets).
 
 
 Sign-off faults and their stand-in checks
@@ -675,16 +645,15 @@ Sign-off faults and their stand-in checks
 Sign-off's IR figure for the top at the partitions measures its own model of
 them. Its voltage file holds each partition as one terminal, tied to one node
 of each of the partition's M6 supply pins, the node nearest the partition's
-center, so each partition's 137.2 mW (``hhd_part`` run 29) is drawn along its
+center, so each partition's 140.9 mW (``hhd_part`` run 30) is drawn along its
 center line. The project's flat analysis (``make levels-ir-flat``) stands in
 for that part of the check, and the open list gives sign-off's figures as tool
-rows. In the
-flat analysis every partition cell draws its own current through the
-partition's grid. On ``hhd_part`` run 29 and ``hhd_top`` run 41 the sum of
-both levels at the partition cells meets its 2.5% (1.70% on ``VDD``, 1.48% on
-``VSS``), and the top's part at its landings on the partitions meets its 1.5%
-(0.92% and 1.05%).
+rows. In the flat analysis every partition cell draws its own current through
+the partition's grid. On ``hhd_part`` run 30 and ``hhd_top`` run 44 the sum
+of both levels at the partition cells meets its 2.5% (1.62% on ``VDD``,
+1.49% on ``VSS``), and the top's part at its landings on the partitions meets
+its 1.5% (1.16% and 1.05%).
 
-The top's own cells need no stand-in. In the flat analysis of run 41 they
-meet their 1.5% with 0.77% and 0.96%. Sign-off reports only its worst point,
+The top's own cells need no stand-in. In the flat analysis they meet their
+1.5% with 1.13% and 0.94%. Sign-off reports only its worst point,
 at the partition terminals, so it gives no figure of its own for them.

@@ -604,10 +604,10 @@ Partition outline
 The partition's floorplan step sizes the outline from the synthesized
 netlist and solves the strip for its height, so the die stays 6:1 at any
 value of ``HEAVY_WAYS``. Its factors are settings of the partition flow
-(utilization 0.62, cell growth 1.35, aspect 6, four partitions, 20 um of
-channels and 156 um of the top's own width; 190.56 um since ``hhd_part`` run
-29, which counts the four channels at the east-edge pins). For the seven-way netlist it
-gives the following for the RTL of ``dca838d`` (``hhd_part`` run 29):
+(utilization 0.62, cell growth 1.255, aspect 6, four partitions, 20 um of
+channels and 190.56 um of the top's own width, which counts the four
+channels at the east-edge pins). For the seven-way netlist it gives the
+following for the RTL of ``dca838d`` (``hhd_part`` run 30):
 
 .. list-table::
    :header-rows: 1
@@ -619,38 +619,39 @@ gives the following for the RTL of ``dca838d`` (``hhd_part`` run 29):
      - 9,599 um2 in the netlist, plus 1,020 um2 for the swap of each flop to
        its scan twin: 10,619 um2
    * - Placed cells
-     - 10,619 x 1.344 = 14,272 um2. Placement added about a third to the
-       scan netlist's cells in ``hhd_part`` placement 04, mostly buffers and
-       larger drivers for the 60 ps transition limit.
+     - 10,619 x 1.255 = 13,327 um2. Placement adds about a third to the
+       scan netlist's cells, mostly buffers and larger drivers for the 60 ps
+       transition limit, so at the factor of 1.255 the placed partition sits
+       near the top of the 62% +- 3 points (``hhd_part`` placement 11).
    * - Macros
      - 28 x 8.36 x 33.6 = 28 x 280.9 = 7,865 um2
    * - Core area at 62%
-     - (14,272 + 7,865) / 0.62 = 35,705 um2
+     - (13,327 + 7,865) / 0.62 = 34,181 um2
    * - Height H
      - The block is four partitions wide plus 190.56 um of the top, 20 um
        taller than a partition, and six times as wide as tall:
-       6 (H + 20) = 4 x 35,705 / H + 190.56 gives H = 160.28 um, snapped
-       to 297 pairs of rows (0.54 um): 160.380 um
+       6 (H + 20) = 4 x 34,181 / H + 190.56 gives H = 156.95 um, snapped
+       to 291 pairs of rows (0.54 um): 157.140 um
    * - Slice
-     - 35,705 / 160.38 / 7 = 31.80 um, rounded up to the 0.432 um grid:
-       31.968 um
+     - 34,181 / 157.14 / 7 = 31.07 um, rounded up to the 0.432 um grid:
+       31.104 um
    * - Outline
-     - 7 x 31.968 = 223.776 um wide, 223.776 x 160.380 um (35,889 um2)
+     - 7 x 31.104 = 217.728 um wide, 217.728 x 157.140 um (34,214 um2)
    * - Middle band
-     - 160.38 - 2 x 33.6 = 93.2 um. The step stops below 40 um.
+     - 157.14 - 2 x 33.6 = 89.9 um. The step stops below 40 um.
    * - Utilization
-     - 62.6% placed, by the floorplan check (``hhd_part`` run 29)
+     - 64.2% placed, by the floorplan check (``hhd_part`` run 30)
 
 Way slices and macros
 ---------------------
 
 Each way owns one slice, with ``u_way0`` at the outer end. Deep half 0 sits
-on the north edge (y = 126.768 to 160.368 um) and deep half 1 on the south
+on the north edge (y = 123.504 to 157.104 um) and deep half 1 on the south
 edge (y = 0.024 to 33.624 um, on the row grid). In each slice the low-word
 macro stands at the west edge and the high-word macro at the east edge, so
 the backs of neighbouring slices abut, and the pins of each pair face a gap
-of 31.968 - 2 x 8.36 = 15.25 um. The gap holds the way's W1 and W2 logic
-on 13.25 um of rows. Each macro's read data is at the end nearest the
+of 31.104 - 2 x 8.36 = 14.38 um. The gap holds the way's W1 and W2 logic
+on 12.38 um of rows. Each macro's read data is at the end nearest the
 middle band, which holds W0, W3, W4 and the port registers.
 
 .. list-table::
@@ -662,22 +663,22 @@ middle band, which holds W0, W3, W4 and the port registers.
      - Pins face
      - Read data
    * - ``u_mem_d0_lo`` (north)
-     - 31.968 k
+     - 31.104 k
      - MY
      - East
      - South end
    * - ``u_mem_d0_hi`` (north)
-     - 31.968 k + 23.608
+     - 31.104 k + 22.744
      - R0
      - West
      - South end
    * - ``u_mem_d1_lo`` (south)
-     - 31.968 k
+     - 31.104 k
      - R180
      - East
      - North end
    * - ``u_mem_d1_hi`` (south)
-     - 31.968 k + 23.608
+     - 31.104 k + 22.744
      - MX
      - West
      - North end
@@ -710,11 +711,11 @@ inner one's corner, which could not hold it.
    * - Ports
      - Count
      - Edge
-     - Position (um), ``hhd_part`` run 29
+     - Position (um), ``hhd_part`` run 30
    * - ``upd_valid``, ``upd_key``
      - 65
      - North
-     - x = 8.89 to 23.10
+     - x = 8.84 to 23.05
    * - ``clk``, ``rst_n``
      - 2
      - East
@@ -744,7 +745,7 @@ channel, the partition row and the north channel in whole rows, takes the
 width from the 6:1 aspect, and gives the center what the partitions and
 channels leave. It stops when the center is narrower than four bank columns,
 two logic gaps of 40 um and the two channels beside the inner partitions
-(130.72 um). The figures are from ``hhd_top`` run 41.
+(130.72 um). The figures are from ``hhd_top`` run 43.
 
 .. list-table::
    :header-rows: 1
@@ -753,14 +754,14 @@ two logic gaps of 40 um and the two channels beside the inner partitions
    * - Item
      - Derivation
    * - Height
-     - South channel 11.88 um (44 rows) + partition 160.38 um + north
-       channel setting 8.1 um, rounded up to 668 rows: 180.360 um
+     - South channel 11.88 um (44 rows) + partition 157.14 um + north
+       channel setting 8.1 um, rounded up to 656 rows: 177.120 um
    * - Channels along the partitions
      - The partitions stand 24 nm higher than the south channel's rows, so
        that their east-edge pins lie on the top's M4 tracks: south 11.904
        um, north 8.076 um
    * - Width
-     - 6 x 180.36 = 1,082.160 um (6.00:1)
+     - 6 x 177.12 = 1,062.720 um (6.00:1)
    * - End channels
      - West 6.48 um, which holds the AXI ports and the bridge's rows. East
        2.16 um, which holds nothing.
@@ -768,13 +769,13 @@ two logic gaps of 40 um and the two channels beside the inner partitions
      - 8.64 um between the partitions of each pair, and 8.64 um between
        each inner partition and its bank column
    * - Center
-     - 1,082.16 - 4 x 223.776 - 6.48 - 2.16 - 2 x 8.64 = 161.14 um, from
-       x = 462.672 to 623.832 um
+     - 1,062.72 - 4 x 217.728 - 6.48 - 2.16 - 2 x 8.64 = 165.89 um, from
+       x = 450.576 to 616.464 um
    * - Top's own width
-     - 161.14 + 6.48 + 2.16 + 2 x 8.64 = 187.06 um, against the 190.56 um
+     - 165.89 + 6.48 + 2.16 + 2 x 8.64 = 191.81 um, against the 190.56 um
        that the partition's strip equation assumes. The partition's height
-       and slices were rounded up, so the four partitions take that much
-       more of the strip.
+       was rounded up and its slices down, so the strip gives the center
+       that much more.
 
 .. list-table::
    :header-rows: 1
@@ -785,35 +786,35 @@ two logic gaps of 40 um and the two channels beside the inner partitions
      - Placement (um)
    * - ``u_part0``
      - R0
-     - (6.480, 11.904) to (230.256, 172.284)
+     - (6.480, 11.904) to (224.208, 169.044)
    * - ``u_part1``
      - R0
-     - (238.896, 11.904) to (462.672, 172.284)
+     - (232.848, 11.904) to (450.576, 169.044)
    * - ``u_part2``
      - MY
-     - (623.832, 11.904) to (847.608, 172.284)
+     - (616.488, 11.904) to (834.216, 169.044)
    * - ``u_part3``
      - MY
-     - (856.248, 11.904) to (1,080.024, 172.284)
+     - (842.856, 11.904) to (1,060.584, 169.044)
    * - Row 0, banks 0 to 3
      - MY
-     - column at x = 471.312
+     - column at x = 459.216
    * - Row 0, banks 4 to 7
      - R0
-     - column at x = 534.880
+     - column at x = 525.136
    * - Row 1, banks 0 to 3
      - MY
-     - column at x = 543.264
+     - column at x = 533.568
    * - Row 1, banks 4 to 7
      - R0
-     - column at x = 606.832
+     - column at x = 599.488
 
-The bank columns run from the north edge down, y = 45.936 to 180.336 um.
+The bank columns run from the north edge down, y = 42.720 to 177.120 um.
 The outer columns stand 8.64 um off the inner partitions, and the two middle
-columns stand back to back. Each pair of columns faces a logic gap of 55.21
-um (x = 479.672 to 534.880 and 551.624 to 606.832 um) that holds the row's
+columns stand back to back. Each pair of columns faces a logic gap of 57.56
+um (x = 467.576 to 525.136 and 541.928 to 599.488 um) that holds the row's
 crossbar, queues and bank pipelines. The report merge and the register hub
-sit in the 161.14 x 45.94 um below the banks, where the inner partitions'
+sit in the 165.89 x 42.72 um below the banks, where the inner partitions'
 traffic arrives down the channels beside them. Two columns were moved 12 nm
 toward their logic gap, so that an M5 track runs 4 nm outside their pin
 edge, after the router reached those pins only through the macro's
@@ -1146,14 +1147,14 @@ carry power only.
        (0.288 um) about every 10.4 um, one along the middle of each
        channel. M7 pairs (0.544 um) every 10.8 um, which join the
        partitions' M6 pins. M8 pairs (2.0 um, the layer's widest) every
-       6.0 um. M9 straps (1.6 um) in groups of four for each supply every
-       43.2 um. The banks' M4 pins join M5 straps of their own every
-       2.16 um.
+       6.0 um. M9 straps (1.6 um) in groups of four for each supply,
+       spread across the die at up to 43.2 um (42.40 um in ``hhd_top`` run
+       44). The banks' M4 pins join M5 straps of their own every 2.16 um.
 
 Each supply's bumps stand on its M9 groups in 4 rows, 43.2 um apart, with
 the ground rows half a pitch above the power rows. A bump is the set of
 points where its group's M9 straps cross the same supply's M8 straps under
-its 16 um pad, 828 points a supply. The grid step writes these points as
+its 16 um pad, 1,000 points on VDD and 1,100 on VSS in ``hhd_top`` run 44. The grid step writes these points as
 the power sources of the top's sign-off. In the partition, one VDD
 strap at x = 110.92 um lands on the edge of a macro's rails and gets no via
 there, so that macro takes its VDD from the next strap (``hhd_part``
