@@ -8,7 +8,9 @@ HHD_TOP_RESULTS     = $(HHD_TOP_WORK)/results/asap7/hhd_top/base
 HHD_TOP_NETLIST    ?= $(HHD_ROOT)/build/hhd_top/synth/hhd_top.v
 HHD_TOP_SDC        ?= $(HHD_ROOT)/constraints/hhd_top.flow.sdc
 HHD_TOP_VIEWS      ?= $(HHD_ROOT)/build/hhd_part/views
-HHD_TOP_CORES      ?= 6
+# The layout repeats exactly only at a fixed thread count, and the runs of
+# record were laid out at 8, which the routed ECO's named pins depend on.
+HHD_TOP_CORES      ?= 8
 
 include $(HHD_ROOT)/tools/pnr.mk
 include $(HHD_ROOT)/tools/top_pnr.mk
