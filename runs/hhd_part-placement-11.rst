@@ -211,3 +211,7 @@ Run 44 was signed off with ``--record`` at ``822ffb1``::
      - 26 of 30, 19 of 20
 
 The figures of run 42 are those of ``hhd_top-41-east-pins.rst``.
+
+A ``make all`` at ``c5617fc``, which sets the top's default thread count to
+the eight of these runs, from an empty build folder gave the same DEF and
+netlist as runs 30 and 44 at both levels.
