@@ -59,6 +59,44 @@ taps beside 7,865 um2 of macros at either outline, so at 65% the core must
 be at least 33,700 um2. The outline of 31,536 um2 would place at 69.5%, and
 the goal's 29,860 um2 at over 73%.
 
+Run 30's cells by kind
+----------------------
+
+``make cell-area-hhd_part`` (``scripts/cell_area.tcl``) reads the routed
+partition's DEF and sorts its standard cells by kind and by the step that
+named them. On run 30's DEF (release build of ``9ff0be9``), in um2:
+
+======================================  =======  =========
+cells                                   count    area
+======================================  =======  =========
+scan flops                              13,992   5,677.0
+of them, the carried vectors'           1,792    774.9
+of them, the epoch vectors'             1,792    797.8
+other logic                             38,329   4,834.7
+buffers of the slew and load repair     14,288   1,699.4
+buffers and inverters of timing repair  12,462   1,024.0
+inverters of synthesis                  14,600   714.3
+buffers of hold repair                  5,780    458.6
+clock tree buffers                      1,291    224.6
+taps, ties, gates and other buffers     7,714    380.0
+======================================  =======  =========
+
+All standard cells take 15,012.7 um2 (sign-off's cell area, 14,850 um2,
+leaves out the taps), beside 7,865.1 um2 of SRAMs. The last row holds the
+clock gates, the reset synchronizers' two flops, and the port buffers and
+those of the project's hooks. Hold repair and the clock
+tree come after placement, so the placed design holds about 14,300 um2, as
+above. At 65% the outline nearest the listed 31,536 um2 (31,549 um2, trial
+p2) leaves 12,642 um2 for the placed cells and taps, 1,458 um2 (10.3%) less
+than the partition needs. That is more than half of what the slew and load
+repair and the timing repair add together (2,723 um2). A reading of the
+repeater trees in run 30's database, not kept as a script, traced about
+10,000 of the slew repair's buffers to flop outputs, directly or through the
+flop's inverter: the 60 ps transition limit binds there at the slow corner,
+where by the kit's Liberty an SDFHx1 output reaches 60 ps at about 4 fF. The
+timing repair's cells are what meets 1.40 GHz. The carried vectors' own scan
+flops, with no logic, take 774.9 um2.
+
 Decision
 --------
 

@@ -71,4 +71,15 @@ check-scripts:
 	  { echo "check-scripts:   the floating AXI reset did not show as an unknown s_axi_awready"; exit 1; }
 	@echo "check-scripts: PASS, every script failed its bad cases and passed its sound ones"
 
-.PHONY: check-scripts slvt-hhd_part slvt-hhd_top
+.PHONY: check-scripts slvt-hhd_part slvt-hhd_top cell-area-hhd_part
+
+# Standard-cell area of the routed partition by kind of cell and by the step
+# that added it, with the way's bucket vectors apart (a report, not a check)
+CELL_AREA_GROUPS_hhd_part = "carried\ vectors *.bucket_carried* epoch\ vectors *.bucket_epoch*"
+cell-area-hhd_part:
+	@mkdir -p build/checks
+	CELL_AREA_DEF=build/hhd_part/final/hhd_part.def CELL_AREA_LEFS="$(FLOORPLAN_LEFS_hhd_part)" \
+	CELL_AREA_GROUPS=$(CELL_AREA_GROUPS_hhd_part) \
+	openroad -no_init -no_splash -exit -threads 2 scripts/cell_area.tcl > build/checks/cell_area_hhd_part.txt; \
+	status=$$?; grep '^cell_area:' build/checks/cell_area_hhd_part.txt; \
+	[ $$status -eq 0 ] || tail -n 1 build/checks/cell_area_hhd_part.txt; exit $$status
