@@ -59,7 +59,7 @@ signoff-%: all
 # The project's own checks that sign-off does not make, on the same builds
 signoff: signoff-hhd_part signoff-hhd_top
 	$(MAKE) -k levels-flat-timing levels-skew levels-ir levels-ir-flat scan-shift four-state four-state-netlist slvt-hhd_part slvt-hhd_top \
-	  m4-spacing-hhd_part m4-spacing-hhd_top probes probes-way probes-cases
+	  m4-spacing-hhd_part m4-spacing-hhd_top transitions-hhd_part transitions-hhd_top probes probes-way probes-cases
 
 # Every result from a clean checkout
 all: synth part-place part-cts part-route part-final part-views hhd_top-final
@@ -100,6 +100,56 @@ flow-gate-%:
 	  $(if $(GATE_DRC_$*),GATE_DRC=$(GATE_DRC_$*)) GATE_LOG=build/flow_gate_$*_$$mode.log \
 	  PLATFORM_DIR=$(KIT_DIR) scripts/flow_gate.sh || exit 1; \
 	done
+
+# Transition and load limits of a level's last layout, in each sign-off mode at
+# each corner: Liberty's limits and the SDC's, the clock-path limit included
+kit_libs = $(foreach vt,LVT SLVT,$(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+           $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+TR_VIEW_SS = slow
+TR_VIEW_TT = typical
+TR_VIEW_FF = fast
+TR_LIBS_hhd_part = $(call kit_libs,$(1))
+TR_LIBS_hhd_top  = $(call kit_libs,$(1)) build/hhd_part/views/hhd_part_$(TR_VIEW_$(1)).lib
+TR_CORNERS ?= SS TT FF
+TR_MODES   ?= func shift
+TR_WORK     = build/transitions
+TR_SDC_DIR ?= constraints
+TR_RUN      = openroad -no_init -no_splash -exit -threads 2 scripts/transitions.tcl
+
+# Runs the corners and modes side by side, and fails if any of them fails
+transitions-%:
+	@mkdir -p $(TR_WORK)
+	@failed=0; pids=""; \
+	$(foreach mode,$(TR_MODES),$(foreach corner,$(TR_CORNERS), \
+	  TR_LEVEL=$* TR_CORNER=$(corner) TR_MODE=$(mode) TR_DEF=$(GATE_DEF_$*) TR_LEFS="$(GATE_LEFS_$*)" \
+	  TR_LIBS="$(call TR_LIBS_$*,$(corner))" TR_SDC=$(TR_SDC_DIR)/$*.$(mode).sdc \
+	  TR_SPEF=$(TR_WORK)/$*_$(mode)_$(corner).spef PLATFORM_DIR=$(KIT_DIR) \
+	  $(TR_RUN) > $(TR_WORK)/$*_$(mode)_$(corner).log 2>&1 & pids="$$pids $$!";)) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for log in $(foreach mode,$(TR_MODES),$(foreach corner,$(TR_CORNERS),$(TR_WORK)/$*_$(mode)_$(corner).log)); do \
+	  grep -E '^transitions: (OVER|FAIL|PASS|$* )' $$log || { echo "transitions: FAIL, no verdict in $$log"; failed=1; }; \
+	  tail -n 1 $$log | grep -q '^transitions: PASS$$' || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "transitions-$*: FAIL"; exit 1; fi; \
+	echo "transitions-$*: PASS"
+
+# Show the transition check failing where the clock-path limit is far too tight
+transitions-case:
+	@echo "transitions-case: expecting clock-path violators from tests/cases/hhd_part.func.sdc"
+	@if $(MAKE) --no-print-directory transitions-hhd_part TR_CORNERS=SS TR_MODES=func TR_SDC_DIR=tests/cases \
+	  TR_WORK=build/transitions_case; then \
+	  echo "transitions-case: the check passed a bad input"; exit 1; \
+	elif grep -q '^transitions: OVER .*clock-path limit' build/transitions_case/hhd_part_func_SS.log; then \
+	  echo "transitions-case: failed as expected"; \
+	else \
+	  echo "transitions-case: failed without a clock-path violator"; exit 1; \
+	fi
+
+.PHONY: transitions-case
 
 # Show the flow gate failing on constraints that name a missing port
 flow-gate-case: 

@@ -53,6 +53,7 @@ step part-route make part-route
 step part-final make part-final
 step part-trunks make part-trunks
 step part-flow-gate make flow-gate-hhd_part
+step part-transitions make transitions-hhd_part
 step part-views make part-views
 step top-place make hhd_top-place
 step top-early verdict build/ci/top-early.verdict make early-hhd_top
@@ -62,6 +63,7 @@ step top-final make hhd_top-final
 step top-trunks make hhd_top-trunks
 step top-floorplan-check make floorplan-hhd_top
 step top-flow-gate make flow-gate-hhd_top
+step top-transitions make transitions-hhd_top
 
 # M4 gaps under 40 nm only inside the SRAM abstracts, at both levels
 step m4-spacing-hhd_part make m4-spacing-hhd_part
@@ -77,6 +79,7 @@ step equiv-final make equiv-final
 # Project checks seen to fail on their bad inputs
 step check-scripts make check-scripts
 step flow-gate-case make flow-gate-case
+step transitions-case make transitions-case
 step equiv-final-case make equiv-final-case
 step scan-shift-case make scan-shift-case
 step m4-spacing-case make m4-spacing-case
