@@ -31,14 +31,47 @@ proc trunk_buffer {name master x y input} {
   return $output
 }
 
-# Run a trunk from x0 to x1 along y, with a repeater wherever a segment would
-# pass the limit, and return the net at its end
-proc trunk_run {name input x0 x1 y} {
+# Run a trunk along a path of corner points {x y} in microns, with a repeater
+# wherever a segment would pass the limit, counting every leg of the path, and
+# return the net at its end. With first > 0 the first repeater sits that far
+# along the path; the repeaters after it split the rest into equal lengths, and
+# the last one sits at the path's end.
+proc trunk_path {name input points {first 0}} {
   upvar block block dbu dbu trunk_master trunk_master segment_limit segment_limit
-  set segments [expr {max(1, int(ceil(abs($x1 - $x0) / $segment_limit)))}]
-  set net $input
+  set legs {}
+  set total 0.0
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $length]
+    set total [expr {$total + $length}]
+  }
+  set rest [expr {$total - $first}]
+  set segments [expr {max(1, int(ceil($rest / $segment_limit)))}]
+  set stops {}
+  if {$first > 0} {
+    lappend stops $first
+  }
   for {set step 1} {$step <= $segments} {incr step} {
-    set x [expr {$x0 + ($x1 - $x0) * $step / double($segments)}]
+    lappend stops [expr {$first + $rest * $step / double($segments)}]
+  }
+  set net $input
+  set step 0
+  foreach stop $stops {
+    incr step
+    # Walk the legs to the repeater's distance along the path
+    set left $stop
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 length
+      if {$left <= $length + 1e-6 || $leg eq [lindex $legs end]} {
+        set share [expr {$length > 0 ? min(1.0, $left / $length) : 1.0}]
+        set x [expr {$x0 + ($x1 - $x0) * $share}]
+        set y [expr {$y0 + ($y1 - $y0) * $share}]
+        break
+      }
+      set left [expr {$left - $length}]
+    }
     set net [trunk_buffer "${name}_$step" $trunk_master $x $y $net]
   }
   return $net
@@ -122,10 +155,12 @@ puts "clock trunk: [llength $sinks] sinks on the clock port"
 # driver just north of it, which roots the tree builder's tree of the top's own
 # registers, and a run west and a run east along the middle of the south channel
 # to a split point halfway between each pair of partition clock pins. From each
-# split point a run of equal length reaches each partition's pin. Every run on
-# the way is buffered at most HHD_TRUNK_SEGMENT_UM apart, and its last buffer
-# sits just outside the pin on the partition's center-facing edge, in the
-# channel beside it.
+# split point a run of equal length reaches each partition's pin: along the
+# channel to the pin's column just outside the partition's center-facing edge,
+# then up that column to the pin. Every run is buffered at most
+# HHD_TRUNK_SEGMENT_UM apart, measured along both legs, and its last buffer
+# sits at the pin. A split point drives the first buffers of both its runs,
+# which sit HHD_TRUNK_SPLIT_UM from it, so that its net stays short.
 set ::hhd_trunk_cells {}
 set row 0.27
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
@@ -140,11 +175,15 @@ foreach {side pair} [list west [lrange $partition_pins 0 1] east [lrange $partit
   lassign [lindex $pair 0] outer_name outer_pin outer_x outer_y
   lassign [lindex $pair 1] inner_name inner_pin inner_x inner_y
   set split_x [expr {($outer_x + $inner_x) / 2.0}]
-  set split [trunk_run clock_${side} $root $root_x $split_x $channel_y]
+  set split [trunk_path clock_${side} $root [list [list $root_x $channel_y] [list $split_x $channel_y]]]
   foreach entry $pair {
     lassign $entry name pin pin_x pin_y outward
-    set feed [trunk_run clock_${name} $split $split_x $pin_x $channel_y]
-    place_center [lindex $::hhd_trunk_cells end] [expr {$pin_x + $outward * $::env(HHD_TRUNK_PIN_GAP_UM)}] $pin_y
+    # Along the channel to the pin's column, then up the gap beside the
+    # partition to the pin
+    set column [expr {$pin_x + $outward * $::env(HHD_TRUNK_PIN_GAP_UM)}]
+    set feed [trunk_path clock_${name} $split \
+      [list [list $split_x $channel_y] [list $column $channel_y] [list $column $pin_y]] \
+      $::env(HHD_TRUNK_SPLIT_UM)]
     lappend ::hhd_partition_feeds [list $pin $feed]
   }
   puts [format "clock trunk: %s split at x = %.1f um, partition pins at x = %.1f and %.1f um" \

@@ -120,6 +120,7 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/placed.tcl
 export HHD_SDC                  = $(SDC_FILE)
 export HHD_TRUNK_BUFFER         = BUFx24_ASAP7_75t_L
 export HHD_TRUNK_SEGMENT_UM     = 60
+export HHD_TRUNK_SPLIT_UM       = 37
 export HHD_TRUNK_CHANNEL_Y_UM   = 5.94
 export HHD_SPINE_Y_UM           = 14.85
 export HHD_TRUNK_PIN_GAP_UM     = 1.2
