@@ -1059,13 +1059,31 @@ spine driver 14 um north of it, which roots the tree builder's tree of the
 top's own registers, and a run west and a run east along the middle of the
 south channel to split points halfway between each pair of partition clock
 pins (x = 346.4 and 740.1 um in ``hhd_top`` run 41). From each split point a
-run of equal length reaches each partition's pin, with its last buffer in the
-channel beside the pin, 1.2 um out from the partition's edge before
-legalization. No run segment is longer than 60 um. Each bank SRAM clock gate sits at its
+run of equal length reaches each partition's pin: along the south channel to
+a column 1.2 um out from the partition's center-facing edge, then up that
+column to the pin, with its last buffer at the pin before legalization. A
+split point drives only the first buffer of each of its two runs, 37 um from
+it; the rest of each run is divided into equal segments of at most 60 um,
+measured along both legs. So no trunk wire's loads pass the 35 ps clock-path
+transition limit at SS, and each partition's clock passes one stage more than
+with two segments per run (``hhd_top`` runs 48 to 54). Each bank SRAM clock gate sits at its
 macro pin with a BUFx16f, as in the partition. The tree builder also builds
 the AXI tree from ``axi_clk``. A hook before global routing holds every
 trunk net but the SRAM gates' pin buffer nets to M6 and M7 (``hhd_top``
 run 05).
+
+The first step of the routed ECO (``flow/hhd_top/eco_clock.tcl``) times the
+routed top at SS on its extracted wires and raises the size of each tree
+buffer whose loads read over 31 ps, one size a round, and buffers the far
+loads of a net still over at the largest size or driven by a trunk cell. The
+tree builder aims its slew at the register pins alone, and some of its upper
+levels cross 60 to 70 um of the south channel. The steps after it time the
+clocks as they stay. The last step of the routed ECO
+(``flow/hhd_top/eco_final.tcl``) times the routed result under the functional
+constraints at SS and, on paths still short of 10 ps of setup, trades hold
+buffers from input ports where hold allows, sizes cells, and gives a register
+a later clock where the paths around it can spare it (one register in
+``hhd_top`` run 54).
 
 After the tree, the repair step reads the partition's insertion delay and
 adds BUFx4 stages ahead of the later side until the partitions' registers and
@@ -1119,11 +1137,13 @@ block measured flat is 48.4 ps at SS and 49.3 ps at FF.
      - Not in a run record
    * - Clock transition at SS
      - 35 ps
-     - Met at both levels (sign-off electrical, ``hhd_part`` run 12,
-       ``hhd_top`` run 05)
+     - Met at both levels, at SS, TT and FF in both modes (``make
+       transitions-hhd_part transitions-hhd_top``, ``hhd_part`` run 30,
+       ``hhd_top`` run 54). Sign-off's electrical check does not compare the
+       clock network's pins with the SDC's clock-path limit.
    * - Data transition
      - 60 ps
-     - Met at both levels (same checks)
+     - Met at both levels (the same check, and sign-off's electrical check)
 
 
 Power grid

@@ -103,18 +103,37 @@ foreach inst [$block getInsts] {
 puts "eco_repair: $swapped repeaters on the partitions' scan outputs swapped to SLVT"
 
 # Pad the hold misses that sign-off reads and this session cannot time
-# Sign-off launches rpt_ready at the early clock of its reference register in
-# the report merge, 134 ps ahead of the late leaf of rpt_valid at SS, which
-# the flow's constraints here do not model, and it read hold -17.3 ps on
-# rpt_valid and -2.4 ps on rpt_sent (setup +67.1 ps and +50.5 ps). At FF it read
-# -1.1 ps and -0.1 ps on two update inputs of u_part1, where the port hold step
-# had left 7 ps in hand by its own reading (setup over 99 ps at SS), all on
-# hhd_top run 43. Each pin gets the given number of delay buffers.
+# This session times SS alone. Sign-off of hhd_top run 48 read hold at FF
+# -14.72 to -1.13 ps on 15 link stage registers of the AXI bridge's requests,
+# whose setup at SS had 140 ps or more in hand, and hold at SS -0.14 ps on one
+# scan input of the report merge's queues, and on run 49 timing under the
+# functional constraints at FF read hold -0.41 ps on u_part1's upd_key[37]
+# (setup 89 ps at SS). A BUFx2 adds about 9.5 ps at FF and 20 ps at SS. Each
+# pin gets the given number of delay buffers. The pads that sign-off of run 43
+# asked for on the report merge's rpt_valid (2) and rpt_sent (1) are gone: in
+# run 48 they held 58 and 45 ps of hold at SS with them, and cost setup
+# -38.6 and -16.4 ps there. The two update inputs of u_part1 that run 43 asked
+# for keep theirs.
 set hold_pads {
-  {u_report_merge.rpt_valid$_DFFE_PP_/D} 2
-  {u_report_merge.rpt_sent$_DFF_P_/D} 1
   {u_part1/upd_key[11]} 1
   {u_part1/upd_key[4]} 1
+  {u_part1/upd_key[37]} 1
+  {u_link_stage0.hub_addr[17]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[29]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[6]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[31]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[16]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[0]$_DFF_P_/D} 2
+  {u_link_stage0.hub_addr[14]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[20]$_DFF_P_/D} 2
+  {u_link_stage0.hub_addr[4]$_DFF_P_/D} 2
+  {u_link_stage0.hub_wdata[2]$_DFF_P_/D} 2
+  {u_link_stage0.hub_addr[3]$_DFF_P_/D} 1
+  {u_link_stage0.hub_wdata[22]$_DFF_P_/D} 1
+  {u_link_stage0.hub_wdata[1]$_DFF_P_/D} 1
+  {u_link_stage0.hub_wdata[25]$_DFF_P_/D} 1
+  {u_link_stage0.hub_addr[15]$_DFF_P_/D} 1
+  {u_report_merge.gen_queue[3].store[5][31]$_DFFE_PP_/SI} 1
 }
 set dbu [$block getDbUnitsPerMicron]
 set padded 0
@@ -174,6 +193,14 @@ foreach port_name $unpad_ports {
   }
 }
 puts "eco_repair: one hold buffer taken off each of [llength $unpad_ports] outputs"
+
+# Size the cells of what still misses setup, with the pads in place
+# In run 48 sign-off read setup -7.6 ps on a light row's lane entry from a
+# channel of u_channel0 and -4.3 ps on the report merge's spare_valid after
+# this repair. This pass sizes cells and swaps their Vt alone, and adds no
+# buffer and takes none out.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence {size vt_swap} -skip_buffer_removal
+puts "eco_repair: after the last sizing, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps at SS"
 
 dict for {name data} $before {
   if {[$block findInst $name] eq "NULL"} {

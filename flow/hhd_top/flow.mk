@@ -37,7 +37,7 @@ HHD_TOP_FINAL      = $(HHD_TOP_WORK)/final
 HHD_TOP_LAYOUT_INPUTS = $(HHD_TOP_NETLIST) $(sort $(wildcard $(HHD_ROOT)/constraints/hhd_top*.sdc)) \
   $(HHD_ROOT)/constraints/derates.sdc $(HHD_TOP_VIEWS)/hhd_part.lef $(HHD_TOP_VIEWS)/hhd_part_slow.lib \
   $(HHD_TOP_VIEWS)/hhd_part_fast.lib $(HHD_TOP_VIEWS)/hhd_part_latency.txt \
-  $(sort $(filter-out $(addprefix $(HHD_TOP_SCRIPTS)/,eco.tcl eco_port_hold.tcl eco_repair.tcl),$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
+  $(sort $(filter-out $(addprefix $(HHD_TOP_SCRIPTS)/,eco_clock.tcl eco.tcl eco_port_hold.tcl eco_repair.tcl eco_final.tcl),$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
   $(sort $(wildcard $(HHD_ROOT)/tools/pnr.mk $(HHD_ROOT)/tools/top_pnr.mk $(HHD_ROOT)/tools/hhd_top_*.tcl))
 $(eval $(call stamp_rule,hhd_top-layout,$(HHD_TOP_LAYOUT_INPUTS)))
 
@@ -99,12 +99,14 @@ $(HHD_TOP_RESULTS)/5_route.odb: $(HHD_TOP_RESULTS)/5_1_grt.odb
 	$(HHD_TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp -p $@ $(HHD_TOP_RESULTS)/5_route_before_eco.odb
 
-# Routed ECO: twice the M7 width for the nets that cross a partition and
+# Routed ECO: the clock buffers sized up, or added, where their loads pass the
+# clock-path transition limit, then twice the M7 width for the nets that cross a partition and
 # straight repeater chains into partition inputs, then the hold buffers that
 # ports short of setup at SS do not need at FF (every output, and the update,
 # scan and rpt_ready inputs), and a hold buffer ahead of each output that
 # flat timing would read short of hold, each corner timed in a
-# session of its own, then a last repair of setup, hold and slew at SS.
+# session of its own, then a last repair of setup, hold and slew at SS, and a
+# last setup repair on the routed result under the functional constraints.
 # The scripts rewrite 5_route.odb in place, and the marker records that they ran.
 # Each run starts again from the routed copy kept before the first, so that a
 # changed script never works on the result of an earlier one.
@@ -114,9 +116,11 @@ HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb
   HHD_ECO_VIEWS=$(HHD_TOP_VIEWS) HHD_ECO_SDC=$(HHD_ROOT)/constraints/hhd_top.flow.sdc \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 DONT_USE_CELLS='$(HHD_TOP_DONT_USE)' \
   HHD_ECO_INPUT_PORTS='upd* scan_in* rpt_ready'
-$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl \
-    $(HHD_TOP_SCRIPTS)/eco_repair.tcl
+$(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco_clock.tcl $(HHD_TOP_SCRIPTS)/eco.tcl \
+    $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl $(HHD_TOP_SCRIPTS)/eco_repair.tcl $(HHD_TOP_SCRIPTS)/eco_final.tcl
 	cp -p $(HHD_TOP_RESULTS)/5_route_before_eco.odb $(HHD_TOP_RESULTS)/5_route.odb
+	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_clock_drc.rpt HHD_ECO_CLOCK_SLEW_AIM_PS=31 \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_clock.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=slow \
@@ -129,6 +133,10 @@ $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco.tcl $(HHD_
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_repair_drc.rpt \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_repair.tcl
+	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_final_drc.rpt \
+	HHD_ECO_FUNC_SDC=$(HHD_ROOT)/constraints/hhd_top.func.sdc HHD_ECO_FINAL_SETUP_PS=10 HHD_ECO_FINAL_HOLD_PS=3 \
+	HHD_ECO_FINAL_SKEW_LEAD_PS=20 HHD_ECO_FINAL_SKEW_BUFFER=BUFx4_ASAP7_75t_L \
+	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_final.tcl
 	touch $@
 
 # Density fill, final report, DEF and the GDS merged with the partitions' own
