@@ -65,6 +65,9 @@ step top-floorplan-check make floorplan-hhd_top
 step top-flow-gate make flow-gate-hhd_top
 step top-transitions make transitions-hhd_top
 
+# Flat timing across the levels on the layouts just built
+step flat-timing make levels-flat-timing-layout
+
 # M4 gaps under 40 nm only inside the SRAM abstracts, at both levels
 step m4-spacing-hhd_part make m4-spacing-hhd_part
 step m4-spacing-hhd_top make m4-spacing-hhd_top

@@ -131,6 +131,34 @@ levels-top-stage:
 	  $(LEVELS_STAGE_PARASITICS)
 	@echo "levels-top-stage: run the checks with LEVELS_TOP_NETLIST=$(LEVELS_STAGE)/hhd_top.v LEVELS_TOP_SPEF=$(LEVELS_STAGE)/hhd_top.spef"
 
+# Flat timing of the layouts that the flow builds, without sign-off: each
+# level's last layout netlist and its own extraction stand in for sign-off's
+# final netlist and SPEF, and the sessions run in a folder of their own
+LEVELS_LAYOUT_WORK     ?= build/levels_layout
+LEVELS_LAYOUT_PART_DB  ?= build/hhd_part/results/asap7/hhd_part/base/6_final.odb
+LEVELS_LAYOUT_TOP_DB   ?= build/hhd_top/results/asap7/hhd_top/base/6_final.odb
+LEVELS_LAYOUT_STAGE     = $(LEVELS_LAYOUT_WORK)/stage
+
+# Write one level's netlist and parasitics from its last layout (1: level, 2: database)
+define levels_layout_stage
+	@test -f $(2) || { echo "FAIL levels-layout: missing layout $(2)"; exit 1; }
+	cp -p $(2) $(LEVELS_LAYOUT_STAGE)/$(1).odb
+	STAGE_DB=$(LEVELS_LAYOUT_STAGE)/$(1).odb STAGE_NETLIST=$(LEVELS_LAYOUT_STAGE)/$(1).v $(LEVELS_STAGE_NETLIST)
+	STAGE_DB=$(LEVELS_LAYOUT_STAGE)/$(1).odb STAGE_SPEF=$(LEVELS_LAYOUT_STAGE)/$(1).spef PLATFORM_DIR=$(LEVELS_KIT) \
+	  $(LEVELS_STAGE_PARASITICS) | tee $(LEVELS_LAYOUT_STAGE)/$(1).spef.log
+	@grep -q "^stage-parasitics: wrote .* from the routed wires" $(LEVELS_LAYOUT_STAGE)/$(1).spef.log || \
+	  { echo "FAIL levels-layout: $(1) was not extracted from routed wires"; exit 1; }
+endef
+
+levels-flat-timing-layout:
+	@rm -rf $(LEVELS_LAYOUT_STAGE)
+	@mkdir -p $(LEVELS_LAYOUT_STAGE)
+	$(call levels_layout_stage,hhd_part,$(LEVELS_LAYOUT_PART_DB))
+	$(call levels_layout_stage,hhd_top,$(LEVELS_LAYOUT_TOP_DB))
+	$(MAKE) --no-print-directory levels-flat-timing LEVELS_WORK=$(LEVELS_LAYOUT_WORK) \
+	  LEVELS_PART_NETLIST=$(LEVELS_LAYOUT_STAGE)/hhd_part.v LEVELS_PART_SPEF=$(LEVELS_LAYOUT_STAGE)/hhd_part.spef \
+	  LEVELS_TOP_NETLIST=$(LEVELS_LAYOUT_STAGE)/hhd_top.v LEVELS_TOP_SPEF=$(LEVELS_LAYOUT_STAGE)/hhd_top.spef
+
 # Expect a check to fail with a non-zero exit and a given start of its last line
 # (1: case, 2: log without .log, 3: expected start)
 define levels_expect
@@ -194,4 +222,4 @@ levels-cases: $(LEVELS_SEQ_LIBS)
 	@$(MAKE) --no-print-directory levels-ir-flat-case
 	@echo "PASS levels-cases: every check failed its bad inputs"
 
-.PHONY: levels levels-flat-timing levels-skew levels-ir levels-ir-flat levels-ir-flat-case levels-top-stage levels-cases
+.PHONY: levels levels-flat-timing levels-flat-timing-layout levels-skew levels-ir levels-ir-flat levels-ir-flat-case levels-top-stage levels-cases
