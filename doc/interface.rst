@@ -161,7 +161,7 @@ A lane carries an update in each cycle in which ``upd<N>_valid`` is high
 at the rising edge of ``clk``. The update port has no ready signal and the
 block takes all updates, so you can drive the four lanes in each cycle.
 
-Each partition holds ``HEAVY_WAYS`` heavy ways (7 in this design, 3 to 7 by
+Each partition holds ``HEAVY_WAYS`` heavy ways (6 in this design, 3 to 7 by
 parameter). Way k holds 256 buckets, and an update visits way 0 first. A
 bucket holds a key, positive votes, negative votes, an eviction flag and a
 reported flag. A bucket is live when its epoch bit equals the partition's

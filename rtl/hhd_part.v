@@ -1,7 +1,7 @@
 // Heavy partition
 
 module hhd_part #(
-  parameter HEAVY_WAYS = 7
+  parameter HEAVY_WAYS = 6
 ) (
   input  wire        clk,
   input  wire        rst_n,

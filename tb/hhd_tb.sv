@@ -1362,7 +1362,10 @@ module hhd_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       background[lane] = BG_MARKER;
     end
-    wait_cycles(4);
+    // Start the interval only once every update that the model took before the
+    // hold has left the ways. An update still in them at the flip may be
+    // carried through or not, which only the held updates are replayed for.
+    wait_cycles(CHAIN_SPAN);
     write_ok(18'h31000, 32'd1);
     wait_light_settled();
     wait_cycles(4);
@@ -4198,10 +4201,10 @@ module hhd_tb;
     end
     expect_register(entry_address(2, 0, 0, 1), 32'd0, "entry word 1 before any word 0 read");
 
-    // The interface gives seven heavy ways for this design
+    // The interface gives six heavy ways for this design
     read_ok(part_register(0, 1), status);
-    if (status[6:4] != 3'd7) begin
-      fail($sformatf("STATUS gives %0d heavy ways; the interface specifies 7 for this design", status[6:4]));
+    if (status[6:4] != 3'd6) begin
+      fail($sformatf("STATUS gives %0d heavy ways; the interface specifies 6 for this design", status[6:4]));
     end
 
     // Error responses
