@@ -98,6 +98,41 @@ puts "clock trunk: seated $seated SRAM clock gates and pin buffers at their pins
 set ::hhd_trunk_cells {}
 set row 0.27
 set middle [expr {round($height / 2.0 / $row) * $row + $row / 2.0}]
+
+# Move the trunk's row off the M6 supply straps
+# The trunk runs along its row on M6. In hhd_part run 32 the middle row lay
+# under a VSS strap, and the router took the spine driver's input 45 um
+# along M4 instead. The row nearest the middle whose M6 track keeps clear of
+# every strap is used.
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend straps [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set clearance $::env(HHD_TRUNK_STRAP_CLEARANCE_UM)
+foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+  set y [expr {$middle + $step * $row}]
+  set clear 1
+  foreach strap $straps {
+    if {[lindex $strap 0] < $y + $clearance && [lindex $strap 1] > $y - $clearance} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set middle $y
+    break
+  }
+}
+if {!$clear} {
+  error "clock trunk: no row within ten of the middle clears the M6 straps"
+}
+puts [format "clock trunk: trunk row at y %.3f um, clear of %d M6 strap shapes" $middle [llength $straps]]
 set ways [way_count $block]
 set slice [expr {$width / $ways}]
 set gap_x [expr {$width - $slice / 2.0}]

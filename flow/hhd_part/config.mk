@@ -26,16 +26,16 @@ export LAYER_PARASITICS_FILE = $(HHD_ROOT)/flow/hhd_part/stage_setup.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Floorplan: outline from the netlist's area and the strip
-# Placement grows the scan netlist's cells by about a quarter, most of it
-# buffers and larger drivers for the 60 ps transition limit. A growth of 1.255
-# in the outline step gives 217.728 x 157.140 um, where the placed partition
-# sits near 64.7%. One row pair lower (1.25) it sat at 64.96%, too near the top
-# of the plan's 62% +- 3 points to hold. The strip holds four partitions
+# Placement grows the scan netlist's cells by about a third, most of it
+# buffers and larger drivers for the 60 ps transition limit. A growth of 1.25
+# in the outline step gives 202.176 x 146.340 um at six ways, where the placed
+# partition sits at 64.4%, within the plan's 62% +- 3 points. One slice step
+# wider (1.255) gave 204.768 um and 63.5%. The strip holds four partitions
 # beside 156 um of the top's own width (center banks and end channels) and
 # four 8.64 um channels at the inner partitions' east-edge pins, and 20 um of
 # channels over their height.
 export HHD_UTILIZATION      = 0.62
-export HHD_CELL_GROWTH      = 1.255
+export HHD_CELL_GROWTH      = 1.25
 export HHD_STRIP_ASPECT     = 6
 export HHD_STRIP_PARTITIONS = 4
 export HHD_STRIP_CHANNELS   = 20
@@ -97,6 +97,8 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HHD_ROOT)/flow/hhd_part/report_plac
 # constraints read again
 export HHD_SDC                = $(SDC_FILE)
 export HHD_TRUNK_BUFFER       = BUFx24_ASAP7_75t_L
+# The trunk's row keeps its M6 track this far from the supply straps
+export HHD_TRUNK_STRAP_CLEARANCE_UM = 0.4
 export HHD_MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL            = $(HHD_ROOT)/flow/hhd_part/clock_trunk.tcl
 export CTS_ARGS               = -max_skew 40 -no_inverters

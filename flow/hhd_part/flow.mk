@@ -88,6 +88,10 @@ part-route:
 # session and pads these inputs beyond what the fast corner alone needs. Each corner is timed in
 # a session of its own. The top's script serves, with no partition views and
 # with outputs left as they are (targets far below any slack).
+# The inputs' setup target is 40 ps because flat timing across the levels
+# reads the scan inputs of the west end partition about 30 ps tighter than
+# the partition alone: their wire from the top's port runs a third of the
+# strip, and their reference register lies in another partition.
 PART_ECO_REPORTS = $(PART_WORK)/reports/asap7/hhd_part/base
 PART_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(PART_RESULTS)/5_route.odb HHD_ECO_REPORTS=$(PART_ECO_REPORTS) \
   HHD_ECO_VIEWS= HHD_ECO_SDC=$(PART_SDC) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M5 \
@@ -99,7 +103,7 @@ part-eco:
 	$(PART_ECO_ENV) HHD_ECO_STEP=measure HHD_ECO_CORNER=fast $(PNR_EXE) -threads $(PART_CORES) -exit $(PART_ECO_SCRIPT)
 	$(PART_ECO_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(PART_ECO_REPORTS)/5_eco_port_hold_drc.rpt \
 	HHD_ECO_SETUP_TARGET_PS=-1000 HHD_ECO_HOLD_KEEP_PS=0 HHD_ECO_HOLD_FLOOR_PS=-1000 HHD_ECO_PAD_SETUP_PS=0 \
-	HHD_ECO_INPUT_SETUP_TARGET_PS=10 HHD_ECO_INPUT_HOLD_KEEP_PS=5 \
+	HHD_ECO_INPUT_SETUP_TARGET_PS=40 HHD_ECO_INPUT_HOLD_KEEP_PS=5 \
 	$(PNR_EXE) -threads $(PART_CORES) -exit $(PART_ECO_SCRIPT)
 
 # Supply vias off the SRAM pin wires' line ends, then density fill, final
