@@ -85,8 +85,8 @@ GATE_STAGE_hhd_top  ?= route
 GATE_DEF_hhd_part   ?= $(PART_FINAL)/hhd_part.def
 GATE_DRC_hhd_part    = $(PART_WORK)/reports/asap7/hhd_part/base/5_route_drc.rpt
 GATE_DEF_hhd_top    ?= $(HHD_TOP_FINAL)/hhd_top.def
-# The top's routing ends in its routed ECO, whose last detailed route reports the markers left
-GATE_DRC_hhd_top     = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base/5_eco_final_drc.rpt
+# The top's routing ends in its routed ECO, whose flat step reports the markers left
+GATE_DRC_hhd_top     = $(HHD_TOP_WORK)/reports/asap7/hhd_top/base/5_eco_flat_drc.rpt
 GATE_LEFS_hhd_part   = $(KIT_LEFS)
 GATE_LEFS_hhd_top    = $(KIT_LEFS) build/hhd_top/views/hhd_part.lef
 GATE_LIBS_hhd_part   = $(KIT_SS_LIBS)

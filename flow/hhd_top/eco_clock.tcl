@@ -30,6 +30,31 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Route the nets of markers that the flow's route left again, each time
+# with another seed of the router's choices. Two read-data pins of a light
+# bank's SRAM kept three end-of-line markers on M5 through the route's own
+# finish in hhd_top run 56, where a second route of their two nets with seed 3
+# in a session of their own cleared them.
+set marker_report [file join $::env(HHD_ECO_REPORTS) 5_eco_route_markers.rpt]
+detailed_route -check_only -output_drc $marker_report -verbose 0
+set left [llength [regexp -all -inline {violation type} [read [open $marker_report]]]]
+for {set seed 1} {$left > 0 && $seed <= 8} {incr seed} {
+  set stream [open $marker_report]
+  set names [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $stream]]]
+  close $stream
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $marker_report -droute_end_iter 64 -verbose 1 -or_seed $seed
+  set left [llength [regexp -all -inline {violation type} [read [open $marker_report]]]]
+  puts "eco_clock: [llength $names] nets of the route's markers routed again with seed $seed, $left markers left"
+}
+
 # Time the routed top at SS on its extracted wires
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) slow
@@ -150,6 +175,126 @@ foreach line $left {
   puts "eco_clock: left $line"
 }
 puts "eco_clock: $sized clock buffer sizes raised, $inserted clock buffers added"
+
+# Balance the top's registers against the partitions' again on the routed
+# wires. The tree step balances them on the placement's estimates, where the
+# partitions' registers came out 15 ps earlier than the top's own once routed
+# (hhd_top run 55). The port budgets count from the top's mean register
+# arrival when the top is timed alone and from the partitions' when the
+# levels are timed flat, so on the port paths the two disagree by that gap.
+# The delay buffers of the tree step's chain change one at a time, the
+# change that leaves the least gap first, until it is within 2 ps.
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "eco_clock: no rising $clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+set stream [open $::env(HHD_PARTITION_LATENCY)]
+if {![regexp -line {^clock_latency_ps\s+([0-9.eE+-]+)\s*$} [read $stream] -> partition_insertion]} {
+  error "eco_clock: no clock_latency_ps in $::env(HHD_PARTITION_LATENCY)"
+}
+close $stream
+set partition_pins [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "hhd_part" ? "[$inst getName]/clk" : [continue]}
+}]
+proc balance_gap {} {
+  upvar partition_pins partition_pins partition_insertion partition_insertion
+  set partitions 0.0
+  foreach pin $partition_pins {
+    set partitions [expr {$partitions + [clock_arrival $pin clk] / [llength $partition_pins]}]
+  }
+  expr {[mean_clock_arrival clk slow] - $partitions - $partition_insertion}
+}
+set chain [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match clock_top_delay_* [$inst getName]] ? $inst : [continue]}
+}]]
+set gap [balance_gap]
+puts [format "eco_clock: top registers %.1f ps after the partitions' (insertion %.1f ps), %d delay buffers" \
+  $gap $partition_insertion [llength $chain]]
+# The chain feeds every register of the top's core tree and no partition, so
+# the spine driver's output stands for their mean while the chain alone
+# changes. Its input does not: a smaller buffer ahead of it arrives earlier
+# there and later after it.
+set probe_start [clock_arrival clock_spine/Y clk]
+set gap_start $gap
+proc chain_gap {} {
+  upvar probe_start probe_start gap_start gap_start
+  expr {$gap_start + [clock_arrival clock_spine/Y clk] - $probe_start}
+}
+
+# A top that comes more than 5 ps early gets one more delay buffer of the
+# chain's kind ahead of the spine driver, since every other size and Vt of the chain's
+# buffers is faster. Top run 57 came out with its registers 9.6 ps
+# ahead of the partitions'. The swaps below then take back the excess.
+set early_limit 5.0
+if {[llength $chain] && $gap < -$early_limit} {
+  set spine_input [[$block findInst clock_spine] findITerm A]
+  set feed [$spine_input getNet]
+  lassign [[$block findInst clock_spine] getLocation] spine_x spine_y
+  set name clock_top_delay_[llength $chain]
+  set inst [odb::dbInst_create $block [[lindex $chain 0] getMaster] $name]
+  $inst setLocation $spine_x [expr {$spine_y + round($dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_clock"]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $feed
+  set held [[$block findInst clock_spine] isDoNotTouch]
+  [$block findInst clock_spine] setDoNotTouch 0
+  $spine_input disconnect
+  $spine_input connect $output
+  [$block findInst clock_spine] setDoNotTouch $held
+  [$inst findITerm Y] connect $output
+  $inst setDoNotTouch 1
+  lappend chain $inst
+  set gap [chain_gap]
+  puts [format "eco_clock: %s added, top registers %.1f ps after the partitions'" $name $gap]
+}
+# Each step gives one delay buffer another size or Vt no wider than it has,
+# so that no cell moves: the wider sizes moved neighbours in hhd_top run 56
+# and left router markers that a second route did not clear
+set step_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8} {
+  foreach flavour {L SL} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+    if {$master ne "NULL"} {
+      lappend step_masters $master
+    }
+  }
+}
+set balanced 0
+while {[llength $chain] && abs($gap) > 2.0 && $balanced < 4 * [llength $chain]} {
+  # Try every other master no wider on each buffer and keep the change that
+  # brings the gap nearest zero
+  set best ""
+  foreach inst $chain {
+    set old [$inst getMaster]
+    foreach master $step_masters {
+      if {$master eq $old || [$master getWidth] > [$old getWidth]} continue
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      set trial [chain_gap]
+      $inst swapMaster $old
+      $inst setDoNotTouch 1
+      if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+        set best [list $inst $trial [$master getName]]
+      }
+    }
+  }
+  if {$best eq "" || abs([lindex $best 1]) >= abs($gap)} break
+  lassign $best inst gap master
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch 1
+  incr balanced
+  puts [format "eco_clock: %s to %s, top registers %.1f ps after the partitions'" [$inst getName] $master $gap]
+}
+if {$balanced} {
+  puts [format "eco_clock: %d delay buffers resized, top registers %.1f ps after the partitions'" $balanced [balance_gap]]
+}
 
 # Legalize only the changed cells, and reroute their nets
 set changed {}

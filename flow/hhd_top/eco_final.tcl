@@ -63,6 +63,9 @@ global_route -start_incremental
 # Trade hold buffers on paths from input ports
 set neighbours {}
 set traded 0
+# Read every path before any trade: a path object whose buffer a trade took
+# out stops the timer when it is read (hhd_top run 58)
+set tries {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $setup_aim] {
   set start [get_property $path startpoint]
   if {[llength [get_ports -quiet [get_full_name $start]]] == 0} continue
@@ -77,7 +80,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
       lappend cells [get_name $cell]
     }
   }
+  lappend tries $end_name $cells
+}
+foreach {end_name cells} $tries {
   foreach name [lreverse $cells] {
+    if {[$block findInst $name] eq "NULL"} continue
     set setup [get_property [get_pins $end_name] slack_max]
     if {$setup >= $setup_aim} break
     set inst [$block findInst $name]

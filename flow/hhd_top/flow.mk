@@ -37,7 +37,7 @@ HHD_TOP_FINAL      = $(HHD_TOP_WORK)/final
 HHD_TOP_LAYOUT_INPUTS = $(HHD_TOP_NETLIST) $(sort $(wildcard $(HHD_ROOT)/constraints/hhd_top*.sdc)) \
   $(HHD_ROOT)/constraints/derates.sdc $(HHD_TOP_VIEWS)/hhd_part.lef $(HHD_TOP_VIEWS)/hhd_part_slow.lib \
   $(HHD_TOP_VIEWS)/hhd_part_fast.lib $(HHD_TOP_VIEWS)/hhd_part_latency.txt \
-  $(sort $(filter-out $(addprefix $(HHD_TOP_SCRIPTS)/,eco_clock.tcl eco.tcl eco_port_hold.tcl eco_repair.tcl eco_final.tcl),$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
+  $(sort $(filter-out $(addprefix $(HHD_TOP_SCRIPTS)/,eco_clock.tcl eco.tcl eco_port_hold.tcl eco_repair.tcl eco_final.tcl eco_flat.tcl eco_named_pads.tcl),$(wildcard $(HHD_TOP_SCRIPTS)/*.tcl $(HHD_TOP_SCRIPTS)/*.mk))) \
   $(sort $(wildcard $(HHD_ROOT)/tools/pnr.mk $(HHD_ROOT)/tools/top_pnr.mk $(HHD_ROOT)/tools/hhd_top_*.tcl))
 $(eval $(call stamp_rule,hhd_top-layout,$(HHD_TOP_LAYOUT_INPUTS)))
 
@@ -116,10 +116,28 @@ HHD_TOP_ECO_ENV = HHD_ROOT=$(HHD_ROOT) HHD_ECO_DB=$(HHD_TOP_RESULTS)/5_route.odb
   HHD_ECO_VIEWS=$(HHD_TOP_VIEWS) HHD_ECO_SDC=$(HHD_ROOT)/constraints/hhd_top.flow.sdc \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 DONT_USE_CELLS='$(HHD_TOP_DONT_USE)' \
   HHD_ECO_INPUT_PORTS='upd* scan_in* rpt_ready'
+# The last step measures both levels flat, from each level's netlist and
+# extracted wires, and the top alone, in both modes at SS and FF
+HHD_TOP_FLAT = $(HHD_TOP_ECO_REPORTS)/flat
+HHD_TOP_FLAT_ENV = FLAT_TOP_NETLIST=$(HHD_TOP_FLAT)/hhd_top.v FLAT_TOP_SPEF=$(HHD_TOP_FLAT)/hhd_top.spef \
+  FLAT_PART_NETLIST=$(HHD_TOP_FLAT)/hhd_part.v FLAT_PART_SPEF=$(HHD_TOP_FLAT)/hhd_part.spef \
+  HHD_ECO_FLAT_LIST_PS=80 HHD_ECO_FLAT_CELL_HOLD_PS=20 HHD_ECO_FLAT_SETUP_AIM_PS=3 HHD_ECO_FLAT_HOLD_AIM_PS=3 HHD_ECO_FLAT_SWAP_HOLD_PS=5 \
+  HHD_ECO_FLAT_PAD_CELL=BUFx2_ASAP7_75t_L HHD_ECO_FLAT_PAD_SS_PS=17 HHD_ECO_FLAT_PAD_FF_PS=8 HHD_ECO_FLAT_PAD_COST_PS=27 \
+  HHD_ECO_FLAT_THIN_HOLD_PS=40 HHD_ECO_FLAT_REPEATER_SPAN_UM=60 HHD_ECO_FLAT_FORK_HOLD_PS=10
+HHD_TOP_FLAT_PASSES ?= 1 2 3 4 5
+define hhd_top_flat_stage
+	cp -p $(2) $(HHD_TOP_FLAT)/$(1).odb
+	STAGE_DB=$(HHD_TOP_FLAT)/$(1).odb STAGE_NETLIST=$(HHD_TOP_FLAT)/$(1).v $(LEVELS_STAGE_NETLIST) > $(HHD_TOP_FLAT)/$(1).log 2>&1
+	STAGE_DB=$(HHD_TOP_FLAT)/$(1).odb STAGE_SPEF=$(HHD_TOP_FLAT)/$(1).spef PLATFORM_DIR=$(LEVELS_KIT) \
+	  $(LEVELS_STAGE_PARASITICS) >> $(HHD_TOP_FLAT)/$(1).log 2>&1
+	grep -q "^stage-parasitics: wrote .* from the routed wires" $(HHD_TOP_FLAT)/$(1).log
+endef
 $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco_clock.tcl $(HHD_TOP_SCRIPTS)/eco.tcl \
-    $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl $(HHD_TOP_SCRIPTS)/eco_repair.tcl $(HHD_TOP_SCRIPTS)/eco_final.tcl
+    $(HHD_TOP_SCRIPTS)/eco_port_hold.tcl $(HHD_TOP_SCRIPTS)/eco_repair.tcl $(HHD_TOP_SCRIPTS)/eco_final.tcl \
+    $(HHD_TOP_SCRIPTS)/eco_flat.tcl $(HHD_ROOT)/scripts/flat_design.tcl
 	cp -p $(HHD_TOP_RESULTS)/5_route_before_eco.odb $(HHD_TOP_RESULTS)/5_route.odb
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_clock_drc.rpt HHD_ECO_CLOCK_SLEW_AIM_PS=31 \
+	HHD_PARTITION_LATENCY=$(HHD_TOP_VIEWS)/hhd_part_latency.txt \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_clock.tcl
 	$(HHD_TOP_ECO_ENV) HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_drc.rpt HHD_ECO_SPAN_UM=140 \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco.tcl
@@ -137,6 +155,42 @@ $(HHD_TOP_ECO): $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_SCRIPTS)/eco_clock.tcl 
 	HHD_ECO_FUNC_SDC=$(HHD_ROOT)/constraints/hhd_top.func.sdc HHD_ECO_FINAL_SETUP_PS=10 HHD_ECO_FINAL_HOLD_PS=3 \
 	HHD_ECO_FINAL_SKEW_LEAD_PS=20 HHD_ECO_FINAL_SKEW_BUFFER=BUFx4_ASAP7_75t_L \
 	$(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_final.tcl
+	$(MAKE) --no-print-directory $(LEVELS_SEQ_LIBS)
+	rm -rf $(HHD_TOP_FLAT) $(HHD_TOP_ECO_REPORTS)/eco_flat*
+	mkdir -p $(HHD_TOP_FLAT)
+	cp $(HHD_TOP_ECO_REPORTS)/5_eco_final_drc.rpt $(HHD_TOP_ECO_REPORTS)/5_eco_flat_drc.rpt
+	$(call hhd_top_flat_stage,hhd_part,$(PART_RESULTS)/6_final.odb)
+	for pass in $(HHD_TOP_FLAT_PASSES); do \
+	  echo "eco_flat: pass $$pass"; \
+	  cp -p $(HHD_TOP_RESULTS)/5_route.odb $(HHD_TOP_FLAT)/hhd_top.odb; \
+	  STAGE_DB=$(HHD_TOP_FLAT)/hhd_top.odb STAGE_NETLIST=$(HHD_TOP_FLAT)/hhd_top.v $(LEVELS_STAGE_NETLIST) \
+	    > $(HHD_TOP_FLAT)/hhd_top.log 2>&1; \
+	  STAGE_DB=$(HHD_TOP_FLAT)/hhd_top.odb STAGE_SPEF=$(HHD_TOP_FLAT)/hhd_top.spef PLATFORM_DIR=$(LEVELS_KIT) \
+	    $(LEVELS_STAGE_PARASITICS) >> $(HHD_TOP_FLAT)/hhd_top.log 2>&1; \
+	  grep -q "^stage-parasitics: wrote .* from the routed wires" $(HHD_TOP_FLAT)/hhd_top.log || \
+	    { echo "eco_flat: the top was not extracted (log $(HHD_TOP_FLAT)/hhd_top.log)"; exit 1; }; \
+	  pids=""; \
+	  for view in flat top; do \
+	    for session in func_SS func_FF shift_SS shift_FF; do \
+	      case $$session in *_SS) libs="$(call levels_libs,SS)" ;; *) libs="$(call levels_libs,FF)" ;; esac; \
+	      $(HHD_TOP_ECO_ENV) $(HHD_TOP_FLAT_ENV) HHD_ECO_STEP=measure HHD_ECO_VIEW=$$view HHD_ECO_SESSION=$$session \
+	      FLAT_LIBS="$$libs" $(PNR_EXE) -threads 2 -exit $(HHD_TOP_SCRIPTS)/eco_flat.tcl \
+	        > $(HHD_TOP_FLAT)/measure_$${view}_$$session.log 2>&1 & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	  failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	  grep -h "^eco_flat:" $(HHD_TOP_FLAT)/measure_*.log; \
+	  [ $$failed = 0 ] || { echo "eco_flat: a measure session failed (logs in $(HHD_TOP_FLAT))"; exit 1; }; \
+	  $(HHD_TOP_ECO_ENV) $(HHD_TOP_FLAT_ENV) HHD_ECO_STEP=edit HHD_ECO_DRC=$(HHD_TOP_ECO_REPORTS)/5_eco_flat_drc.rpt \
+	  $(PNR_EXE) -threads $(HHD_TOP_CORES) -exit $(HHD_TOP_SCRIPTS)/eco_flat.tcl > $(HHD_TOP_FLAT)/edit_$$pass.log 2>&1 || \
+	    { tail -n 20 $(HHD_TOP_FLAT)/edit_$$pass.log; exit 1; }; \
+	  cp $(HHD_TOP_ECO_REPORTS)/eco_flat.edit $(HHD_TOP_FLAT)/edit_$$pass.txt; \
+	  grep -h "^eco_flat:" $(HHD_TOP_FLAT)/edit_$$pass.log; \
+	  if grep -q "^eco_flat: no change" $(HHD_TOP_FLAT)/edit_$$pass.log; then break; fi; \
+	  [ $$pass != $(lastword $(HHD_TOP_FLAT_PASSES)) ] || \
+	    echo "eco_flat: the last pass changed the layout, which only the flat timing check measures now"; \
+	done
 	touch $@
 
 # Density fill, final report, DEF and the GDS merged with the partitions' own
