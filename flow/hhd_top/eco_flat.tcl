@@ -250,16 +250,11 @@ if {$step eq "measure"} {
     # through the buffer
     foreach cell $buffers {
       set out [get_pins -of_objects [get_cells $cell] -filter "direction == output"]
-      set limit ""
-      set limit_hold 1e6
-      foreach end [get_fanout -from $out -endpoints_only] {
-        if {[catch {get_property $end slack_min} hold] || ![string is double -strict $hold]} continue
-        if {$hold < $limit_hold} {
-          set limit $end
-          set limit_hold $hold
-        }
-      }
-      if {$limit eq "" || [string match u_part*/*/* [get_full_name $limit]]} continue
+      set worst [find_timing_paths -path_delay min -through $out]
+      if {![llength $worst]} continue
+      set limit [get_property [lindex $worst 0] endpoint]
+      set limit_hold [get_property [lindex $worst 0] slack]
+      if {[string match u_part*/*/* [get_full_name $limit]]} continue
       set through [worst_slack_of max [list -through $out -to $limit]]
       puts $stream [list limit $cell [get_full_name $limit] [format %.2f $limit_hold] \
         [format %.2f [get_property $limit slack_max]] $through]
