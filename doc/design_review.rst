@@ -10,9 +10,10 @@ review, and S1 to S3 from a second review of the revised plan. W1 to W13
 come from the review of the report walk, which was added later to close S2.
 V1 to V3 are faults that the project's own simulations found later in the
 design. F1 to F3 come from the review of the floorplan revision that moved
-the partitions' center-bound pins to their east edge. The
-specification carries the fixes. A case is closed when the runs and checks
-that cover it pass, and the last column says what is still open.
+the partitions' center-bound pins to their east edge. G1 and G2 come from
+the change to six heavy ways and from the flat step of the top's routed
+ECO. The specification carries the fixes. A case is closed when the runs
+and checks that cover it pass, and the last column says what is still open.
 
 Bench runs are the testbench's runs in the design's run list (``workload``,
 ``core_reset``, ``axi_reset``, ``light_bypass``, ``deep_half``, ``reports``,
@@ -177,7 +178,8 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        +3.45 ps at worst, on ``upd*`` and the report links. Run 14 missed
        setup at func SS by 35.0 ps on the partitions' scan_out paths, which
        carried surplus hold buffers; the routed ECO of run 15 took them off
-       (``hhd_top`` run 15 record). Block skew passes.
+       (``hhd_top`` run 15 record). Block skew passes. Flat timing missed
+       again on ``hhd_top`` run 54, which case G2 records.
    * - S1
      - A light request to a stale word w writes its count at edge 7. A
        sweep write to w, chosen at edge 6 while w still looked stale, lands
@@ -444,7 +446,7 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        and the partition's root buffer and the top's last trunk buffer sit
        beside the pin.
      - ``make part-trunks`` and ``make hhd_top-trunks`` on ``hhd_part``
-       run 30 and ``hhd_top`` run 44: both pass (M4 33.3 um and 128.6 um in
+       run 33 and ``hhd_top`` run 64: both pass (M4 51.7 um and 162.4 um in
        all, pin landings only)
      - Closed by the runs.
    * - F3
@@ -452,36 +454,84 @@ Bench runs are the testbench's runs in the design's run list (``workload``,
        light request path still gave the outline of the seven-way netlist
        at 143.64 um, the macro x of 29.808 k and south-edge pins.
      - Low
-     - The tables and text give the outline of ``hhd_part`` run 30
-       (217.728 x 157.140 um, slices of 31.104 um) and the east-edge pins.
+     - The tables and text give the outline as built, now that of
+       ``hhd_part`` run 33 (202.176 x 146.340 um, slices of 33.696 um), and
+       the east-edge pins.
      - The floorplan check on the placed partition (pin sides, macro
-       orientation, utilization 64.2%)
+       orientation, utilization 64.4% in ``hhd_part`` run 33)
      - Fixed in the plan.
+   * - G1
+     - At seven heavy ways the partition's outline came to 217.728 x
+       157.140 um (34,214 um2, ``hhd_part`` run 30) and the die to
+       1,062.720 x 177.120 um (188,229 um2, ``hhd_top`` run 54), past the
+       die-area goals of 29,860 um2 a partition and 159,600 um2 for the
+       block.
+     - Medium
+     - ``HEAVY_WAYS`` is 6, the planned value, so a partition holds 24 SRAMs
+       and the block 112. The outline step's cell growth went from 1.255 to
+       1.25, because 1.255 gave 29,966 um2 at six ways (``hhd_part`` run 31).
+     - Sign-off's goals check at both levels
+     - The partition passes (29,586 um2, ``hhd_part`` run 33). The
+       block's die, 165,974 um2 in ``hhd_top`` run 64, is over its goal and
+       is listed in ``signoff/pending`` with its cause.
+   * - G2
+     - Port paths timed at each level alone met, while flat timing across
+       the levels missed. On ``hhd_top`` run 54 with ``hhd_part`` run 30,
+       sign-off's flat check (``make levels-flat-timing``) read setup
+       -14.84 ps from ``scan_in[5]`` into ``u_part0`` and hold -2.89 ps from
+       ``upd2_valid`` into ``u_part2`` at SS, and the same sessions on the
+       flow's own layouts read -10.48 ps and -5.99 ps. Timed alone, the top
+       counts its port budgets from a register of its own tree. Timed flat,
+       the reference register lies in a partition on a branch of its own,
+       and no step of the routed ECO timed that view.
+     - High
+     - The last step of the top's routed ECO (``flow/hhd_top/eco_flat.tcl``)
+       times every port and every end of the top flat and alone, in both
+       modes at SS and FF. It takes hold buffers off, pads ends, thins out
+       repeaters and swaps LVT cells to SLVT until an edit changes nothing.
+       The ECO's first step balances the top's registers against the
+       partitions' again on the routed wires.
+     - ``make levels-flat-timing-layout`` in CI on the flow's own layouts,
+       and ``make levels-flat-timing`` on sign-off's netlists and
+       extraction, both modes at SS and FF
+     - On ``hhd_part`` run 33 and ``hhd_top`` run 64 the layout check
+       passes in every session (func SS setup +13.25 ps, hold +0.93 ps).
+       ``make levels-flat-timing`` on sign-off's outputs misses: setup
+       -3.01 ps at SS, hold -4.43 ps at FF. Open.
 
 What was run and what was not:
 
 - The bench runs execute on the RTL in CI, through the sign-off command's
   bench group, and in every whole sign-off run. Sign-off's gate-level
   simulation runs the same bench runs on the synthesized and routed
-  netlists from zeros, ones and three random initial states; since
-  ``f4b5c93`` they pass at both levels (``hhd_part`` run 30, ``hhd_top``
-  run 44).
-- The four-state simulation passes on the RTL and the synthesized netlists,
-  not run on a layout netlist (``hhd_part`` run 30, ``hhd_top`` run 44).
+  netlists from all ones and from three random initial states. They pass at
+  both levels (``hhd_part`` run 33 and ``hhd_top`` run 64).
+- The four-state simulation passes on the RTL and on the synthesized
+  netlists of both levels. It was not run on a layout netlist.
 - The scan shift simulation passes on every chain of both routed levels
-  (``hhd_part`` run 30, ``hhd_top`` run 44).
-- Sign-off ran whole on both levels of the east-edge floorplan: ``hhd_part``
-  run 30 is open on its area goal alone; ``hhd_top`` run 44 is given in
-  ``runs/hhd_part-placement-11.rst`` and ``signoff/pending``.
-- Flat timing, block skew, the IR split and the flat IR analysis ran on
-  those layouts. Flat timing passes (+1.52 ps at SS); block skew passes
-  (59.7 ps at FF); the flat IR analysis passes on both rails; the IR split
-  fails on sign-off's partition terminals (a ``tool:`` row).
+  (``hhd_part`` run 33, ``hhd_top`` run 64).
+- Sign-off ran whole on both levels. ``hhd_part`` run 33 passes. The top
+  (``hhd_top`` run 64) fails on slack, with setup -0.5 ps at SS
+  (``rpt_ready`` into the report merge's spare valid flag) and hold -0.6 ps
+  at FF (the bridge to the first register link stage), and on the port
+  register skew of ``axi_clk`` (73.4 ps against 71.4 ps). Its IR check
+  stopped, because the supply points in its configuration lie on no strap
+  of this grid, and its die-area goal is open.
+- Flat timing on the flow's own layouts passes in every session. Flat
+  timing on sign-off's netlists misses (setup -3.01 ps at SS, hold
+  -4.43 ps at FF), and block skew is 120.25 ps at SS against 120 ps. The IR
+  split and the flat IR analysis were not run on these layouts.
+- The project's transition check passes at both levels, at SS, TT and FF
+  in both modes, and so does the M4 spacing check at the SRAMs (``hhd_part``
+  run 33, ``hhd_top`` run 64). SLVT cells are 14.6% of the placed
+  partition's cells (``hhd_part`` run 33).
 - In CI the flow gate (``scripts/flow_gate.tcl``) holds each routed level
   to its constraints, macros, supply connections, routing and slack at SS.
   A miss that ``signoff/pending`` lists does not fail it. In functional
-  mode it read setup +10.6 ps and hold +4.6 ps on ``hhd_top`` run 44, and
-  +1.5 ps and +7.5 ps on ``hhd_part`` run 30, and listed nothing.
+  mode it read setup +9.9 ps and hold +4.4 ps on ``hhd_part`` run 33 and
+  passed. On ``hhd_top`` run 64 it read setup -0.5 ps on the same path as
+  sign-off and hold +3.5 ps, and it fails, because ``signoff/pending`` does
+  not list the miss.
 
 Smaller points were also taken into the plan. The W2 budget counts the
 macro's clock-to-output in place of a flop's (714 - 20 - 40 - 259 = 395 ps).

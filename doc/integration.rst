@@ -5,28 +5,32 @@ wukari-hhd integration notes
 wukari-hhd (``hhd_top``) is a hard block on ASAP7 that counts the flows of one
 ingress pipe at 1.40 GHz. It contains four instances of the heavy partition
 ``hhd_part``, the two light rows, the report merge and the AXI4-Lite bridge,
-with 128 two-port SRAMs in all, and runs from one supply pair. It takes four
-updates a cycle on its north edge, sends reports from the middle of its south
-edge and is programmed over AXI4-Lite at its west end. What the ports and
-registers do is given in the wukari-hhd interface guide.
+with 112 two-port SRAMs in all (24 in each partition and 16 in the light
+rows), and runs from one supply pair. It takes four updates a cycle on its
+north edge, sends reports from the middle of its south edge and is
+programmed over AXI4-Lite at its west end. What the ports and registers do
+is given in the wukari-hhd interface guide.
 
 The floorplan, grid, clock, power and timing figures below come from the
-layouts and sign-off runs of ``hhd_part`` run 30 and ``hhd_top`` run 44,
-which were built at ``9ff0be9`` from the RTL frozen at ``dca838d``, the top
-laid out again with the grid and routed ECO of ``822ffb1``, unless a row
-names another run. The analyses across the levels (flat timing, skew and flat
-IR drop) were run on the same layouts. The top's placement holds its center with the halos and anchors of
-the wukari-hhd specification (Floorplan).
-Slack and clock figures at SS include the end-of-life derate and 5% OCV.
-Figures that depend on the SRAM rest on its typical-only view and are
-estimates. The top's sign-off (``hhd_top`` run 44) meets setup, hold, the
-maximum transition on data and clock nets and its mutant score, and flat
-timing across the levels meets setup and hold. The block is still not
-signed off, because both outlines are over their area goals (see Open
-items).
-Sign-off's IR figure for the top at the partitions is over its share, but it
-measures sign-off's own model. The flat analysis that stands in for it meets
-both rails at the partition landings.
+layouts of record, ``hhd_part`` run 33 and ``hhd_top`` run 64, and from
+their sign-off runs, unless a row names another run. Both layouts were built
+at the commit of record from the RTL frozen at six heavy ways (wukari-hhd
+specification, RTL freeze). Flat timing across the levels was run on the
+same layouts. The top's placement
+holds its center with the halos and anchors of the wukari-hhd specification
+(Floorplan). Slack and clock figures at SS include the end-of-life derate and
+5% OCV. Figures that depend on the SRAM rest on its typical-only view and are
+estimates.
+
+The partition's sign-off (``hhd_part`` run 33) passes every check, its
+die-area goal included. The top's sign-off (``hhd_top`` run 64) is open on
+slack and on the port register skew of ``axi_clk``, each by less than
+2.1 ps, on the IR figures at its partition terminals and on its die-area
+goal (Open items). Flat timing across the levels on the flow's own layouts
+meets setup and hold in both modes at SS and FF, and on sign-off's netlists
+and extraction it misses by up to 4.43 ps. The skew across the block is
+0.25 ps over its limit at SS. The flat IR analysis was not run on these
+layouts. The block is not signed off.
 
 
 Outline and placement
@@ -40,19 +44,19 @@ Outline and placement
      - Value
      - Source
    * - Die of ``hhd_top``
-     - 1,062.720 x 177.120 um (188,229 um2, 6.00:1), core equal to the die
-     - routed DEF, ``hhd_top`` run 43
+     - 997.920 x 166.320 um (165,974 um2, 6.00:1), core equal to the die
+     - routed DEF, ``hhd_top`` run 64
    * - Area goal of the block
      - at most 159,600 um2, missed (see Open items)
      - block limits
    * - Partition ``hhd_part``
-     - 217.728 x 157.140 um (34,214 um2), goal at most 29,860 um2, missed
-     - partition LEF, ``hhd_part`` run 30
+     - 202.176 x 146.340 um (29,586 um2), goal at most 29,860 um2, met
+     - partition LEF, ``hhd_part`` run 33
    * - Partitions in the block, lower left corners (um)
-     - ``u_part0`` (6.480, 11.904) and ``u_part1`` (232.848, 11.904) in R0,
-       ``u_part2`` (616.488, 11.904) and ``u_part3`` (842.856, 11.904)
+     - ``u_part0`` (6.480, 11.904) and ``u_part1`` (217.296, 11.904) in R0,
+       ``u_part2`` (582.792, 11.904) and ``u_part3`` (793.608, 11.904)
        mirrored (MY)
-     - routed DEF, ``hhd_top`` run 43
+     - routed DEF, ``hhd_top`` run 64
    * - Signal layers
      - M1 to M7
      - layout settings
@@ -83,7 +87,7 @@ Pins
 Every signal pin lies on the die edge and reaches 0.084 um into the block,
 on M5 on the north and south edges and on M4 on the west edge. The east edge
 has no signal pin. The spans are pin centers from the die's lower left
-corner, read from the routed DEF of ``hhd_top`` run 43.
+corner, read from the routed DEF of ``hhd_top`` run 64.
 
 North edge, M5:
 
@@ -96,16 +100,16 @@ North edge, M5:
      - x (um)
    * - ``upd0_valid``, ``upd0_key[63:0]``
      - 65
-     - 15.276 to 29.484
+     - 15.852 to 29.868
    * - ``upd1_valid``, ``upd1_key[63:0]``
      - 65
-     - 241.644 to 255.948
+     - 226.668 to 240.684
    * - ``upd2_valid``, ``upd2_key[63:0]``
      - 65
-     - 811.116 to 825.324
+     - 761.580 to 775.596
    * - ``upd3_valid``, ``upd3_key[63:0]``
      - 65
-     - 1,037.484 to 1,051.692
+     - 972.396 to 986.412
 
 Each lane lies within 2 um of its partition's update pins, in lane order from
 west to east. The lanes of ``u_part2`` and ``u_part3`` are mirrored, with
@@ -128,37 +132,34 @@ South edge, M5:
      - 86.412
    * - ``scan_in[7:0]``, ``scan_out[7:0]`` (``u_part0``)
      - 16
-     - 223.596 to 225.036
+     - 207.852 to 209.292
    * - ``scan_in[15:8]``, ``scan_out[15:8]`` (``u_part1``)
      - 16
-     - 449.676 to 451.404
-   * - ``scan_in[37:32]``
-     - 6
-     - 451.500 to 451.980
-   * - ``test_mode``, ``scan_en``
-     - 2
-     - 498.540 and 498.636
+     - 418.668 to 420.108
+   * - ``scan_in[42:32]``
+     - 11
+     - 420.204 to 421.164
    * - ``rst_n``
      - 1
-     - 499.020
+     - 427.404
+   * - ``test_mode``, ``scan_en``
+     - 2
+     - 469.548 and 469.644
    * - ``scan_out[42:32]``
      - 11
-     - 513.228 to 541.356
+     - 484.236 to 512.940
    * - ``clk``
      - 1
-     - 533.100
+     - 500.652
    * - ``rpt_valid``, ``rpt_ready``, ``rpt_data[95:0]``
      - 98
-     - 548.844 to 575.820
-   * - ``scan_in[42:38]``
-     - 5
-     - 615.372 to 615.756
+     - 517.740 to 551.820
    * - ``scan_in[23:16]``, ``scan_out[23:16]`` (``u_part2``)
      - 16
-     - 615.852 to 617.292
+     - 582.156 to 583.596
    * - ``scan_in[31:24]``, ``scan_out[31:24]`` (``u_part3``)
      - 16
-     - 842.220 to 843.660
+     - 792.972 to 794.412
 
 ``clk`` stands among the top's scan outputs, between ``scan_out[34]`` and
 ``scan_out[42]``. The scan ports of each partition stand below the edge that
@@ -175,10 +176,10 @@ West edge, M4:
      - y (um)
    * - ``axi_clk``, ``axi_rst_n`` and the AXI4-Lite ports in use
      - 112
-     - 0.780 to 11.436 (``axi_clk`` at 4.620)
+     - 0.780 to 11.436 (``axi_clk`` at 4.524)
    * - ``s_axi_wstrb[3:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
      - 8
-     - 175.404 to 176.268
+     - 164.652 to 165.516
 
 The eight inputs at the north end of the west edge are not read (the
 interface guide ignores the write strobes and address bits [1:0]), so you
@@ -206,12 +207,12 @@ uncertainty of every path between the two clocks.
      - Scan shift
      - Uncertainty
    * - ``clk``
-     - south edge, x = 542.796 um
+     - south edge, x = 500.652 um
      - 714 ps (1.40 GHz)
      - 10 ns
      - 20 ps setup, 8 ps hold
    * - ``axi_clk``
-     - west edge, y = 6.828 um
+     - west edge, y = 4.524 um
      - 1,428 ps (700 MHz)
      - 10 ns
      - 20 ps setup, 8 ps hold, and 50 ps setup and 38 ps hold on paths
@@ -233,42 +234,59 @@ which is also the reference register of the port budgets.
      - FF
      - Source
    * - ``clk``, port to the reference register
-     - 628.1
-     - 451.6
-     - 362.8
-     - sign-off, ``hhd_top`` run 44
+     - 633.6
+     - 455.1
+     - 365.6
+     - sign-off, ``hhd_top`` run 64
    * - ``axi_clk``, port to the reference register
-     - 633.7
-     - 449.6
-     - 355.3
-     - sign-off, ``hhd_top`` run 44
+     - 630.4
+     - 450.8
+     - 359.4
+     - sign-off, ``hhd_top`` run 64
+   * - ``clk``, port to the mean arrival at the block's registers
+     - 612.2
+     - not run
+     - 361.9
+     - flat timing of the flow's layouts, ``hhd_top`` run 64
+   * - ``axi_clk``, port to the mean arrival at the block's registers
+     - 621.2
+     - not run
+     - 349.3
+     - flat timing of the flow's layouts, ``hhd_top`` run 64
    * - Partition, its ``clk`` pin to the mean arrival at its registers
-     - 352.0
+     - 336.3
      -
      -
-     - partition views, ``hhd_part`` run 30
+     - partition views, ``hhd_part`` run 33
    * - Partition alone, its ``clk`` port to the mean arrival
-     - 356.1
-     - 261.5
-     - 214.4
-     - sign-off, ``hhd_part`` run 30
+     - 340.9
+     - 249.4
+     - 204.0
+     - sign-off, ``hhd_part`` run 33
 
-The port budgets count from the reference register's arrival (Port budgets),
-so your registers that exchange data with the block must see each clock at
-that time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than
-to those registers by the block's insertion delay, 628.1 ps (``clk``) and
-633.7 ps (``axi_clk``) at SS. Note that the two figures differ by 5.6 ps,
-so delivering each clock that early uses 5.6 ps of the 30 ps allowed
-between the ports. The partition's own insertion delay is what the block's
-top balances its tree against. It matters to you only if you place the
-partition from its own views. The partition's sign-off reads 4.1 ps
-more, because it drives ``clk`` from a BUFx4 and extracts with its own via
-resistances.
+Sign-off times the top alone and takes the arrival at its reference
+register. Flat timing of the flow's own layouts (``make
+levels-flat-timing-layout``) times SS and FF only, and takes the mean over
+the registers of both levels, from which flat timing counts the port
+budgets.
 
-The skew across the block (limit 120 ps) and in each partition (limit 60 ps),
-measured flat by ``make levels-skew`` on ``hhd_part`` run 30 and ``hhd_top``
-run 44, is 41.6 ps across the block and 22.5 ps in each partition at SS, and
-59.7 ps across the block and 18.4 ps in each partition at FF.
+The port budgets count from the mean register arrival (Port budgets), so
+your registers that exchange data with the block must see each clock at that
+time. Deliver ``clk`` and ``axi_clk`` to the block's ports earlier than to
+those registers by the block's insertion delay, 612.2 ps (``clk``) and
+621.2 ps (``axi_clk``) at SS. Note that the two figures differ by 9.0 ps, so
+delivering each clock that early uses 9.0 ps of the 30 ps allowed between
+the ports. The partition's own insertion delay is what the block's top
+balances its tree against. It matters to you only if you place the partition
+from its own views. The partition's sign-off reads 4.6 ps more, because it
+drives ``clk`` from a BUFx4 and extracts with its own via resistances.
+
+The partition's sign-off measures 36.4 ps of skew in the partition alone
+(limit 60 ps). Measured flat by ``make levels-skew`` on sign-off's outputs,
+the skew across the block is 120.25 ps at SS, 0.25 ps over its limit of
+120 ps, from ``u_channel3.part_cfg_req_wdata[18]`` at 610.20 ps to
+``u_link_stage0.bridge_rdata[10]`` at 730.45 ps, and 81.47 ps at FF. Each
+partition instance reads 36.41 ps at SS.
 
 
 Resets
@@ -347,19 +365,45 @@ the clock ports included, is driven by a ``BUFx4_ASAP7_75t_L`` and that each
 output drives 5 fF, so place your port registers or buffers close to the
 pins.
 
-In sign-off (``hhd_top`` run 44) the top meets setup in functional mode with
-+10.6 ps at SS and in shift mode with +408.5 ps. It meets hold with +4.6 ps
-at SS and +0.5 ps at FF, in functional and shift mode.
+In the top's sign-off (``hhd_top`` run 64) the slack check passed every
+item but setup in functional mode at SS and hold at FF in both modes, which
+miss by less than 1 ps (Open items). Setup in shift mode at SS has
++178.5 ps.
 
-Flat timing across the levels (``make levels-flat-timing``) on ``hhd_part``
-run 30 and ``hhd_top`` run 44 meets setup and hold in both modes: setup
-+1.52 ps at SS in functional mode (``rpt_ready`` into the report merge) and
-+71.3 ps in shift mode, hold +4.6 ps at SS and +4.1 ps at FF. Flat timing
-reads output hold lower than the top's own analysis where an output's
-reference register lies in a partition, so the routed ECO puts a hold buffer
-ahead of each output that would fall short, and takes one off the outputs
-that it leaves short of setup (``runs/hhd_top-24-crossings.rst`` and
-``runs/hhd_part-placement-11.rst``).
+Flat timing across the levels on the flow's own layouts (``make
+levels-flat-timing-layout``, which CI runs) meets setup and hold in both
+modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Session
+     - Worst setup slack
+     - Worst hold slack
+   * - Functional, SS
+     - +13.25 ps (``rpt_ready`` into the report merge's spare valid flag)
+     - +0.93 ps (``rpt_ready`` into a clock gate of the report merge)
+   * - Functional, FF
+     - +188.66 ps
+     - +3.90 ps
+   * - Scan shift, SS
+     - +100.87 ps
+     - +0.93 ps
+   * - Scan shift, FF
+     - +396.82 ps
+     - +3.90 ps
+
+Flat timing on sign-off's netlists and extraction (``make
+levels-flat-timing``) misses on these layouts: setup -3.01 ps at SS from
+``rpt_ready`` into the report merge's ``spare_valid`` and hold -4.43 ps at
+FF on the output ``rpt_data[13]``. Shift mode at SS passes (setup
++84.99 ps, hold +3.51 ps). Timed alone, the top
+counts its port budgets from a register of its own tree, and timed flat,
+from the mean arrival over both levels, so the two can read one port path
+differently. The last step of the top's routed ECO therefore times every
+port and every end of the top in both views, in both modes at SS and FF,
+and edits the top where both views allow (``runs/hhd_top-55-six-ways.rst``).
 
 
 Power
@@ -368,12 +412,11 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V at SS and
 0.70 V at TT. You feed it through bumps on its M9 straps. Each supply's M9
 straps stand in groups of four (1.6 um wide at a 4.0 um pitch), one group
-every 42.40 um across the die, and the M8 straps (2.0 um) run east to west
+every 41.44 um across the die, and the M8 straps (2.0 um) run east to west
 with one of each supply every 6.0 um. The bump rows stand 43.2 um apart.
 Below them, the top's own cells are fed by M5 strap pairs every 5.4 um, as in
-the partitions. The grid step writes the bump positions below (``hhd_top``
-run 44), and the top's sign-off takes its supply points from a copy of them
-in its configuration.
+the partitions. The grid step of ``hhd_top`` run 64 writes the bump
+positions below.
 
 .. list-table::
    :header-rows: 1
@@ -384,25 +427,25 @@ in its configuration.
      - Columns, x of the group's center (um)
      - Rows, y (um)
    * - ``VDD``
-     - 100
-     - 25, from 32.36 to 1,049.96, every 42.40
-     - 12.96, 56.16, 99.36, 142.56
+     - 96
+     - 24, from 31.96 to 985.08, every 41.44
+     - 7.56, 50.76, 93.96, 137.16
    * - ``VSS``
-     - 100
-     - 25, from 11.16 to 1,028.76, every 42.40
-     - 34.56, 77.76, 120.96, 164.16
+     - 96
+     - 24, from 11.24 to 964.36, every 41.44
+     - 29.16, 72.36, 115.56, 158.76
 
 Each bump is written as the points where its group's straps cross the same
-supply's M8 straps under a 16 um pad (1,000 points on ``VDD`` and 1,100 on
-``VSS``), and sign-off feeds it at those points. The outer rows lie 12.96 um
-inside the south and north edges, so their pads stay inside the die. The
-pads of the end columns stay inside the west and east edges as well, 3.16 um
-from the west edge (``VSS``) and 4.76 um from the east edge (``VDD``). If your bumps
-stand anywhere else, the IR analysis must be run again with your positions.
+supply's M8 straps under a 16 um pad (960 points on ``VDD`` and 864 on
+``VSS``). The outer rows lie 7.56 um inside the south and north edges, so
+the pads of those rows reach 0.44 um past the die edge. The pads of the end
+columns stay inside the west and east edges, 3.24 um from the west edge
+(``VSS``) and 4.84 um from the east edge (``VDD``). If your bumps stand
+anywhere else, the IR analysis must be run again with your positions.
 
 The current below is the power of the testbench's full-load workload (four
 updates a cycle) at TT, divided by 0.70 V. Sign-off counts each SRAM at the
-power of its Liberty view alone, about 2.7 mW for a way SRAM in this
+power of its Liberty view alone, about 2.8 mW for a way SRAM in this
 workload, which is above the 1.8 mW of the specification's estimate, so the
 figures are estimates on the safe side.
 
@@ -415,21 +458,17 @@ figures are estimates on the safe side.
      - Current a rail
      - Source
    * - Each of the four partitions
-     - 140.9 mW
-     - 201.3 mA
-     - sign-off, ``hhd_part`` run 30
-   * - The top's 16 light-bank SRAMs
-     - 23.4 mW
-     - 33.4 mA
-     - sign-off, ``hhd_top`` run 44
-   * - The top's own cells
-     - 35.9 mW
-     - 51.3 mA
-     - sign-off, ``hhd_top`` run 44
+     - 125.3 mW
+     - 178.9 mA
+     - sign-off, ``hhd_part`` run 33
+   * - The top's 16 light-bank SRAMs and its own cells
+     - 65.3 mW
+     - 93.3 mA
+     - sign-off, ``hhd_top`` run 64
    * - Block
-     - 622.8 mW
-     - 890 mA, on average 8.9 mA a bump on each supply
-     - sign-off, ``hhd_top`` run 44, and ``make levels-ir-flat``
+     - 566.3 mW
+     - 809 mA, on average 8.4 mA a bump on each supply
+     - sign-off, ``hhd_top`` run 64
 
 The specification allows the block 2.5% of static IR drop on each rail and
 shares it between the levels, 1.0% in the partition and 1.5% at the top,
@@ -454,40 +493,29 @@ and gives each cell the power of its level's sign-off run.
      - Source
    * - Partition, its own cells from its pins
      - 1.0%
-     - 0.54% (3.81 mV)
-     - 0.62% (4.34 mV)
-     - sign-off, ``hhd_part`` run 30
-   * - Top, its own cells
+     - 0.94% (6.59 mV)
+     - 0.71% (4.94 mV)
+     - sign-off, ``hhd_part`` run 33
+   * - Top, its own cells and at its landings on the partitions
      - 1.5%
-     - 1.13% (7.94 mV)
-     - 0.94% (6.56 mV)
-     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
+     - not run
+     - not run
+     - ``make levels-ir-flat``
    * - Top, at sign-off's partition terminals
      - 1.5%
-     - 2.73% (19.1 mV)
-     - 2.55% (17.8 mV)
-     - sign-off's IR check of ``hhd_top`` run 44
-   * - Top, at its landings on the partitions
-     - 1.5%
-     - 1.16% (8.14 mV)
-     - 1.05% (7.37 mV)
-     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
-   * - Both levels, sum of the sign-off figures
+     - not run
+     - not run
+     - sign-off's IR check of ``hhd_top`` run 64
+   * - Both levels
      - 2.5%
-     - 3.28%
-     - 3.17%
-     - ``make levels-ir``, ``hhd_part`` run 30 and ``hhd_top`` run 44
-   * - Both levels, at the partition cells
-     - 2.5%
-     - 1.62% (11.32 mV)
-     - 1.49% (10.41 mV)
-     - flat analysis, ``hhd_part`` run 30 and ``hhd_top`` run 44
+     - not run
+     - not run
+     - ``make levels-ir`` and ``make levels-ir-flat``
 
-Every figure of the flat analysis is within its share. The worst ``VDD``
-points lie at the north-west corner of ``u_part0``, the farthest from a bump.
-The figures at sign-off's partition terminals are over the top's share, and
-so are the sums, but they measure sign-off's model of the partitions and not
-the grid (Sign-off faults and their stand-in checks).
+The partition meets its share on both rails. Sign-off's IR check of the
+top stopped, because the supply points in its configuration, those of the
+seven-way die, lie on no strap of this grid. The flat analysis was not run,
+so no figure of the top or of both levels is given for these layouts.
 
 
 Scan
@@ -506,11 +534,16 @@ stays within one clock domain.
      - Clock
      - Flops a chain
      - Inversion
-   * - 8p to 8p+7
+   * - 8p to 8p+6
      - ``u_part<p>``, p = 0 to 3
      - ``clk``
-     - 1,749
+     - 1,537
      - inverted
+   * - 8p+7
+     - ``u_part<p>``, p = 0 to 3
+     - ``clk``
+     - 1,532
+     - not inverted
    * - 32 to 41
      - top
      - ``clk``
@@ -528,12 +561,13 @@ stays within one clock domain.
      - not inverted
 
 The lengths are those of the chain lists that the layout flow wrote for
-``hhd_part`` run 30 and ``hhd_top`` run 44, 71,513 flops in all. Every scan
+``hhd_part`` run 33 and ``hhd_top`` run 64, 64,709 flops in all. Every scan
 flop has only an inverting output, so a chain with an odd number of flops
-returns its data inverted at ``scan_out``. The scan shift simulation (``make
-scan-shift``) shifted every chain of the routed netlists of these runs and
-measured each length and inversion as listed. The chain trace of ``make
-handoff-scan`` was not run on these runs.
+returns its data inverted at ``scan_out``. The scan shift simulation
+(``make scan-shift``) shifted every chain of the routed netlists of
+``hhd_part`` run 33 and ``hhd_top`` run 64 and measured each length and
+inversion as listed. The chain trace of ``make handoff-scan`` was not run on
+these runs.
 
 .. list-table::
    :header-rows: 1
@@ -558,15 +592,14 @@ handoff-scan`` was not run on these runs.
 With ``test_mode`` high the synchronized resets are held inactive, and
 ``scan_en`` opens every clock gate through its test enable. Both clocks
 shift at 100 MHz and must still reach the ports within 30 ps of each other. A load
-of the longest chain takes 1,749 cycles, or 17.49 us. Capture cycles were
+of the longest chain takes 1,537 cycles, or 15.37 us. Capture cycles were
 neither timed as a mode of their own nor simulated (scan shift 01).
 
 
 Open items
 ==========
 
-Each open item stands in ``signoff/pending`` or in the run records with its
-figure and cause.
+Each open item below gives its figure and the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -575,34 +608,44 @@ figure and cause.
    * - Item
      - Figure
      - Source
-   * - IR drop of the top at the partitions, a fault of sign-off's model
-     - 2.73% (``VDD``, 19.1 mV at ``u_part0``, (115.3, 90.5) um) and 2.55%
-       (``VSS``, 17.8 mV at ``u_part3``, (951.7, 90.4) um) against 1.5%.
-       The flat analysis stands in. At the landings it reads 1.16% on
-       ``VDD`` and 1.05% on ``VSS``, within the share.
-     - sign-off's IR check of ``hhd_top`` run 44, and ``make
-       levels-ir-flat``
-   * - IR drop of both levels, a fault of sign-off's model
-     - 3.28% (``VDD``) and 3.17% (``VSS``) against 2.5%, as the sum of the
-       sign-off figures. The flat analysis stands in, with 1.62% and 1.49%
-       at the partition cells.
-     - ``make levels-ir``, ``hhd_part`` run 30 and ``hhd_top`` run 44
-   * - Die area of the partition
-     - 34,214 um2 against 29,860 um2
-     - sign-off, ``hhd_part`` run 30
+   * - Setup of the top in functional mode at SS
+     - -0.5 ps, on two paths from ``rpt_ready`` into the report merge's
+       spare valid flag (-0.6 ps in all)
+     - sign-off's slack check of ``hhd_top`` run 64
+   * - Hold of the top at FF, both modes
+     - -0.6 ps, the bridge's ``link_wdata[3]`` to the first register link
+       stage
+     - sign-off's slack check of ``hhd_top`` run 64
+   * - Port register skew of ``axi_clk`` at SS
+     - 73.4 ps against 71.4 ps, at the second flop of the AXI reset
+       synchronizer
+     - sign-off's clock check of ``hhd_top`` run 64
+   * - IR drop of the top
+     - not run (Power)
+     - sign-off's IR check of ``hhd_top`` run 64
+   * - Flat timing on sign-off's netlists and extraction
+     - setup -3.01 ps at SS (``rpt_ready`` into ``spare_valid``), hold
+       -4.43 ps at FF (output ``rpt_data[13]``)
+     - ``make levels-flat-timing``
+   * - Skew across the block at SS
+     - 120.25 ps against 120 ps
+     - ``make levels-skew``
+   * - The IR split and the flat IR analysis
+     - not run
+     - ``make levels-ir levels-ir-flat``
    * - Die area of the block
-     - 188,229 um2 against 159,600 um2
-     - sign-off, ``hhd_top`` run 44
+     - 165,974 um2 against 159,600 um2
+     - routed DEF, ``hhd_top`` run 64
 
-The area goals were measured at the RTL freeze before the report walk. The
-outline step sizes the partition so that the placed design stays within the
-specification's 62% utilization by the plan's 3 points. The carried vectors
-of the RTL frozen at ``dca838d`` raised the partition's synthesized cells
-from 51,628 to 67,287, and the placed partition holds about 14,300 um2 of
-cells and taps beside 7,865 um2 of SRAMs, so its core must be at least about
-33,700 um2 at 65%. The block's die follows the partitions' outline and keeps
-the 6:1 strip, with four 8.64 um channels at the partitions' east-edge pins.
-``runs/hhd_part-placement-11.rst`` records the attempts at smaller outlines.
+At six heavy ways the partition meets its die-area goal. The block's die
+follows the partitions' outline and keeps the specification's 6:1 strip,
+with 20 um of channels over the partitions' height, so it is 6 x 166.32 =
+997.92 um wide. A die of 159,600 um2 in that strip is at most 163.09 um
+tall, which leaves partitions at most 143.09 um tall and 197.0 um wide
+(28,190 um2). Their placed cells and SRAMs (19,054 um2 in ``hhd_part``
+run 33) need about 29,300 um2 at the 65% upper end of the partition's
+utilization target. ``signoff/pending`` lists the block's goal with this
+cause.
 
 The testbench cannot show the following, and each stands in the open list
 with its reason:
@@ -645,15 +688,9 @@ Sign-off faults and their stand-in checks
 Sign-off's IR figure for the top at the partitions measures its own model of
 them. Its voltage file holds each partition as one terminal, tied to one node
 of each of the partition's M6 supply pins, the node nearest the partition's
-center, so each partition's 140.9 mW (``hhd_part`` run 30) is drawn along its
-center line. The project's flat analysis (``make levels-ir-flat``) stands in
-for that part of the check, and the open list gives sign-off's figures as tool
-rows. In the flat analysis every partition cell draws its own current through
-the partition's grid. On ``hhd_part`` run 30 and ``hhd_top`` run 44 the sum
-of both levels at the partition cells meets its 2.5% (1.62% on ``VDD``,
-1.49% on ``VSS``), and the top's part at its landings on the partitions meets
-its 1.5% (1.16% and 1.05%).
-
-The top's own cells need no stand-in. In the flat analysis they meet their
-1.5% with 1.13% and 0.94%. Sign-off reports only its worst point,
-at the partition terminals, so it gives no figure of its own for them.
+center, so each partition's power is drawn along its center line. The
+project's flat analysis (``make levels-ir-flat``) stands in for that part of
+the check. In the flat analysis every partition cell draws its own current
+through the partition's grid, and the top's own cells get a figure of their
+own, which sign-off does not give. Neither gave a figure on these
+layouts (Power).

@@ -5,8 +5,8 @@ wukari-hhd specification
 wukari-hhd is a heavy/light flow sketch for one ingress pipe of a 25.6 Tb/s
 telemetry switch. It is built on ASAP7 for 1.40 GHz at SS, 0.63 V, 100 C with
 the end-of-life derate, and takes four updates a cycle (5.6 G updates/s). The
-block contains 128 two-port SRAMs and, as placed, about 432,000 cells
-(83,795 in each partition in ``hhd_part`` run 12, 97,127 of the top's own in
+block contains 112 two-port SRAMs and, as placed, about 422,000 cells
+(81,149 in each partition in ``hhd_part`` run 33, 97,127 of the top's own in
 ``hhd_top`` run 05), in four instances of one hardened partition and a top.
 
 Each partition (``hhd_part``) serves one 800 Gb/s port group. It takes one
@@ -232,7 +232,8 @@ it cost 89 flops a way, which took the partition's chains over 1,500 flops
 and its placed utilization toward 66%.
 
 The bound in the interface guide is derived for the case with no update, so
-every cycle with an empty buffer is a walk cycle. Each half needs at most two
+every cycle with an empty buffer is a walk cycle, and for the largest value of
+``HEAVY_WAYS`` (7), so it holds at any value. Each half needs at most two
 laps, one to reach every deferred entry and 128 clean tests after the last
 deferral. That is 512 tests a way, plus 3 for the pipeline. For each deferred
 entry, the step that loads it is at K3 three cycles after its grant, the
@@ -494,16 +495,16 @@ has the wrong ports, so the project supplies a model.
 
    * - Use
      - Per unit
-     - Count at ``HEAVY_WAYS`` = 7
+     - Count at ``HEAVY_WAYS`` = 6
    * - Heavy way (256 buckets x 128 bits)
      - 4 a way
-     - 28 a partition, 112 in all
+     - 24 a partition, 96 in all
    * - Light bank (1,024 counters)
      - 8 a row
      - 16
    * - Block
      -
-     - 128
+     - 112
 
 The macro has a typical view only. Its timing gets a 10% derate, and each
 figure that rests on it is an estimate.
@@ -604,10 +605,10 @@ Partition outline
 The partition's floorplan step sizes the outline from the synthesized
 netlist and solves the strip for its height, so the die stays 6:1 at any
 value of ``HEAVY_WAYS``. Its factors are settings of the partition flow
-(utilization 0.62, cell growth 1.255, aspect 6, four partitions, 20 um of
+(utilization 0.62, cell growth 1.25, aspect 6, four partitions, 20 um of
 channels and 190.56 um of the top's own width, which counts the four
-channels at the east-edge pins). For the seven-way netlist it gives the
-following for the RTL of ``dca838d`` (``hhd_part`` run 30):
+channels at the east-edge pins). For the six-way netlist it gives the
+following (``hhd_part`` run 33):
 
 .. list-table::
    :header-rows: 1
@@ -616,43 +617,53 @@ following for the RTL of ``dca838d`` (``hhd_part`` run 30):
    * - Item
      - Derivation
    * - Cells
-     - 9,599 um2 in the netlist, plus 1,020 um2 for the swap of each flop to
-       its scan twin: 10,619 um2
+     - 8,357 um2 in the netlist, plus 896 um2 for the swap of each flop to
+       its scan twin: 9,253 um2
    * - Placed cells
-     - 10,619 x 1.255 = 13,327 um2. Placement adds about a third to the
-       scan netlist's cells, mostly buffers and larger drivers for the 60 ps
-       transition limit, so at the factor of 1.255 the placed partition sits
-       near the top of the 62% +- 3 points (``hhd_part`` placement 11).
+     - 9,253 x 1.25 = 11,566 um2. Placement adds about a third to the scan
+       netlist's cells, mostly buffers and larger drivers for the 60 ps
+       transition limit, so the placed partition sits above 62% but within
+       the 62% +- 3 points that the floorplan check holds it to.
    * - Macros
-     - 28 x 8.36 x 33.6 = 28 x 280.9 = 7,865 um2
+     - 24 x 8.36 x 33.6 = 24 x 280.9 = 6,742 um2
    * - Core area at 62%
-     - (13,327 + 7,865) / 0.62 = 34,181 um2
+     - (11,566 + 6,742) / 0.62 = 29,529 um2
    * - Height H
      - The block is four partitions wide plus 190.56 um of the top, 20 um
        taller than a partition, and six times as wide as tall:
-       6 (H + 20) = 4 x 34,181 / H + 190.56 gives H = 156.95 um, snapped
-       to 291 pairs of rows (0.54 um): 157.140 um
+       6 (H + 20) = 4 x 29,529 / H + 190.56 gives H = 146.31 um, snapped
+       to the nearest pair of rows (0.54 um), 271 pairs: 146.340 um
    * - Slice
-     - 34,181 / 157.14 / 7 = 31.07 um, rounded up to the 0.432 um grid:
-       31.104 um
+     - 29,529 / 146.34 / 6 = 33.63 um, rounded up to the 0.432 um grid:
+       33.696 um
    * - Outline
-     - 7 x 31.104 = 217.728 um wide, 217.728 x 157.140 um (34,214 um2)
+     - 6 x 33.696 = 202.176 um wide, 202.176 x 146.340 um (29,586 um2)
    * - Middle band
-     - 157.14 - 2 x 33.6 = 89.9 um. The step stops below 40 um.
+     - 146.34 - 2 x 33.6 = 79.1 um. The step stops below 40 um.
+   * - Strip
+     - 4 x 202.176 + 190.56 = 999 um wide and 146.34 + 20 = 166 um tall,
+       6.01:1
    * - Utilization
-     - 64.2% placed, by the floorplan check (``hhd_part`` run 30)
+     - 54.1% after the scan swap and 61.9% expected after placement. As
+       placed, 12,172 um2 of cells and 140 um2 of taps give
+       (12,172 + 140 + 6,742) / 29,586 = 64.4%.
+
+The growth of 1.255 that served seven ways gave 204.768 x 146.340 um
+(29,966 um2) at six ways, past the partition's die-area goal (``hhd_part``
+run 31). At 1.25 each slice is one grid step narrower.
 
 Way slices and macros
 ---------------------
 
 Each way owns one slice, with ``u_way0`` at the outer end. Deep half 0 sits
-on the north edge (y = 123.504 to 157.104 um) and deep half 1 on the south
+on the north edge (y = 112.704 to 146.304 um) and deep half 1 on the south
 edge (y = 0.024 to 33.624 um, on the row grid). In each slice the low-word
 macro stands at the west edge and the high-word macro at the east edge, so
 the backs of neighbouring slices abut, and the pins of each pair face a gap
-of 31.104 - 2 x 8.36 = 14.38 um. The gap holds the way's W1 and W2 logic
-on 12.38 um of rows. Each macro's read data is at the end nearest the
-middle band, which holds W0, W3, W4 and the port registers.
+of 33.696 - 2 x 8.36 = 16.976 um. The gap holds the way's W1 and W2 logic
+on 14.976 um of rows. Each macro's read data is at the end nearest the
+middle band, which holds W0, W3, W4 and the port registers. The positions
+below are those of ``hhd_part`` run 33.
 
 .. list-table::
    :header-rows: 1
@@ -663,22 +674,22 @@ middle band, which holds W0, W3, W4 and the port registers.
      - Pins face
      - Read data
    * - ``u_mem_d0_lo`` (north)
-     - 31.104 k
+     - 33.696 k
      - MY
      - East
      - South end
    * - ``u_mem_d0_hi`` (north)
-     - 31.104 k + 22.744
+     - 33.696 k + 25.336
      - R0
      - West
      - South end
    * - ``u_mem_d1_lo`` (south)
-     - 31.104 k
+     - 33.696 k
      - R180
      - East
      - North end
    * - ``u_mem_d1_hi`` (south)
-     - 31.104 k + 22.744
+     - 33.696 k + 25.336
      - MX
      - West
      - North end
@@ -694,9 +705,10 @@ Partition pins
 
 The update pins are on M5 on the north edge, four tracks (0.192 um) apart,
 and skip 0.9 um around each pair of M5 supply straps, so the 65 pins take
-14.2 um of way 0's slice. The 231 center-bound pins are on M4 on the east
-edge, three tracks (0.144 um) apart with 1 um between groups, from 2 um above
-the south macros up: 37.2 um of the middle band's east end. At the top the
+x = 9.36 to 23.38 um of way 0's slice. The 231 center-bound pins are on M4
+on the east edge, three tracks (0.144 um) apart with 1 um between groups.
+The groups start at y = 35.60 um, 2 um above the south macros, and end below
+y = 73.92 um (``hhd_part`` run 33). At the top the
 inner partitions' east edges face the center, and the mirrored pair's face
 west toward it. The outer partitions' east edges face their neighbour across
 a channel of 8.64 um, which takes their traffic down to the south channel
@@ -711,31 +723,31 @@ inner one's corner, which could not hold it.
    * - Ports
      - Count
      - Edge
-     - Position (um), ``hhd_part`` run 30
+     - Order on the edge
    * - ``upd_valid``, ``upd_key``
      - 65
      - North
-     - x = 8.84 to 23.05
+     - Over way 0, ``upd_valid`` first
    * - ``clk``, ``rst_n``
      - 2
      - East
-     - y = 35.63 to 35.77
+     - Lowest group
    * - ``cfg_req_*``, ``cfg_rsp_*``
      - 82
      - East
-     - y = 36.92 to 48.59
+     - Second group
    * - ``rpt_*``
      - 93
      - East
-     - y = 49.74 to 62.99
+     - Third group
    * - ``lreq_*``
      - 36
      - East
-     - y = 64.14 to 69.18
+     - Fourth group
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 18
      - East
-     - y = 70.33 to 72.78
+     - Highest group
 
 Top outline
 -----------
@@ -745,7 +757,7 @@ channel, the partition row and the north channel in whole rows, takes the
 width from the 6:1 aspect, and gives the center what the partitions and
 channels leave. It stops when the center is narrower than four bank columns,
 two logic gaps of 40 um and the two channels beside the inner partitions
-(130.72 um). The figures are from ``hhd_top`` run 43.
+(130.72 um). The figures are from ``hhd_top`` run 64.
 
 .. list-table::
    :header-rows: 1
@@ -754,14 +766,14 @@ two logic gaps of 40 um and the two channels beside the inner partitions
    * - Item
      - Derivation
    * - Height
-     - South channel 11.88 um (44 rows) + partition 157.14 um + north
-       channel setting 8.1 um, rounded up to 656 rows: 177.120 um
+     - South channel 11.88 um (44 rows) + partition 146.34 um + north
+       channel setting 8.1 um = 166.320 um, 616 rows
    * - Channels along the partitions
      - The partitions stand 24 nm higher than the south channel's rows, so
        that their east-edge pins lie on the top's M4 tracks: south 11.904
        um, north 8.076 um
    * - Width
-     - 6 x 177.12 = 1,062.720 um (6.00:1)
+     - 6 x 166.32 = 997.920 um (6.00:1), a die of 165,974 um2
    * - End channels
      - West 6.48 um, which holds the AXI ports and the bridge's rows. East
        2.16 um, which holds nothing.
@@ -769,13 +781,13 @@ two logic gaps of 40 um and the two channels beside the inner partitions
      - 8.64 um between the partitions of each pair, and 8.64 um between
        each inner partition and its bank column
    * - Center
-     - 1,062.72 - 4 x 217.728 - 6.48 - 2.16 - 2 x 8.64 = 165.89 um, from
-       x = 450.576 to 616.464 um
+     - 997.92 - 4 x 202.176 - 6.48 - 2.16 - 2 x 8.64 = 163.30 um
    * - Top's own width
-     - 165.89 + 6.48 + 2.16 + 2 x 8.64 = 191.81 um, against the 190.56 um
-       that the partition's strip equation assumes. The partition's height
-       was rounded up and its slices down, so the strip gives the center
-       that much more.
+     - 163.30 + 6.48 + 2.16 + 2 x 8.64 = 189.22 um, against the 190.56 um
+       that the partition's strip equation assumes. The slices were rounded
+       up, which widens the four partitions by 4 x 6 x (33.696 - 33.630) =
+       1.58 um, and the rounding of the partition's height gives 0.24 um
+       back.
 
 .. list-table::
    :header-rows: 1
@@ -786,43 +798,49 @@ two logic gaps of 40 um and the two channels beside the inner partitions
      - Placement (um)
    * - ``u_part0``
      - R0
-     - (6.480, 11.904) to (224.208, 169.044)
+     - (6.480, 11.904) to (208.656, 158.244)
    * - ``u_part1``
      - R0
-     - (232.848, 11.904) to (450.576, 169.044)
+     - (217.296, 11.904) to (419.472, 158.244)
    * - ``u_part2``
      - MY
-     - (616.488, 11.904) to (834.216, 169.044)
+     - (582.792, 11.904) to (784.968, 158.244)
    * - ``u_part3``
      - MY
-     - (842.856, 11.904) to (1,060.584, 169.044)
+     - (793.608, 11.904) to (995.784, 158.244)
    * - Row 0, banks 0 to 3
      - MY
-     - column at x = 459.216
+     - column at x = 428.112
    * - Row 0, banks 4 to 7
      - R0
-     - column at x = 525.136
+     - column at x = 492.736
    * - Row 1, banks 0 to 3
      - MY
-     - column at x = 533.568
+     - column at x = 501.168
    * - Row 1, banks 4 to 7
      - R0
-     - column at x = 599.488
+     - column at x = 565.792
 
-The bank columns run from the north edge down, y = 42.720 to 177.120 um.
+``u_part3`` stands 24 nm east of the place that the outline's figures give
+it (x = 793.584 um), and ``u_part2`` keeps its 8.64 um channel to it, so as
+placed the center runs from x = 419.472 to 582.792 um and the east end
+channel is 2.136 um wide.
+
+The bank columns run from the north edge down, y = 31.920 to 166.320 um.
 The outer columns stand 8.64 um off the inner partitions, and the two middle
-columns stand back to back. Each pair of columns faces a logic gap of 57.56
-um (x = 467.576 to 525.136 and 541.928 to 599.488 um) that holds the row's
+columns stand back to back. Each pair of columns faces a logic gap of 56.26
+um (x = 436.472 to 492.736 and 509.528 to 565.792 um) that holds the row's
 crossbar, queues and bank pipelines. The report merge and the register hub
-sit in the 165.89 x 42.72 um below the banks, where the inner partitions'
-traffic arrives down the channels beside them. Two columns were moved 12 nm
-toward their logic gap, so that an M5 track runs 4 nm outside their pin
-edge, after the router reached those pins only through the macro's
-obstruction (``hhd_top`` run 05).
+sit in the 31.92 um of the center below the banks, where the inner
+partitions' traffic arrives down the channels beside them. The two middle
+columns were moved 36 nm toward their logic gaps, so that an M5 track runs
+4 nm outside their pin edge. Before this move the router reached those pins
+only through the macro's obstruction (``hhd_top`` run 05).
 
 During global placement, soft blockages keep cells 10 um off the partitions'
 north and south edges and outer ends, and 4.32 um off the banks, so the
-channels stay free for wires and each logic gap keeps 44 um. A partition's
+channels stay free for wires and each logic gap keeps 56.26 - 2 x 4.32 =
+47.6 um. A partition's
 center-facing end keeps only 2.16 um, because the center's own cells need
 more than the rows beside the banks, and a 10 um halo there took 20 um of
 the center's width from them (``hhd_top`` run 20). The channel between the
@@ -947,9 +965,27 @@ registers each port close to its pin, but the placer puts some port
 registers well inside the partition, because their data comes from every
 way (``cfg_rsp_rdata`` 128 um from its pin). Fences that held them at their
 pins cost 10 ps of worst slack elsewhere and were dropped, and the port
-paths keep their budget (``hhd_part`` placement 06). The flat timing script
-checks the sum across the hierarchy. It has not yet passed on the routed
-levels (wukari-hhd design review, case R10).
+paths keep their budget (``hhd_part`` placement 06).
+
+Flat timing across the levels checks the sum. ``make levels-flat-timing``
+times both levels from sign-off's netlists and extracted wires, and ``make
+levels-flat-timing-layout``, which CI runs, times the flow's own last layouts
+(netlists written from the final databases, and the flow's own extraction).
+Both time the two modes at SS and FF. Flat timing reads the scan inputs of
+the west end partition about 30 ps tighter than the partition alone, because
+their wire from the top's port runs a third of the strip and their reference
+register lies in another partition. The partition's routed ECO therefore
+takes hold buffers off each update and scan input path with less than 40 ps
+of setup at SS, as long as hold at FF keeps 5 ps.
+
+On ``hhd_top`` run 54 with ``hhd_part`` run 30 the layout check failed at SS
+(func setup -10.48 ps, hold -5.99 ps). On ``hhd_top`` run 64 with
+``hhd_part`` run 33 it passes in every session: func SS setup +13.25 ps and
+hold +0.93 ps, func FF hold +3.90 ps, shift SS setup +100.87 ps. The same
+check on sign-off's netlists and extraction misses: setup -3.01 ps at SS
+into the report merge's ``spare_valid`` and hold -4.43 ps at FF on the
+output ``rpt_data[13]``. The flow's extraction reads these paths up to
+16 ps kinder than sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -994,9 +1030,13 @@ Partition clock
 ``clk`` enters on the east edge, at the foot of the center-bound pins. The
 trunk is laid out before the tree, all in BUFx24 (``hhd_part`` run 10). A
 root buffer sits 2 um inside the clock pin and feeds a buffer in the last
-way's gap at the middle of the middle band. The feed runs west on M6 to a
+way's gap on the trunk's row. The feed runs west on M6 along that row to a
 repeater and ends at the spine driver at the center of the middle band
-(``hhd_part`` run 29). The
+(``hhd_part`` run 29). The trunk's row is the row nearest the middle of the
+band whose M6 track stays 0.4 um clear of the M6 supply straps, at
+y = 73.845 um in ``hhd_part`` run 33. In ``hhd_part`` run 32 the middle row
+lay under a VSS strap, the router took the spine driver's input 45 um along
+M4, and the trunk report failed. The
 tree builder (40 ps skew target, no inverters) builds the tree below the
 spine driver, and its first level spreads along the middle band. The trunk's
 slews at SS are 16 to 24 ps. Clock nets that reach no register or macro pin
@@ -1058,7 +1098,7 @@ BUFx24 throughout (``hhd_top`` run 04). A root at the clock pin feeds the
 spine driver 14 um north of it, which roots the tree builder's tree of the
 top's own registers, and a run west and a run east along the middle of the
 south channel to split points halfway between each pair of partition clock
-pins (x = 346.4 and 740.1 um in ``hhd_top`` run 41). From each split point a
+pins (x = 314.0 and 688.2 um in ``hhd_top`` run 64). From each split point a
 run of equal length reaches each partition's pin: along the south channel to
 a column 1.2 um out from the partition's center-facing edge, then up that
 column to the pin, with its last buffer at the pin before legalization. A
@@ -1072,18 +1112,44 @@ the AXI tree from ``axi_clk``. A hook before global routing holds every
 trunk net but the SRAM gates' pin buffer nets to M6 and M7 (``hhd_top``
 run 05).
 
-The first step of the routed ECO (``flow/hhd_top/eco_clock.tcl``) times the
-routed top at SS on its extracted wires and raises the size of each tree
-buffer whose loads read over 31 ps, one size a round, and buffers the far
-loads of a net still over at the largest size or driven by a trunk cell. The
-tree builder aims its slew at the register pins alone, and some of its upper
-levels cross 60 to 70 um of the south channel. The steps after it time the
-clocks as they stay. The last step of the routed ECO
-(``flow/hhd_top/eco_final.tcl``) times the routed result under the functional
-constraints at SS and, on paths still short of 10 ps of setup, trades hold
-buffers from input ports where hold allows, sizes cells, and gives a register
-a later clock where the paths around it can spare it (one register in
-``hhd_top`` run 54).
+The first step of the routed ECO (``flow/hhd_top/eco_clock.tcl``) routes
+again the nets of any markers that the flow's route left, with another seed
+of the router each time. It then times the routed top at SS on its extracted
+wires and raises the size of each tree buffer whose loads read over 31 ps,
+one size a round, and buffers the far loads of a net still over at the
+largest size or driven by a trunk cell. The tree builder aims its slew at the
+register pins alone, and some of its upper levels cross 60 to 70 um of the
+south channel. Last, it balances the top's registers against the partitions'
+again on the routed wires, as described below. The steps after it time the
+clocks as they stay. A later step (``flow/hhd_top/eco_final.tcl``) times the
+routed result under the functional constraints at SS and, on paths still
+short of 10 ps of setup, trades hold buffers from input ports where hold
+allows, sizes cells, and gives a register a later clock where the paths
+around it can spare it (three registers in ``hhd_top`` run 64).
+
+The last step (``flow/hhd_top/eco_flat.tcl``) measures every port and every
+end in the top, that is each register data pin and each partition input pin,
+in two views. One is flat across the levels, from both levels' netlists and
+extracted wires, and the other is the top alone with the partition's timing
+view. Each view is timed in both modes at SS and FF. The step then edits the
+routed top:
+
+- It takes hold buffers off the chains of ports, and off the worst paths to
+  ends, that are under a setup aim of 3 ps, while hold keeps a 3 ps margin at
+  SS and FF in both views. Where the hold of an end limits the removal of a
+  buffer, that end gets a pad if its setup has room.
+- It pads ends under the hold margin where setup allows.
+- It thins out the repeater chains of ports still under the setup aim that
+  have hold to spare, where the repeaters that stay lie within 60 um of each
+  other.
+- It swaps the top's LVT cells on paths under the aim to SLVT, where the
+  paths through them keep the hold margin.
+
+Measure and edit repeat up to five passes, until an edit changes nothing.
+The named hold pads and the hold buffers taken off named pins, read from the
+sign-off of ``hhd_top`` runs 43 to 49, are no longer built. They stay in
+``flow/hhd_top/eco_named_pads.tcl``, and ran in the builds up to commit
+``6caca2f``.
 
 After the tree, the repair step reads the partition's insertion delay and
 adds BUFx4 stages ahead of the later side until the partitions' registers and
@@ -1115,6 +1181,24 @@ about 85 ps after the top's:
    * - Delay stages on the AXI tree
      - 15, 377.5 ps
 
+The repair step balances the two sides on the placement's wire estimates.
+The first step of the routed ECO balances them again on the routed,
+extracted wires. It gives the delay buffers of the top's chain
+(``clock_top_delay_*``) another size or Vt no wider than their own, so that
+no cell moves, one buffer at a time, and adds one more buffer of the chain's
+kind when the top is over 5 ps early, until the mean arrival of the top's
+registers is within 2 ps of the partitions' (the arrival at the partition pins plus the
+insertion delay). Port budgets count from the top's mean register arrival
+when the top is timed alone, and from the partitions' when the levels are
+timed flat. A gap between the two therefore shows as a disagreement of that
+size between the two timings of a port path. Once routed, the partitions'
+registers came out about 15 ps earlier than the top's own (``hhd_top`` run
+55). In ``hhd_top`` run 64 the top's registers came out 9.6 ps ahead of
+the partitions' (insertion delay 336.3 ps, ``hhd_part`` run 33). Every other
+size and Vt of the chain's buffers is faster, so the step added one more
+delay buffer ahead of the spine driver and then gave two buffers of the
+chain SLVT twins, which left the gap at 0.3 ps.
+
 Sign-off on the routed top gives 45.8 ps of skew among the top's own
 registers, mean arrivals of 502 ps on ``clk`` and 505 ps on ``axi_clk`` at
 SS (299 and 289 ps at FF), and 11.9 ps of port register skew (``hhd_top``
@@ -1138,8 +1222,8 @@ block measured flat is 48.4 ps at SS and 49.3 ps at FF.
    * - Clock transition at SS
      - 35 ps
      - Met at both levels, at SS, TT and FF in both modes (``make
-       transitions-hhd_part transitions-hhd_top``, ``hhd_part`` run 30,
-       ``hhd_top`` run 54). Sign-off's electrical check does not compare the
+       transitions-hhd_part transitions-hhd_top``, on the seven-way
+       layouts of ``hhd_part`` run 30 and ``hhd_top`` run 54). Sign-off's electrical check does not compare the
        clock network's pins with the SDC's clock-path limit.
    * - Data transition
      - 60 ps
@@ -1164,28 +1248,25 @@ carry power only.
        supply pins. Each macro's M4 rails join the M5 straps that cross it.
    * - Top
      - M1 and M2 rails. M5 pairs (0.12 um) every 10.8 um. M6 pairs
-       (0.288 um) about every 10.4 um, one along the middle of each
-       channel. M7 pairs (0.544 um) every 10.8 um, which join the
-       partitions' M6 pins. M8 pairs (2.0 um, the layer's widest) every
-       6.0 um. M9 straps (1.6 um) in groups of four for each supply,
-       spread across the die at up to 43.2 um (42.40 um in ``hhd_top`` run
-       44). The banks' M4 pins join M5 straps of their own every 2.16 um.
+       (0.288 um), one along the middle of each channel and the rest spaced
+       evenly between them (every 11.136 um in ``hhd_top`` run 64). M7
+       pairs (0.544 um) every 10.8 um, which join the partitions' M6 pins.
+       M8 pairs (2.0 um, the layer's widest) every 6.0 um. M9 straps
+       (1.6 um) in groups of four for each supply, spread across the die at
+       up to 43.2 um (24 groups a supply, 41.44 um apart, in ``hhd_top`` run
+       57). The banks' M4 pins join M5 straps of their own every 2.16 um.
 
 Each supply's bumps stand on its M9 groups in 4 rows, 43.2 um apart, with
 the ground rows half a pitch above the power rows. A bump is the set of
 points where its group's M9 straps cross the same supply's M8 straps under
-its 16 um pad, 1,000 points on VDD and 1,100 on VSS in ``hhd_top`` run 44. The grid step writes these points as
-the power sources of the top's sign-off. In the partition, one VDD
-strap at x = 110.92 um lands on the edge of a macro's rails and gets no via
-there, so that macro takes its VDD from the next strap (``hhd_part``
-placement 05).
+its 16 um pad, 960 points on VDD and 864 on VSS in ``hhd_top`` run 64. The
+grid step writes these points as the power sources of the top's sign-off.
 
 The static IR-drop limit of 2.5% is shared, because the drops of the two
 levels add. At TT (0.70 V) the shares are as follows. The currents are
 estimates: each macro takes 1.8 mW, and the first estimate of 128 mW of
-logic (330 mW for the block less 202 mW for 112 macros) is shared by placed
-cell count (83,795 a partition in ``hhd_part`` run 12, 97,127 of the top's
-own in ``hhd_top`` run 05).
+logic (330 mW for the block less 202 mW for 112 macros) is shared by the
+placed cell counts given at the start of this document.
 
 .. list-table::
    :header-rows: 1
@@ -1196,14 +1277,14 @@ own in ``hhd_top`` run 05).
      - Derivation (estimate)
    * - Partition
      - 1.0%
-     - 7.0 mV. 28 macros x 1.8 mW = 50.4 mW, plus 128 mW x 83,795 /
-       432,307 = 24.8 mW of logic, is 75.2 mW, or 107 mA. The grid from the
-       M6 pins to the farthest cell must stay below 7.0 / 107 = 65 mOhm.
+     - 7.0 mV. 24 macros x 1.8 mW = 43.2 mW, plus 128 mW x 81,149 /
+       421,723 = 24.6 mW of logic, is 67.8 mW, or 97 mA. The grid from the
+       M6 pins to the farthest cell must stay below 7.0 / 97 = 72 mOhm.
    * - Top
      - 1.5%
-     - 10.5 mV. 128 macros x 1.8 mW = 230.4 mW, plus 128 mW of logic, is
-       358 mW, or 512 mA through the top's grid. The grid from the bumps to
-       the partition pins must stay below 10.5 / 512 = 20.5 mOhm.
+     - 10.5 mV. 112 macros x 1.8 mW = 201.6 mW, plus 128 mW of logic, is
+       330 mW, or 471 mA through the top's grid. The grid from the bumps to
+       the partition pins must stay below 10.5 / 471 = 22.3 mOhm.
 
 Sign-off counts each SRAM at the power of its Liberty view alone, about
 2.7 mW for a way SRAM in the power workload, above the 1.8 mW of the
@@ -1261,10 +1342,9 @@ every clock gate's test enable to ``scan_en``, and stitches the chains by
 location after global placement. ``test_mode`` holds the synchronized resets
 inactive. Chains stay within one clock domain. A top chain holds at most 1,500
 flops and a partition chain at most 1,800. The report walk added about 90
-flops a way and its carried vector 256 more, 13,992 scan flops a partition
-as placed, which in the partition's 8 chains makes 1,749 flops a chain, and
-the partition's scan ports stay as they are. A chain of 1,800 flops shifts in
-18 us at 100 MHz.
+flops a way and its carried vector 256 more, which took the partition's 8
+chains past 1,500 flops each, and the partition's scan ports stay as they
+are. A chain of 1,800 flops shifts in 18 us at 100 MHz.
 The RTL ties ``scan_out`` low.
 
 .. list-table::
@@ -1276,16 +1356,16 @@ The RTL ties ``scan_out`` low.
      - Top ports
      - Record
    * - Each partition
-     - 8 on ``clk``, 1,436 flops each (11,488 flops, 2 synchronizer flops
-       off the chains)
+     - 8 on ``clk``, 1,532 to 1,537 flops each (12,291 flops, 2
+       synchronizer flops off the chains)
      - ``scan_in`` and ``scan_out`` [8p+7:8p] for ``u_part<p>``
-     - ``hhd_part`` placement 09
+     - ``hhd_part`` run 33
    * - Top
-     - 11 on ``clk`` (chains 32 to 42, 1,299 to 1,304 flops, 14,339 in all)
-       and 1 on ``axi_clk`` (chain 43, the bridge, 97 flops). 4
+     - 11 on ``clk`` (chains 32 to 42, 1,397 to 1,405 flops, 15,447 in all)
+       and 1 on ``axi_clk`` (chain 43, the bridge, 98 flops). 4
        synchronizer flops are off the chains.
      - [43:32]
-     - ``hhd_top`` run 04
+     - ``hhd_top`` run 64
 
 The block therefore has 44 chains and 44 scan inputs and outputs. A
 partition's chains start and end at the flops nearest to their scan pins
@@ -1294,7 +1374,7 @@ and fill bands of equal count from south to north (``hhd_part`` placement
 chain running north along the west half of its band and back south along
 the east half (``hhd_top`` run 04). The ports of chain 43 sit at the west end beside the bridge,
 and the constraints time them on ``axi_clk``, as its registers are. At
-100 MHz a chain of 1,436 flops shifts in 14.4 us.
+100 MHz a chain of 1,537 flops shifts in 15.4 us.
 
 The scan shift simulation found the partition's 301 inferred clock gates
 with their test enable still tied low, so no partition chain shifted
@@ -1308,50 +1388,66 @@ Sizing parameter
 
 ``HEAVY_WAYS`` sets the ways in a partition, planned 6 and accepted from 3
 to 7. Throughput is the same at any value, and 3 ways take about 35% off the
-size. The first syntheses of the partition gave the counts below (the
-synthesis step of ``make synth-hhd_part``, slow corner, 714 ps, registers kept).
-A way adds about 6,000 cells, so even 7 ways stay below the 68,000 cells that
-the plan estimated, and 7 is the value that comes nearest it. ``HEAVY_WAYS``
-is therefore 7. Values 3 to 5 were not synthesized.
+size. ``HEAVY_WAYS`` is 6, the planned value. Each partition then holds 24
+SRAMs and tracks 6 x 256 = 1,536 entries, and the block holds
+4 x 24 + 16 = 112 SRAMs, the count that the specification gives.
+
+From the first synthesis up to ``hhd_part`` run 30 and ``hhd_top`` run 54,
+``HEAVY_WAYS`` was 7, the value whose first synthesis came nearest the
+specification's cell estimate for a partition. Once the report walk
+had grown the partition, seven ways took the partition's outline and the die
+past the locked die-area goals of 29,860 um2 a partition and 159,600 um2 for
+the block, and past the 31,536 and 167,054 um2 at which these goals were
+listed before. At six ways the partition is within its goal. The die is
+4.0% over the block's goal and below the figure listed before.
 
 .. list-table::
    :header-rows: 1
 
    * - ``HEAVY_WAYS``
      - Macros a partition
-     - Synthesized cells a partition
+     - Cells a partition at first synthesis
      - Partition outline
      - Die
-   * - 6 (planned)
+   * - 6 (chosen)
      - 24
      - 42,546
-     - not laid out
-     - not laid out
-   * - 7 (chosen)
+     - As given under Partition outline (``hhd_part`` run 33)
+     - As given under Top outline (``hhd_top`` run 64)
+   * - 7 (up to ``b296345``)
      - 28
      - 45,479
-     - 208.656 x 143.640 um
-     - 981.720 x 163.620 um
+     - 217.728 x 157.140 um, 34,214 um2 (``hhd_part`` run 30)
+     - 1,062.720 x 177.120 um, 188,229 um2 (``hhd_top`` run 54)
 
-At 7 ways the block holds 4 x 28 + 16 = 128 macros. The outline and die are
-those of the first placed runs of each level (records ``hhd_part`` placement
-09 and ``hhd_top`` placement 03 in ``runs/``).
+The first syntheses ran before the report walk (the synthesis step of ``make
+synth-hhd_part``, slow corner, 714 ps, registers kept). Values 3 to 5 were
+not synthesized. The records
+``runs/hhd_part-31-six-ways.rst`` and ``runs/hhd_top-55-six-ways.rst``
+describe the move to six ways.
 
-The planned size was corrected from these first syntheses. The
-specification estimates about 68,000 cells a partition and 35,000 of the
-top's own. At ``HEAVY_WAYS`` = 7 synthesis gives about 45,500 cells a
-partition (45,451 in the sign-off runs) and about 61,000 of the top's own
-(61,246), because the top's light banks, crossbar and report merge came out
-larger than estimated. The limits that sign-off holds the design to give twice
-the specification's estimates (136,000 and 70,000 cells), which leaves room
-for other synthesis settings, so both levels pass the size check.
+The planned size was corrected from the first syntheses. The specification
+estimates about 68,000 cells a partition and 35,000 of the top's own. At
+``HEAVY_WAYS`` = 7 synthesis gave about 45,500 cells a partition (45,451 in
+the sign-off runs of that RTL) and about 61,000 of the top's own (61,246),
+because the top's light banks, crossbar and report merge came out larger
+than estimated. The six-way netlist with the report walk holds 58,323
+instances, its 24 SRAMs among them (``hhd_part`` run 33). The limits that
+sign-off holds the design to give twice the specification's estimates
+(136,000 and 70,000 cells), which leaves room for other synthesis settings.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dca838d``: no file under ``rtl/`` has changed
-since, and the layouts and sign-off runs from ``hhd_part`` run 28 and
-``hhd_top`` run 33 on are built from it. The freeze at ``2c5e5bb`` was
+The RTL is frozen at ``b296345``. It differs from the freeze at
+``dca838d`` in one line, the default of ``HEAVY_WAYS`` in ``hhd_part``, which
+is now 6 instead of 7 for the reasons given above. No other file under
+``rtl/`` has changed. The layouts from ``hhd_part`` run 31 and ``hhd_top`` run
+55 on are built from it, and ``hhd_part`` run 33 and ``hhd_top`` run 64 are
+the layouts of record. The freeze at ``dca838d`` covered ``hhd_part`` runs 28
+to 30 and ``hhd_top`` runs 33 to 54.
+
+The freeze at ``2c5e5bb`` was
 reopened because its mend of the busy-half hang, a walk that took an
 update's slot after 64 cycles, sent that update past the remaining ways to
 the light rows, so one flow at line rate lost 128 votes across a
@@ -1385,30 +1481,5 @@ partition 3's queue heads to the front stage (``hhd_top`` run 11 and
 placement 04). A later RTL change needs a reason from a report, a review or a
 failing test, and reopens every level's sign-off.
 
-The outlines as measured at freeze, on the layouts built by ``make`` from
-the committed files (``hhd_part`` run 28 and ``hhd_top`` run 40 in
-``runs/``):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Measured
-   * - Partition outline
-     - 229.824 x 157.140 um (36,115 um2). The outline step sizes the
-       partition for 62% utilization from its synthesized cells, which the
-       walk and its carried vectors grew from 7,611 to 9,599 um2 of logic,
-       so the outline is 21% larger than the 208.656 x 143.100 um (29,859
-       um2) of the freeze at ``a1e7835``.
-   * - Partition utilization
-     - 62.4% placed (14,659 um2 of cells and taps, 7,865 um2 of macros), by
-       the floorplan check on the placed partition; target 62% +-3 points
-   * - Die
-     - 1,062.720 x 177.120 um (6.00:1)
-   * - Channels
-     - south 11.88 um, north 8.10 um, west end 6.48 um, east end 2.14 um;
-       limit 12 um
-   * - Top's own area
-     - 14,802 um2 of cells and taps, and 16 light-bank macros; 87.0% of the
-       die with the partitions counted as macros
+The outlines and utilization at this freeze are those given under
+Floorplan.

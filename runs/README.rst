@@ -298,6 +298,34 @@ hhd_part
      - 0
      - 14,850 um2
 
+   * - 31 six ways (``b296345``), cell growth 1.255, 204.768 x 146.340 um
+       (``hhd_part-31-six-ways.rst``)
+     - routed; flow gate only
+     - +6.3
+     - 0
+     - +9.9
+     - not recorded
+     - 0
+     - 63.5% utilization
+   * - 32 cell growth 1.25, 202.176 x 146.340 um, inputs' setup target 40 ps
+       (``hhd_part-31-six-ways.rst``)
+     - routed; the trunk check failed (45.1 um of trunk on M4)
+     - +12.5
+     - 0
+     - +10.5
+     - not recorded
+     - 0
+     - 64.4% utilization
+   * - 33 trunk row off the M6 straps (``1b61619``); sign-off with
+       ``--record`` (``hhd_part-31-six-ways.rst``)
+     - SIGNOFF PASS, recorded
+     - +9.9
+     - 0
+     - +4.4
+     - not recorded
+     - 0
+     - 12,866 um2
+
 hhd_top
 -------
 
@@ -692,3 +720,22 @@ hhd_top
      - 14
      - 0
      - 16,240 um2
+   * - 55 to 63 six-way top on partition runs 31 to 33, the routed ECO's
+       flat step, routed balance and marker route in trials
+       (``hhd_top-55-six-ways.rst``)
+     - see the record
+     - see the record
+     - see the record
+     - see the record
+     - not recorded
+     - 0
+     - not recorded
+   * - 64 partition run 33, routed ECO of ``2c34cab``; sign-off there with
+       ``--record`` (``hhd_top-55-six-ways.rst``)
+     - SIGNOFF FAIL (slack, clocks; open: IR, area goal), recorded
+     - -0.5
+     - -0.6
+     - -0.6
+     - not recorded
+     - 0
+     - 16,164 um2
