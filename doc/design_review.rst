@@ -514,13 +514,14 @@ What was run and what was not:
   (``hhd_top`` run 64) fails on slack, with setup -0.5 ps at SS
   (``rpt_ready`` into the report merge's spare valid flag) and hold -0.6 ps
   at FF (the bridge to the first register link stage), and on the port
-  register skew of ``axi_clk`` (73.4 ps against 71.4 ps). Its IR check
-  stopped, because the supply points in its configuration lie on no strap
-  of this grid, and its die-area goal is open.
+  register skew of ``axi_clk`` (73.4 ps against 71.4 ps). Its IR figures
+  at the partition terminals (1.74% and 1.64%) are ``tool:`` rows, and its
+  die-area goal is open.
 - Flat timing on the flow's own layouts passes in every session. Flat
   timing on sign-off's netlists misses (setup -3.01 ps at SS, hold
-  -4.43 ps at FF), and block skew is 120.25 ps at SS against 120 ps. The IR
-  split and the flat IR analysis were not run on these layouts.
+  -4.43 ps at FF), and block skew is 120.25 ps at SS against 120 ps. The
+  flat IR analysis passes on both rails; the IR split fails on sign-off's
+  terminal figures (a ``tool:`` row).
 - The project's transition check passes at both levels, at SS, TT and FF
   in both modes, and so does the M4 spacing check at the SRAMs (``hhd_part``
   run 33, ``hhd_top`` run 64). SLVT cells are 14.6% of the placed

@@ -29,8 +29,8 @@ slack and on the port register skew of ``axi_clk``, each by less than
 goal (Open items). Flat timing across the levels on the flow's own layouts
 meets setup and hold in both modes at SS and FF, and on sign-off's netlists
 and extraction it misses by up to 4.43 ps. The skew across the block is
-0.25 ps over its limit at SS. The flat IR analysis was not run on these
-layouts. The block is not signed off.
+0.25 ps over its limit at SS. The flat IR analysis meets both rails. The
+block is not signed off.
 
 
 Outline and placement
@@ -498,24 +498,30 @@ and gives each cell the power of its level's sign-off run.
      - sign-off, ``hhd_part`` run 33
    * - Top, its own cells and at its landings on the partitions
      - 1.5%
-     - not run
-     - not run
+     - 0.90% and 0.71%
+     - 0.80% and 0.89%
      - ``make levels-ir-flat``
    * - Top, at sign-off's partition terminals
      - 1.5%
-     - not run
-     - not run
-     - sign-off's IR check of ``hhd_top`` run 64
-   * - Both levels
+     - 1.74% (12.2 mV)
+     - 1.64% (11.5 mV)
+     - sign-off's power and IR checks of ``hhd_top`` run 64
+   * - Both levels, at the partitions' cells
      - 2.5%
-     - not run
-     - not run
-     - ``make levels-ir`` and ``make levels-ir-flat``
+     - 1.80% (12.61 mV)
+     - 1.28% (8.98 mV)
+     - ``make levels-ir-flat``
 
-The partition meets its share on both rails. Sign-off's IR check of the
-top stopped, because the supply points in its configuration, those of the
-seven-way die, lie on no strap of this grid. The flat analysis was not run,
-so no figure of the top or of both levels is given for these layouts.
+The partition meets its share on both rails, and the flat analysis, in
+which every partition cell draws its own current through the partition's
+grid, meets every share. Sign-off's figure at its partition terminals
+models each partition as one terminal at the node of each M6 supply pin
+nearest the partition's center, so it draws the partition's whole power
+along its center line. Its sum with the partition's share, 2.68% on
+``VDD`` (``make levels-ir``), is over 2.5% for that reason. The figures of
+the top come from a run of sign-off's power and IR checks alone, made
+after the bump positions of the six-way die were copied into its
+configuration.
 
 
 Scan
@@ -620,8 +626,8 @@ Each open item below gives its figure and the run that measured it.
      - 73.4 ps against 71.4 ps, at the second flop of the AXI reset
        synchronizer
      - sign-off's clock check of ``hhd_top`` run 64
-   * - IR drop of the top
-     - not run (Power)
+   * - IR drop of the top at sign-off's partition terminals
+     - 1.74% and 1.64% against 1.5% (a model of sign-off's, Power)
      - sign-off's IR check of ``hhd_top`` run 64
    * - Flat timing on sign-off's netlists and extraction
      - setup -3.01 ps at SS (``rpt_ready`` into ``spare_valid``), hold
@@ -630,8 +636,9 @@ Each open item below gives its figure and the run that measured it.
    * - Skew across the block at SS
      - 120.25 ps against 120 ps
      - ``make levels-skew``
-   * - The IR split and the flat IR analysis
-     - not run
+   * - The IR split
+     - 2.68% on ``VDD`` against 2.5%, on sign-off's terminal figure; the
+       flat analysis passes
      - ``make levels-ir levels-ir-flat``
    * - Die area of the block
      - 165,974 um2 against 159,600 um2
