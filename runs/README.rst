@@ -732,7 +732,7 @@ hhd_top
      - not recorded
    * - 64 partition run 33, routed ECO of ``2c34cab``; sign-off there with
        ``--record`` (``hhd_top-55-six-ways.rst``)
-     - SIGNOFF FAIL (slack, clocks; open: IR, area goal), recorded
+     - SIGNOFF FAIL (slack, clocks; open: IR, area goal), then SIGNOFF OPEN with those misses listed, recorded
      - -0.5
      - -0.6
      - -0.6

@@ -139,7 +139,9 @@ Sign-off of run 64 (``signoff run signoff/hhd_top.toml --record``)::
 The IR check stopped on bump positions of the seven-way die that
 ``signoff/hhd_top.toml`` still held (``power.sources: ['M9', 68.76, 7.0]
 lies on no wire of VDD``). ``scripts/power_sources.py`` copied the new
-ones in after the run.
+ones in after the run. A second whole run, with those positions and the
+misses listed in ``signoff/pending``, ended SIGNOFF OPEN; its IR check read 1.74% and
+1.64% at the partition terminals (``tool:`` rows).
 
 What is left
 ------------
